@@ -1,0 +1,111 @@
+Tauranga-DRE design review
+==========================
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it and worked concrete cases through it. A second reading of the plan added
+cases S1 to S3. Each row gives the failing case, its severity, the fix that is
+now in the specification, and the bench run (``+case=...``) or flow run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Equalization of frame ``n`` waited for fold ``n`` and used its window,
+       and with one stream raced with fold ``n + 1``.
+     - high
+     - The stream's current window is copied into the slot at the analysis
+       start. Equalization waits only for the background.
+     - ``streams``, ``workload``
+   * - R2
+     - A registered ``m_out_tready`` sends a beat twice or halves the rate.
+     - high
+     - ``m_out_tready`` drives the output register's load and the FIFO read
+       through one buffered net inside its 550 ps budget.
+     - ``workload``; ``stalls`` with ``ready=toggle``, ``random``, ``hold``
+   * - R3
+     - Beats of a back-to-back frame queued behind the trailer, and a stall
+       left a FIFO backlog, so latency grew.
+     - high
+     - ``s_equ_tready`` drops after a frame's last beat for the trailer, and
+       after any output stall until the FIFO drains.
+     - ``stalls`` (all three), latency check in every run
+   * - R4
+     - The first fold after reset filtered against unknown SRAM contents.
+     - high
+     - A valid flag per stream, cleared by reset, makes the first fold load
+       directly. The window is the full range until then.
+     - ``reset`` with ``reset=mid``; gate-level runs from random states and
+       all ones
+   * - R5
+     - Stacked SRAMs needed 176 um of the 125 um west edge.
+     - high
+     - Bin SRAMs as a mirrored pair above the I/O strip, pyramid SRAMs side by
+       side on the north edge.
+     - floorplan script and the floorplan check in CI
+   * - R6
+     - Running sums of 5 rows a pass did not fit the 128x64 SRAM.
+     - medium
+     - Each pass sums 4 stored rows and the incoming one.
+     - ``geometry`` (12 coarse rows cycle the row store three times)
+   * - R7
+     - A single-rounded 2x2 average needs 17-bit line buffers.
+     - medium
+     - Rounded horizontal pair average stored at 16 bits, then a rounded
+       vertical average, in the specification and the model.
+     - ``geometry`` (odd pair sums at every level)
+   * - R8
+     - A short or long equalization frame misframed every later one.
+     - medium
+     - ``s_equ_tuser[0]`` closes an open frame, extra beats are dropped, both
+       are flagged, and the frame store is flushed with the reset.
+     - ``errors``
+   * - R9
+     - ``NUM_SEGMENTS`` set after the outline moved utilization to 58%.
+     - medium
+     - The outline is derived from the synthesis at the chosen value, and
+       again at RTL freeze.
+     - floorplan check (utilization) at first placement
+   * - R10
+     - Nothing held SLVT to 28%.
+     - medium
+     - Synthesis maps LVT and RVT only. SLVT enters by swaps, and a script
+       counts it at every stage.
+     - floorplan check (SLVT share) in CI
+   * - R11
+     - Consecutive pixels in one bin SRAM word relied on the macro's
+       read-during-write behaviour.
+     - medium
+     - The whole written word is forwarded on a word match.
+     - ``bins``, with an SRAM model that returns unknown data on that
+       collision
+   * - S1
+     - Frame ``n`` on ``s_equ`` one line short: the start of ``n + 1`` was
+       accepted at once, with no cycle for the trailer and no final
+       background, so all of ``n + 1`` left late.
+     - high
+     - After every line end ``s_equ_tready`` is low until the waiting beat has
+       been seen. A start then closes the frame, the trailer is sent, and the
+       start is accepted once its background is final. A start inside a line
+       is not a start.
+     - ``errors``, latency check
+   * - S2
+     - A short analysis frame had no defined end and could hang both streams
+       or misalign later frames.
+     - high
+     - A start closes the open analysis frame, which is finished from its
+       complete bands and flagged. Beats outside a frame are dropped.
+     - ``errors``
+   * - S3
+     - It was not stated whether a configuration packet applies to its
+       ``tid``'s stream or to the next frame of any stream.
+     - medium
+     - ``tid`` is ignored on configuration beats. Settings apply from the next
+       frame of any stream and persist.
+     - ``config``
