@@ -123,12 +123,15 @@ There is one clock. In mode ``func`` it runs at 1.0 GHz with ``scan_en`` at
 the reset synchronizer is on one of eight scan chains, and the clock gates are
 transparent.
 
-``rst_n`` passes through a two-flop synchronizer. The synchronized reset is
-applied synchronously to every control register, so it takes effect at the
-second rising edge of ``clk`` after ``rst_n`` falls and ends at the second
-rising edge after it rises. ``rst_n`` must stay low for at least **4 cycles**
-of a running ``clk``. That covers the two synchronizer stages, one reset edge
-for all logic, and one cycle of margin for the first stage to resolve.
+``rst_n`` passes through a two-flop synchronizer, and only its second stage
+drives the logic. The synchronized reset is applied synchronously to every
+control register, so registers take it at the third rising edge of ``clk``
+after ``rst_n`` falls, and leave it at the third rising edge after ``rst_n``
+rises. A transfer in the cycles before that third edge is accepted as usual
+and then abandoned with its frame. ``rst_n`` must stay low for at least
+**4 cycles** of a running ``clk``. That covers the two synchronizer stages,
+one reset edge for all logic, and one cycle of margin for the first stage to
+resolve.
 
 A reset does the following.
 
