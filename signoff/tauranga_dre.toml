@@ -52,3 +52,34 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "held inactive by the tester during scan shift"
+
+# scan ports in both modes, as shares of the period
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 45]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 50]
+
+# stream ports in scan shift, as shares of the period
+[[timing.port]]
+name = "*_tready"
+modes = ["shift"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = "s_ana_*"
+modes = ["shift"]
+input_pct = [0, 45]
+
+[[timing.port]]
+name = "s_equ_*"
+modes = ["shift"]
+input_pct = [0, 45]
+
+[[timing.port]]
+name = "m_out_*"
+modes = ["shift"]
+output_pct = [0, 50]
