@@ -1,0 +1,125 @@
+# Tool command lines of the flow, included by the root Makefile
+
+# The including Makefile keeps its own default target.
+flow_mk_default_goal := $(.DEFAULT_GOAL)
+
+TOP := tauranga_dre
+NUM_SEGMENTS ?= 32
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# tools
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# The ORFS make flow runs every OpenROAD step in the router.
+export OPENROAD_EXE := $(LAYPNR)
+
+# libraries
+ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
+SS_CELL_LIBS = $(foreach vt,$(1),$(foreach group,$(CELL_GROUPS),$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+SRAM_LIBS := $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram_256x128 fakeregfile_128x64,$(ASAP7_LIBS)/$(macro).lib)
+KIT_GATE_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# content stamps
+# A stage depends on a stamp that is rewritten only when the hashes of its inputs change, so make reruns it on
+# a change of content and not on a newer date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+SYNTH_THREADS := 4
+SYNTH_EFFORT := high
+SYNTH_DIR ?= build/synth
+SYNTH_SDC := constraints/func.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_REFERENCE := $(SYNTH_DIR)/reference.v
+SYNTH_AREA_REPORT := $(SYNTH_DIR)/summary.txt
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,sha256sum $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) /opt/signoff/sdc.tcl; \
+	  echo NUM_SEGMENTS=$(NUM_SEGMENTS) SYNTH_EFFORT=$(SYNTH_EFFORT); $(GATESYN) --version)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) NUM_SEGMENTS=$(NUM_SEGMENTS) \
+	  RTL_FILES="$(RTL_FILES)" TMPDIR=/tmp $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/summary.txt
+
+# The reference for the equivalence check leaves scan_out out, since the scan chains drive it in the layout.
+$(SYNTH_REFERENCE): $(SYNTH_DIR)/inputs.sha256
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(call SS_CELL_LIBS,LVT RVT) $(SRAM_LIBS)) \
+	  -G NUM_SEGMENTS=$(NUM_SEGMENTS) --remove-port scan_out --findings $(SYNTH_DIR)/reference.findings \
+	  -o $@ $(RTL_FILES) > $(SYNTH_DIR)/reference.log 2>&1 || { cat $(SYNTH_DIR)/reference.log; exit 1; }
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST) $(SYNTH_REFERENCE)
+
+# equivalence
+# The flow may swap cells to SLVT after placement, so the check reads all three Vt.
+EQUIV_THREADS := 4
+EQUIV_BUDGET_S := 3600
+EQUIV_DIR := build/equiv
+PLACED_DB ?= build/flow/results/asap7/$(TOP)/base/3_place.odb
+PLACED_NETLIST := $(EQUIV_DIR)/placed.v
+EQUIV = $(PYTHON) tools/equiv.py --eqcheck $(EQCHECK) --top $(TOP) --reference $(SYNTH_REFERENCE) \
+  --stages $(SYNTH_DIR)/stages --remove-port scan_out --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) \
+  --liberty $(call SS_CELL_LIBS,LVT RVT SLVT) $(SRAM_LIBS)
+
+.PHONY: equiv-synth equiv
+equiv-synth: $(SYNTH_NETLIST) $(SYNTH_REFERENCE)
+	$(EQUIV) --netlist $(SYNTH_NETLIST) --work $(EQUIV_DIR)/synth
+
+equiv: $(SYNTH_NETLIST) $(SYNTH_REFERENCE)
+	@mkdir -p $(EQUIV_DIR)
+	PLACED_DB=$(PLACED_DB) PLACED_NETLIST=$(PLACED_NETLIST) $(LAYPNR) -exit tools/export_netlist.tcl \
+	  > $(EQUIV_DIR)/export.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/export.log; exit 1; }
+	$(EQUIV) --netlist $(PLACED_NETLIST) --work $(EQUIV_DIR)/placed
+
+# simulator
+# The RTL instantiates the kit's clock gate, whose model comes from the kit as a library file. A netlist takes
+# the cell models that synthesis writes from the Liberty files, without delays.
+SIM_THREADS := 4
+SIM_SEED ?= 1
+SIM_DIR := build/sim
+SRAM_MODELS := $(sort $(wildcard tb/macros/*.sv))
+CELL_MODELS := $(SIM_DIR)/cells.v
+FOURSTATE_TOP ?= tb_fourstate
+FOURSTATE_BENCH ?= tb/$(FOURSTATE_TOP).sv
+FOURSTATE_NETLIST ?= $(SYNTH_NETLIST)
+SIM = $(POPPY) sim --threads $(SIM_THREADS) --seed $(SIM_SEED)
+
+$(CELL_MODELS):
+	@mkdir -p $(@D)
+	$(GATESYN) models $(addprefix --lib ,$(call SS_CELL_LIBS,LVT RVT SLVT)) -o $@ > $(SIM_DIR)/models.log 2>&1
+
+.PHONY: fourstate fourstate-netlist
+fourstate:
+	$(SIM) --top $(FOURSTATE_TOP) -v $(KIT_GATE_MODELS) $(SRAM_MODELS) \
+	  $(RTL_FILES) $(FOURSTATE_BENCH)
+
+fourstate-netlist: $(CELL_MODELS) $(FOURSTATE_NETLIST)
+	$(SIM) --top $(FOURSTATE_TOP) -nospecify -v $(KIT_GATE_MODELS) $(CELL_MODELS) $(SRAM_MODELS) \
+	  $(FOURSTATE_NETLIST) $(FOURSTATE_BENCH)
+
+# versions
+.PHONY: tool-versions
+tool-versions:
+	@$(GATESYN) --version | head -n 1
+	@$(LAYPNR) -version | head -n 1
+	@$(POPPY) --version | head -n 1
+	@$(EQCHECK) --version | head -n 1
+
+.DEFAULT_GOAL := $(flow_mk_default_goal)
