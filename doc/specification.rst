@@ -528,7 +528,9 @@ Memories
      - 2
      - Pyramid line buffers, four 16-bit values a word. The first holds level
        1 (up to 1,024 values). The second holds levels 2 to 5 at word 0
-       (level 2, 128 words), 128 (level 3), 192 (level 4) and 224 (level 5).
+       (level 2, 128 words), 128 (level 3), 192 (level 4) and 224 (level 5,
+       both rows: the even row at 224 and the odd row at 240, since a coarse
+       row is sent only once its band is complete).
    * - ``fakeram7_128x64``
      - 1
      - Box-filter rows. Word ``64 p + c`` holds the last four rows of column

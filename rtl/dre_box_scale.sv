@@ -8,6 +8,7 @@ module dre_box_scale (
   logic [27:0] high_part;
   logic [28:0] low_part;
   logic [35:0] product;
+  logic [16:0] rounded;
 
   // 41943 is 0xA3D7, taken as 163 * 256 + 215
   always_ff @(posedge clk) begin
@@ -16,11 +17,13 @@ module dre_box_scale (
   end
 
   always_ff @(posedge clk) begin
-    product <= {high_part, 8'd0} + {7'd0, low_part} + 36'd524288;
+    product <= {high_part, 8'd0} + {7'd0, low_part};
   end
 
-  // The largest sum, 25 * 65535, scales to 65535.44, so the result needs
-  // no saturation.
-  assign value = product[35:20];
+  // Adding 2**19 only changes bits 19 up, so the rounding is done on them.
+  // The largest sum, 25 * 65535, scales to 65535.44, so the result needs no
+  // saturation.
+  assign rounded = product[35:19] + 17'd1;
+  assign value   = rounded[16:1];
 
 endmodule

@@ -59,7 +59,7 @@ module dre_boxfilter (
   logic        launch_sample;
 
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
+    if (rst) begin
       hold_valid <= 1'b0;
     end else if (coarse_valid) begin
       hold_valid <= 1'b1;
@@ -109,8 +109,10 @@ module dre_boxfilter (
   logic [2:0] last_stream;
   logic [7:0] out_row_base;
 
-  assign start_stream = coarse_valid && (coarse_col == 6'd0) && !row_active;
-  assign start_flush  = close_pending && !row_active && !engine_busy && !hold_valid && !coarse_valid;
+  // Rows come at least 15 lines apart, and the close only after the last
+  // sample has been sent, so neither start can meet a running row.
+  assign start_stream = coarse_valid && (coarse_col == 6'd0);
+  assign start_flush  = close_pending && !row_active && !engine_busy;
   assign start_row    = start_stream || start_flush;
 
   assign setup_row        = start_stream ? {1'b0, coarse_row} : close_bands;
@@ -151,7 +153,7 @@ module dre_boxfilter (
   assign launch_sample = launch && !self_paced && step < cols;
 
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
+    if (rst) begin
       row_active <= 1'b0;
       self_paced <= 1'b0;
       step       <= 7'd0;
@@ -168,7 +170,7 @@ module dre_boxfilter (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
+    if (rst) begin
       close_pending <= 1'b0;
     end else if (coarse_done && bands_complete < rows) begin
       close_pending <= 1'b1;
@@ -197,7 +199,7 @@ module dre_boxfilter (
   logic        engine_clk;
 
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
+    if (rst) begin
       token <= '0;
     end else begin
       token <= {token[20:1], launch};
@@ -244,20 +246,20 @@ module dre_boxfilter (
   logic        pass1_write;
   logic        pass2_read;
   logic        pass2_write;
-  logic        pass2_column;
+  logic        pass2_in_row;
   logic [63:0] pass1_wdata;
   logic [63:0] pass2_wdata;
   logic        ram_ce;
   logic [6:0]  ram_addr;
   logic [63:0] ram_rdata;
-  logic [6:0]  pass2_col;
+  logic [6:0]  pass2_word;
 
-  assign pass2_col     = step_c - 7'd2;
-  assign pass2_column = step_c >= 7'd2 && step_c < cols + 7'd2;
+  assign pass2_word   = step_c - 7'd2;
+  assign pass2_in_row = step_c >= 7'd2 && step_c < cols + 7'd2;
   assign pass1_read   = launch && stored1_valid && launch_step < cols;
   assign pass1_write  = token[1] && write_back && step_a < cols;
-  assign pass2_read   = token[10] && pass2_on && stored2_valid && pass2_column;
-  assign pass2_write  = token[11] && write_back && pass2_on && pass2_column;
+  assign pass2_read   = token[10] && pass2_on && stored2_valid && pass2_in_row;
+  assign pass2_write  = token[11] && write_back && pass2_on && pass2_in_row;
   assign ram_ce       = pass1_read || pass1_write || pass2_read || pass2_write;
 
   always_comb begin
@@ -265,7 +267,7 @@ module dre_boxfilter (
     if (pass1_write) begin
       ram_addr = {1'b0, step_a[5:0]};
     end else if (pass2_read || pass2_write) begin
-      ram_addr = {1'b1, pass2_col[5:0]};
+      ram_addr = {1'b1, pass2_word[5:0]};
     end
   end
 
@@ -382,7 +384,7 @@ module dre_boxfilter (
   // The next step overwrites the pass 1 results from cycle 10 on, so the
   // three new rows are taken in cycle 9 and held to cycle 12.
   always_ff @(posedge engine_clk) begin
-    if (token[9] && pass2_column) begin
+    if (token[9] && pass2_in_row) begin
       sum2_ab     <= {1'b0, y_a} + {1'b0, y_b};
       keep_a      <= y_a;
       keep_last   <= y_last;
@@ -399,7 +401,7 @@ module dre_boxfilter (
   assign pass2_wdata = {keep_a, q[3], q[2], q[1]};
 
   always_ff @(posedge engine_clk) begin
-    if (token[11] && pass2_column) begin
+    if (token[11] && pass2_in_row) begin
       sum2_01 <= {1'b0, q[0]} + {1'b0, q[1]};
       sum2_23 <= {1'b0, q[2]} + {1'b0, q[3]};
       keep_q1 <= q[1];
@@ -556,12 +558,9 @@ module dre_boxfilter (
     end
   end
 
+  // No reset: the steps that lead to a write are cleared by reset
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
-      bg_write_en <= 1'b0;
-    end else begin
-      bg_write_en <= write_any;
-    end
+    bg_write_en <= write_any;
   end
 
   // A full word has column bits 2:0 at 7, and then the rotate is 0
@@ -591,11 +590,7 @@ module dre_boxfilter (
 
   // Final
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
-      bg_final <= 1'b0;
-    end else begin
-      bg_final <= token[21] && row_final && step_f == cols + 7'd3;
-    end
+    bg_final <= token[21] && row_final && step_f == cols + 7'd3;
   end
 
 endmodule

@@ -1,7 +1,8 @@
-// Equalization pass from s_equ to m_out, with the background SRAMs. A pixel
-// beat accepted in cycle a leaves in cycle a + 16 when the output is free:
-// E1 input register, E2 to E5 interpolation, E6 to E11 curve, E12 to E15
-// window, E16 output register.
+// Equalization pass from s_equ to m_out, with the background SRAMs of both
+// slots. A pixel beat accepted in cycle a leaves in cycle a + 16 when the
+// output is free: one cycle in the input register, four in the
+// interpolation, six in the curve, four in the window and one in the output
+// register.
 module dre_equalizer #(
   parameter int NUM_SEGMENTS = 32
 ) (

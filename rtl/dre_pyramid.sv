@@ -2,7 +2,7 @@
 //
 // Level 1 averages the two pixels of a beat and keeps even lines in its own
 // SRAM. Levels 2 to 5 share the second SRAM through fixed slots of an 8-cycle
-// frame. A coarse row is sent only when its band of 32 lines is complete,
+// rotation. A coarse row is sent only when its band of 32 lines is complete,
 // read back from level 5 and sent one sample every 4 cycles, so a frame that
 // closes early never shows the box filter part of a row.
 module dre_pyramid (
@@ -25,7 +25,6 @@ module dre_pyramid (
   output logic [6:0]  bands_complete
 );
 
-  logic        frame_open;
   logic        closing;
   logic [5:0]  blocks;
   logic [9:0]  beat;
@@ -37,7 +36,9 @@ module dre_pyramid (
   logic [9:0]  beat_last;
 
   // Beat position
-  assign accept     = pixel_valid && (frame_open || frame_start);
+  // Only beats of an open frame come in, and the first one comes with
+  // frame_start, so the counters restart from that beat.
+  assign accept     = pixel_valid;
   assign beat_now   = frame_start ? 10'd0 : beat;
   assign line_now   = frame_start ? 5'd0 : line;
   assign line_beats = {frame_start ? width_blocks : blocks, 5'd0};
@@ -51,16 +52,6 @@ module dre_pyramid (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame_open <= 1'b0;
-    end else if (frame_start) begin
-      frame_open <= 1'b1;
-    end else if (frame_close) begin
-      frame_open <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
       beat <= 10'd0;
       line <= 5'd0;
     end else if (accept && beat_now == beat_last) begin
@@ -69,9 +60,6 @@ module dre_pyramid (
     end else if (accept) begin
       beat <= beat_now + 10'd1;
       line <= line_now;
-    end else if (frame_start) begin
-      beat <= 10'd0;
-      line <= 5'd0;
     end
   end
 
@@ -132,12 +120,10 @@ module dre_pyramid (
 
   assign h1_sum = {1'b0, s1_even} + {1'b0, s1_odd} + 17'd1;
 
+  // The valid flags one or two stages behind a reset register need no
+  // reset of their own, because reset lasts at least four cycles.
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
-      s2_valid <= 1'b0;
-    end else begin
-      s2_valid <= s1_valid;
-    end
+    s2_valid <= s1_valid;
   end
 
   always_ff @(posedge level1_clk) begin
@@ -174,11 +160,7 @@ module dre_pyramid (
   );
 
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
-      level1_read_pending <= 1'b0;
-    end else begin
-      level1_read_pending <= level1_read_next || level1_read_first;
-    end
+    level1_read_pending <= level1_read_next || level1_read_first;
   end
 
   always_ff @(posedge clk) begin
@@ -198,11 +180,7 @@ module dre_pyramid (
   assign v1_sum       = {1'b0, level1_upper} + {1'b0, s2_h} + 17'd1;
 
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
-      s3_valid <= 1'b0;
-    end else begin
-      s3_valid <= s2_valid && s2_line[0];
-    end
+    s3_valid <= s2_valid && s2_line[0];
   end
 
   always_ff @(posedge level1_clk) begin
@@ -237,7 +215,6 @@ module dre_pyramid (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .frame_start  (frame_start),
     .width_blocks (blocks),
     .in_valid     (s3_valid),
     .in_value     (s3_value),
@@ -261,7 +238,6 @@ module dre_pyramid (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .frame_start  (frame_start),
     .width_blocks (blocks),
     .in_valid     (valid_2),
     .in_value     (value_2),
@@ -285,7 +261,6 @@ module dre_pyramid (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .frame_start  (frame_start),
     .width_blocks (blocks),
     .in_valid     (valid_3),
     .in_value     (value_3),
@@ -309,7 +284,6 @@ module dre_pyramid (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .frame_start  (frame_start),
     .width_blocks (blocks),
     .in_valid     (valid_4),
     .in_value     (value_4),
@@ -330,7 +304,7 @@ module dre_pyramid (
   );
 
   // Shared SRAM slots
-  // Level 2 owns every even cycle of the 8-cycle frame, level 3 cycles 1
+  // Level 2 owns every even cycle of the 8-cycle rotation, level 3 cycles 1
   // and 5, level 4 cycle 3, and level 5 with the coarse read-back cycle 7.
   logic [2:0]  slot;
   logic        emit_request;
@@ -425,13 +399,19 @@ module dre_pyramid (
 
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
+      bands <= 7'd0;
+    end else if (band_written[3]) begin
+      bands <= bands + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       emit_active  <= 1'b0;
       emit_request <= 1'b0;
-      bands        <= 7'd0;
     end else if (band_written[3]) begin
       emit_active  <= 1'b1;
       emit_request <= 1'b1;
-      bands        <= bands + 7'd1;
     end else if (emit_grant && emit_half && emit_word == emit_last_word) begin
       emit_request <= 1'b0;
     end else if (!emit_request && !emit_upper_pending && !emit_lower_pending && quad_left == 3'd0) begin
@@ -453,13 +433,8 @@ module dre_pyramid (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
-      emit_upper_pending <= 1'b0;
-      emit_lower_pending <= 1'b0;
-    end else begin
-      emit_upper_pending <= emit_grant && !emit_half;
-      emit_lower_pending <= emit_grant && emit_half;
-    end
+    emit_upper_pending <= emit_grant && !emit_half;
+    emit_lower_pending <= emit_grant && emit_half;
   end
 
   always_ff @(posedge clk) begin
@@ -488,7 +463,7 @@ module dre_pyramid (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
+    if (rst) begin
       quad_left  <= 3'd0;
       quad_timer <= 2'd0;
     end else if (emit_lower_pending) begin
@@ -502,11 +477,7 @@ module dre_pyramid (
 
   // Coarse output
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
-      coarse_valid <= 1'b0;
-    end else begin
-      coarse_valid <= quad_send;
-    end
+    coarse_valid <= quad_send;
   end
 
   always_ff @(posedge clk) begin
@@ -528,23 +499,22 @@ module dre_pyramid (
   assign bands_complete = bands;
 
   // Frame close
-  // The close waits until every beat of the frame has left the levels and
+  // The close waits until no value in flight can still complete a band and
   // the last complete row has been sent. A partial band is dropped there.
-  assign pyramid_idle = !s1_valid && !s2_valid && !s3_valid && !level1_read_pending && (busy == 4'd0) && !emit_active;
+  assign pyramid_idle = !s1_valid && !s2_valid && !s3_valid && (busy == 4'd0) && !emit_active;
 
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
-      closing     <= 1'b0;
-      coarse_done <= 1'b0;
-    end else if (frame_close && frame_open) begin
-      closing     <= 1'b1;
-      coarse_done <= 1'b0;
-    end else if (closing && pyramid_idle) begin
-      closing     <= 1'b0;
-      coarse_done <= 1'b1;
-    end else begin
-      coarse_done <= 1'b0;
+    if (rst) begin
+      closing <= 1'b0;
+    end else if (frame_close) begin
+      closing <= 1'b1;
+    end else if (pyramid_idle) begin
+      closing <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    coarse_done <= closing && pyramid_idle;
   end
 
 endmodule

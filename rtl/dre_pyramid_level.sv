@@ -11,7 +11,6 @@ module dre_pyramid_level #(
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
-  input  logic        frame_start,
   input  logic [5:0]  width_blocks,
 
   input  logic        in_valid,
@@ -86,7 +85,7 @@ module dre_pyramid_level #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
+    if (rst) begin
       h_valid <= 1'b0;
     end else begin
       h_valid <= in_valid && in_col[0];
@@ -116,7 +115,7 @@ module dre_pyramid_level #(
   assign write_word = LAST ? {2'b00, row_odd, word[3:0]} : word;
 
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
+    if (rst) begin
       mem_request <= 1'b0;
     end else if (new_write || new_read || follow_read) begin
       mem_request <= 1'b1;
@@ -147,12 +146,9 @@ module dre_pyramid_level #(
   assign band_written = mem_grant && request_band;
 
   // Read data capture
+  // No reset: the request that a grant needs is cleared by reset.
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
-      read_pending <= 1'b0;
-    end else begin
-      read_pending <= mem_grant && !mem_write;
-    end
+    read_pending <= mem_grant && !mem_write;
   end
 
   always_ff @(posedge clk) begin
@@ -186,7 +182,7 @@ module dre_pyramid_level #(
       assign vertical_sum = {1'b0, upper} + {1'b0, h_value} + 17'd1;
 
       always_ff @(posedge clk) begin
-        if (rst || frame_start) begin
+        if (rst) begin
           valid_q <= 1'b0;
         end else begin
           valid_q <= h_valid && row_odd;
@@ -206,6 +202,8 @@ module dre_pyramid_level #(
     end
   endgenerate
 
-  assign busy = h_valid | out_valid | mem_request | read_pending;
+  // Work that can still complete a band: values on their way to level 5,
+  // and the level 5 write that ends a band
+  assign busy = h_valid | (LAST ? mem_request : out_valid);
 
 endmodule
