@@ -1,0 +1,60 @@
+# Flow settings for tauranga_dre on asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR
+
+export DESIGN_NAME = tauranga_dre
+export DESIGN_NICKNAME = tauranga_dre
+export PLATFORM = asap7
+export NUM_CORES = 8
+
+# design inputs, given by the root Makefile
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/tauranga_dre.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
+export DESIGN_SDC = $(SDC_FILE)
+
+# libraries: LVT named first gives taps, ties, fill and hold buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+SRAMS = fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
+
+# corners: the SRAMs have one view only, so it serves both
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+FLOORPLAN_DIR ?= $(PROJECT_ROOT)/build/floorplan
+export FLOORPLAN_DIR
+include $(FLOORPLAN_DIR)/floorplan.mk
+export PIN_PLAN = $(FLOW_DIR)/pin_plan.txt
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/place_pins.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+export TNS_END_PERCENT = 100
+
+# clock tree: port budgets follow the tree, so timing is repaired only after
+# the SDC is read again with the tree built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# final report: M8 and M9 carry no resistance in the platform
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
