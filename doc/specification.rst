@@ -564,7 +564,47 @@ after the forward multiplexer.
 Sizing
 ------
 
-``NUM_SEGMENTS`` is set so that the placed standard cells, after the scan swap
-and repair and without taps and fill, come nearest 48,000. Its value, the cell
-counts and the derivation of the outline are recorded here once the first
-synthesis has run.
+``NUM_SEGMENTS`` sets the size of the design, since each segment adds a start,
+a slope and an offset to the pending set and to both slots, and a compare to
+each lane. We synthesized and placed the design at three settings, with the
+same outline, and took the one whose placed standard cells (after the scan
+swap and repair, without taps and fill) come nearest 48,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_SEGMENTS``
+     - Synthesized cells
+     - Placed cells
+     - Placed cell area (um2)
+   * - 30
+     - 44,647
+     - 47,466
+     - 8,467
+   * - 31
+     - 45,030
+     - 48,105
+     - 8,539
+   * - 32
+     - 45,481
+     - 48,247
+     - 8,635
+
+``NUM_SEGMENTS`` is therefore 31. The runs are recorded in the project's run
+table (runs 3 to 5).
+
+Outline
+-------
+
+The outline is derived by the floorplan script from the synthesis at
+``NUM_SEGMENTS`` = 31: 7,311.6 um2 of standard cells, 976.6 um2 more for the
+scan swap (each of 13,397 flops at the area of its scan version), and
+9,349.8 um2 of SRAMs, at 54% utilization, give 32,481 um2 of core. At 2:1
+with the long side on the south edge, and with the height a multiple of
+2.16 um so that rows and the SRAM pins stay on the track grid, the core is
+254.88 x 127.44 um (54.3%). A margin of 2.16 um for the power rings gives a
+die of 259.20 x 131.76 um, 34,152 um2. The outline is fixed at RTL freeze.
+
+The south strip below 25.92 um holds no SRAM, for the stream registers and
+the output FIFO. Channels between SRAM pairs are 18.36 um wide, against
+16.7 um that the 128-bit pin edges need for access.

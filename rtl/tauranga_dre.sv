@@ -1,6 +1,6 @@
 // Tauranga-DRE dynamic-range equalization engine
 module tauranga_dre #(
-  parameter int NUM_SEGMENTS = 32
+  parameter int NUM_SEGMENTS = 31
 ) (
   input  logic        clk,
   input  logic        rst_n,
