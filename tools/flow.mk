@@ -4,7 +4,7 @@
 flow_mk_default_goal := $(.DEFAULT_GOAL)
 
 TOP := tauranga_dre
-NUM_SEGMENTS ?= 32
+NUM_SEGMENTS ?= 31
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
