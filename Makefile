@@ -145,3 +145,5 @@ ci-flow: place check-floorplan check-floorplan-bad
 
 clean-flow:
 	rm -rf $(STAMPS) $(FLOORPLAN_DIR) $(ORFS_WORK) $(BUILD)/place
+
+include ci.mk
