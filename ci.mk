@@ -23,3 +23,8 @@ ci-function:
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/tauranga_dre.def --out $(CI_DIR)/early
+
+# layout picture of the README (a generated file, committed)
+.PHONY: picture
+picture: place
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/place/tauranga_dre.def doc/images/placed.png

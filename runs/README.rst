@@ -1,0 +1,84 @@
+Runs
+====
+
+Every run that decided something, with the commit it ran on. Timing is at the
+slow corner (SS, 0.63 V, 100 C) in mode ``func`` with 5% derates and 30 ps
+setup uncertainty; before the clock tree, clocks are ideal. Cells are placed
+standard cells without taps and fill. A dash is a figure that the stage does
+not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - ``NUM_SEGMENTS``
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+     - SLVT
+   * - 1 `synthesis sizing <01-synthesis-sizing.rst>`_
+     - working copy after b8a7832
+     - 16, 32, 48
+     - synthesis
+     - \+2.1, +5.8, -1.9 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6,374, 7,424, 8,425
+     - 40,266, 45,720, 50,453
+     - 0%
+   * - 2 `first placements <02-first-placement.rst>`_
+     - working copy before 9ef4390
+     - 32
+     - placement
+     - +24.9
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - 48,633
+     - 3.0%
+   * - 3 `sizing by placement <03-sizing.rst>`_
+     - 9ef4390
+     - 32
+     - placement
+     - +28.4
+     - 0
+     - \-
+     - \-
+     - \-
+     - 8,635
+     - 48,247
+     - 3.8%
+   * - 4 `sizing by placement <03-sizing.rst>`_
+     - 9ef4390
+     - 31
+     - placement
+     - +25.9
+     - 0
+     - \-
+     - \-
+     - \-
+     - 8,539
+     - 48,105
+     - 4.1%
+   * - 5 `sizing by placement <03-sizing.rst>`_
+     - 9ef4390
+     - 30
+     - placement
+     - +32.4
+     - 0
+     - \-
+     - \-
+     - \-
+     - 8,467
+     - 47,466
+     - 4.3%
