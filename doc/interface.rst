@@ -19,7 +19,9 @@ comes from the output register.
    ``s_ana_tready`` is 1 whenever the skid buffer has room, outside reset and
    the bin clear. It drops only while a start beat waits at the head of the
    skid buffer for the conditions of the specification (section Frames on
-   ``s_ana``). With a source that never pauses and frames offered back to
+   ``s_ana``). The input register and a four-entry buffer sit behind the
+   port, so up to three beats that follow a waiting start are still accepted
+   before ``s_ana_tready`` falls. With a source that never pauses and frames offered back to
    back, the analysis pass takes one beat in every cycle but the wait at each
    start, which is the fold and background flush of the previous frame (a
    few hundred cycles).
