@@ -161,6 +161,8 @@ foreach inst $old_buffers {
 }
 
 set enable_master [$db findMaster BUFx4_ASAP7_75t_L]
+set tree_cells {}
+set tree_nets {}
 set level 0
 while {[llength $enable_loads] > 1 || $level == 0} {
   set buffers {}
@@ -180,11 +182,21 @@ while {[llength $enable_loads] > 1 || $level == 0} {
     }
     [$buffer findITerm Y] connect $net
     [$buffer findITerm A] connect $enable_net
+    lappend tree_cells $buffer
+    lappend tree_nets $net
     lappend buffers [list [$buffer findITerm A] $x $y]
     incr group_index
   }
   set enable_loads $buffers
   incr level
+}
+
+# Timing repair must leave the tree as built, or it merges the groups again.
+foreach inst $tree_cells {
+  $inst setDoNotTouch 1
+}
+foreach net $tree_nets {
+  $net setDoNotTouch 1
 }
 
 global_connect
