@@ -82,3 +82,15 @@ not give.
      - 8,467
      - 47,466
      - 4.3%
+   * - 6 `scan-enable tree kept <06-scan-enable-tree.rst>`_
+     - 46c068b
+     - 31
+     - placement
+     - +30.5
+     - 0
+     - \-
+     - \-
+     - \-
+     - 8,584
+     - 48,349
+     - 3.7%
