@@ -1,7 +1,7 @@
 Run 6: scan-enable tree kept through repair
 ===========================================
 
-The first CI run on a clean checkout (commit 7daf8ac, 31 segments) failed the
+The first CI run on a clean checkout (commit 722cde8, 31 segments) failed the
 floorplan check::
 
     scan: 13395 scan flops, 2 plain flops, chains [1674, 1674, 1675, 1674, 1674, 1675, 1674, 1675], widest scan_en net 64 pins
