@@ -114,6 +114,23 @@ fourstate-netlist: $(CELL_MODELS) $(FOURSTATE_NETLIST)
 	$(SIM) --top $(FOURSTATE_TOP) -nospecify -v $(KIT_GATE_MODELS) $(CELL_MODELS) $(SRAM_MODELS) \
 	  $(FOURSTATE_NETLIST) $(FOURSTATE_BENCH)
 
+# scan shift simulation
+# The simulator runs a thread of its own beside its workers, so three workers
+# keep a run within four CPUs.
+SCAN_SHIFT_THREADS := 3
+SCAN_SHIFT_TOP := scan_shift_tb
+SCAN_SHIFT_BENCH := tb/$(SCAN_SHIFT_TOP).sv
+scan_shift_sim = $(POPPY) sim --threads $(SCAN_SHIFT_THREADS) --build-threads 1 --seed $(SIM_SEED) \
+  --timescale 1ns/1ps --top $(SCAN_SHIFT_TOP) -nospecify -v $(KIT_GATE_MODELS) $(CELL_MODELS) $(SRAM_MODELS) \
+  $(1) $(SCAN_SHIFT_BENCH) +chains=$(2)
+
+# The equivalence run exports the placed netlist as well. This rule serves the
+# netlist simulations when that run has not been made.
+$(PLACED_NETLIST): $(PLACED_DB)
+	@mkdir -p $(@D)
+	PLACED_DB=$(PLACED_DB) PLACED_NETLIST=$@ $(LAYPNR) -exit tools/export_netlist.tcl \
+	  > $(@D)/export.log 2>&1 || { tail -n 20 $(@D)/export.log; exit 1; }
+
 # versions
 .PHONY: tool-versions
 tool-versions:
