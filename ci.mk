@@ -6,7 +6,7 @@ CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-model ci-cases ci-function ci-early
 
-ci: ci-model ci-cases ci-function ci-flow equiv ci-early
+ci: ci-model ci-cases ci-function ci-flow equiv ci-early scan-shift check-vt
 	@echo "ci: every step passed"
 
 ci-model:
@@ -28,3 +28,25 @@ ci-early: place
 .PHONY: picture
 picture: place
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/place/tauranga_dre.def doc/images/placed.png
+
+# ---------------------------------------------------------------------------
+# Scan shift simulation and Vt mix of a layout
+
+# The chain list comes from the netlist itself: every chain's flop count and
+# inverting hops, which the testbench expects at scan_out. SCAN_NETLIST can
+# name the routed netlist instead of the placed one.
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_DIR := $(BUILD)/scan
+
+.PHONY: scan-shift check-vt
+
+scan-shift: $(CELL_MODELS) $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	$(PYTHON) flow/scan_chains.py --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/chains.txt
+	$(call scan_shift_sim,$(SCAN_NETLIST),$(SCAN_DIR)/chains.txt) 2>&1 | tee $(SCAN_DIR)/shift.log
+	grep -q "^scan shift: PASS" $(SCAN_DIR)/shift.log
+
+FINAL_DEF := $(RESULTS)/6_final.def
+
+check-vt: place
+	$(PYTHON) flow/check_vt.py $(BUILD)/place/tauranga_dre.def $(wildcard $(FINAL_DEF))
