@@ -47,12 +47,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous pin, synchronized by two flops in dre_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "held inactive by the tester during scan shift"
-
 # scan ports in both modes, as shares of the period
 [[timing.port]]
 name = "scan_in*"
