@@ -227,9 +227,10 @@ class AnalysisStream:
             self.beats.append(AnalysisBeat(word, tid=stream, last=line_end != (index in tlast_flips),
                                            start=index == 0, idle=idle(index) if idle else 0))
 
-    def stray(self, words, tid=0):
+    def stray(self, words, tid=0, idle=0):
+        """Pixel beats outside a frame; idle is the gap before the first."""
         for index, word in enumerate(words):
-            self.beats.append(AnalysisBeat(word, tid=tid, last=index % 32 == 31))
+            self.beats.append(AnalysisBeat(word, tid=tid, last=index % 32 == 31, idle=idle if index == 0 else 0))
 
 
 class EqualizationStream:
@@ -309,7 +310,25 @@ def case_bins(rng, num_segments):
     rows = flat_frame(64, 32, 0x2222)
     ana.frame(rows, 0, idle=lambda index: 2 if index % 7 == 0 else 0)
     frames.append((rows, 0))
-    return ana, returned_frames(ana, frames, num_segments)
+
+    # A flat 2048x64 frame puts 2**17 counts into bin 1 of a new stream, so the
+    # next fold of that stream filters against a recursive histogram above 2**17.
+    # Only its first line is returned, and the third frame shows the window.
+    ana.config(frame_registers(2048, 64, hist_shift=2, pct_shift=1, pct_low=655, pct_high=65535))
+    rows = flat_frame(2048, 64, 0x01A7)
+    ana.frame(rows, 2)
+    frames.append((rows, 2))
+    ana.config([(model.WIDTH_ADDRESS, 64), (model.HEIGHT_ADDRESS, 32)])
+    for _ in range(2):
+        rows = scene_frame(rng, 64, 32, random_scene(rng))
+        ana.frame(rows, 2)
+        frames.append((rows, 2))
+
+    ends = analysis_ends(ana.beats, num_segments)
+    equ = EqualizationStream()
+    for index, (rows, stream) in enumerate(frames):
+        equ.frame(rows, stream, gate=ends[index], count=1024 if len(rows[0]) == 2048 else None)
+    return ana, equ
 
 
 def case_streams(rng, num_segments):
@@ -387,6 +406,11 @@ def case_errors(rng, num_segments):
     ana.config([(model.HEIGHT_ADDRESS, 32)])
     frames += [scene_frame(rng, 64, 32, random_scene(rng)) for _ in range(2)]
     ana.frame(frames[5], 2)
+
+    # Dropped beats right ahead of a start that is taken at once: the fold
+    # and the slot are free after the gap, so the last drop and the start
+    # leave the buffer in consecutive cycles.
+    ana.stray(range(5), idle=4000)
     ana.frame(frames[6], 3)
 
     ends = analysis_ends(ana.beats, num_segments)
@@ -424,6 +448,21 @@ def case_geometry(rng, num_segments):
             rows = scene_frame(rng, width, height, random_scene(rng, collimator=0.12, edge_level=65535))
         ana.frame(rows, stream)
         frames.append((rows, stream))
+
+    # An odd width of 17 blocks puts the half-filled last word of a coarse row
+    # at word 8, and 33 bands put the last coarse row at 32. The first of the
+    # two frames lands in slot 1 on a new stream (full window), with the last
+    # segment brought out of saturation so its slope shows in the output.
+    last = num_segments - 1
+    ana.config([(model.WIDTH_ADDRESS, 1088), (model.HEIGHT_ADDRESS, 32),
+                (model.SEG_SLOPE_BASE + last, 0x0103), (model.SEG_OFFSET_BASE + last, -20000 & 0xFFFF)])
+    rows = scene_frame(rng, 1088, 32, random_scene(rng, collimator=0.12, edge_level=65535))
+    ana.frame(rows, 2)
+    frames.append((rows, 2))
+    ana.config([(model.WIDTH_ADDRESS, 64), (model.HEIGHT_ADDRESS, 1056)])
+    rows = scene_frame(rng, 64, 1056, random_scene(rng, collimator=0.12, edge_level=65535))
+    ana.frame(rows, 3)
+    frames.append((rows, 3))
     return ana, returned_frames(ana, frames, num_segments)
 
 

@@ -59,6 +59,22 @@ def test_recursive_step_rounds_half_up():
     assert model.recursive_step(7, 3, 0) == 3
 
 
+def test_fold_filters_a_bin_above_two_to_the_17():
+    frame = settings(r02=2, r03=1, r04=655, r05=65535)
+    stream = model.StreamState()
+    first = [0] * model.BINS
+    first[1] = 1 << 17
+    model.fold(stream, [0] * model.BINS, first, frame)
+    second = [0] * model.BINS
+    second[200] = 2048
+    model.fold(stream, [0] * model.BINS, second, frame)
+    # 131072 + ((0 - 131072 + 2) >>> 2) and (2048 + 2) >> 2
+    assert stream.histogram[1] == 98304
+    assert stream.histogram[200] == 512
+    # thi = 98814 lies past bin 1, so phi = 200 * 256 + 255 and Phi = 511 + ((51455 - 511 + 1) >>> 1)
+    assert stream.phi == 25983
+
+
 def test_box_filter_rounds_and_clamps_edges():
     # one row of two samples: every neighbour outside the grid repeats an edge sample
     assert model.box_filter([[100, 200]]) == [[140, 160]]

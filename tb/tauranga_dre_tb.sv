@@ -5,7 +5,7 @@ module tauranga_dre_tb;
   timeprecision 1ps;
 
   localparam int CASE_BEATS       = 300000;
-  localparam int PRE_BEATS        = 2560;
+  localparam int PRE_BEATS        = 8192;
   localparam int INPUT_DEPTH      = PRE_BEATS + CASE_BEATS + 1;
   localparam int OUTPUT_DEPTH     = CASE_BEATS + 1;
   // Reset of the minimum length. Registers take the synchronized reset at the
@@ -13,6 +13,7 @@ module tauranga_dre_tb;
   // from the cycle after that edge until the bin memories are cleared.
   localparam int RESET_CYCLES     = 4;
   localparam int RESET_EDGE       = 3;
+  localparam int MID_RESETS       = 4;
   localparam int CLEAR_CYCLES     = 128;
   localparam int LATENCY_LIMIT    = 18;
   localparam int THROUGHPUT_FLOOR = 1950;
@@ -97,6 +98,7 @@ module tauranga_dre_tb;
   string reset_mode = "none";
   int    seed = 1;
   bit    mid_reset = 1'b0;
+  int    mid_resets = 0;
 
   // vectors: traffic before a mid-run reset sits below PRE_BEATS, the case from PRE_BEATS on
   logic [63:0] ana_beats [INPUT_DEPTH];
@@ -109,6 +111,7 @@ module tauranga_dre_tb;
   int          pre_equ_count = 0;
   longint      idle_total = 0;
   int          frame_length [$];
+  bit          pixel_line_end [$];
 
   // pseudo-random numbers (xorshift), reproducible from +seed
   logic [31:0] random_state = 32'h1;
@@ -248,6 +251,7 @@ module tauranga_dre_tb;
     pixels = 0;
     for (int i = 0; i < expected_count; i++) begin
       if (!expected[i][26]) begin
+        pixel_line_end.push_back(expected[i][27]);
         pixels++;
       end else if (pixels != 0) begin
         frame_length.push_back(pixels);
@@ -259,52 +263,82 @@ module tauranga_dre_tb;
     end
   endtask
 
-  // Unchecked traffic ahead of a mid-run reset: 64x32 frames on both inputs
+  // Unchecked traffic ahead of each mid-run reset: a 128x64 frame of two
+  // bands and a 64x32 frame on both inputs. The transfer counts at which a
+  // band, an analysis frame and an equalization frame end are kept, so that
+  // a reset can be aimed just behind them.
+  int pre_band_end [$];
+  int pre_equ_end [$];
+
   task automatic build_reset_traffic();
     logic [7:0]  addresses [7];
     logic [15:0] values [7];
     logic [1:0]  streams [2];
+    int          widths [2];
+    int          heights [2];
     logic [15:0] idle;
     logic [31:0] data;
     int          count;
-    int          config_beats;
+    int          beats_per_line;
+    int          frame_beats;
+    int          gates [2];
 
     // Calls of next_random() get statements of their own, so that every
     // simulator draws them in the same order.
+    widths  = '{128, 64};
+    heights = '{64, 32};
     addresses = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h41, 8'h81, 8'hc0};
-    values[0] = 16'd64;
-    values[1] = 16'd32;
+    values[0] = 16'(widths[0]);
+    values[1] = 16'(heights[0]);
     values[2] = 16'(random_below(8));
     values[3] = 16'(random_below(4));
     for (int i = 4; i < 7; i++) begin
       values[i] = 16'(next_random());
     end
-    config_beats = 7;
     count = 0;
-    for (int i = 0; i < config_beats; i++) begin
-      ana_beats[count] = {16'h0, 10'h0, 2'b00, i == config_beats - 1, 2'b10, 1'b0, 8'h00, addresses[i], values[i]};
-      count++;
-    end
     for (int frame = 0; frame < 2; frame++) begin
-      streams[frame] = 2'(random_below(4));
-      for (int beat = 0; beat < 1024; beat++) begin
-        idle = random_below(16) == 0 ? 16'(random_below(4)) : 16'h0;
-        data = next_random();
-        ana_beats[count] = {idle, 10'h0, streams[frame], beat % 32 == 31, 1'b0, beat == 0, 1'b0, data};
+      // frame size ahead of each frame
+      if (frame == 0) begin
+        for (int i = 0; i < 7; i++) begin
+          ana_beats[count] = {16'h0, 10'h0, 2'b00, i == 6, 2'b10, 1'b0, 8'h00, addresses[i], values[i]};
+          count++;
+        end
+      end else begin
+        ana_beats[count] = {16'h0, 10'h0, 2'b00, 1'b0, 2'b10, 1'b0, 8'h00, 8'h00, 16'(widths[frame])};
+        count++;
+        ana_beats[count] = {16'h0, 10'h0, 2'b00, 1'b1, 2'b10, 1'b0, 8'h00, 8'h01, 16'(heights[frame])};
         count++;
       end
+
+      streams[frame]  = 2'(random_below(4));
+      beats_per_line = widths[frame] / 2;
+      frame_beats    = beats_per_line * heights[frame];
+      for (int beat = 0; beat < frame_beats; beat++) begin
+        idle = random_below(16) == 0 ? 16'(random_below(4)) : 16'h0;
+        data = next_random();
+        ana_beats[count] = {idle, 10'h0, streams[frame], beat % beats_per_line == beats_per_line - 1, 1'b0, beat == 0, 1'b0,
+                            data};
+        count++;
+        if ((beat + 1) % (32 * beats_per_line) == 0) begin
+          pre_band_end.push_back(count);
+        end
+      end
+      gates[frame] = count;
     end
     pre_ana_count = count;
 
     count = 0;
     for (int frame = 0; frame < 2; frame++) begin
-      for (int beat = 0; beat < 1024; beat++) begin
+      beats_per_line = widths[frame] / 2;
+      frame_beats    = beats_per_line * heights[frame];
+      for (int beat = 0; beat < frame_beats; beat++) begin
         idle = random_below(16) == 0 ? 16'(random_below(4)) : 16'h0;
         data = next_random();
-        equ_beats[count] = {24'(config_beats + 1024 * (frame + 1)), idle, 18'h0, streams[frame], beat % 32 == 31, 1'b0,
-                            beat == 0, 1'b0, data};
+        equ_beats[count] = {24'(beat == 0 ? gates[frame] : 0), idle, 18'h0, streams[frame],
+                            beat % beats_per_line == beats_per_line - 1, 1'b0, beat == 0, 1'b0, data};
         count++;
       end
+      pre_equ_end.push_back(count);
     end
     pre_equ_count = count;
   endtask
@@ -315,8 +349,9 @@ module tauranga_dre_tb;
   // run state
   bit setup_done  = 1'b0;
   bit finished    = 1'b0;
-  int reset_beats = NEVER;
-  int reset_delay = 0;
+  int reset_kind [MID_RESETS];
+  int reset_mark [MID_RESETS];
+  int reset_delay [MID_RESETS];
   int cycle_limit = NEVER;
   int cycle       = 0;
 
@@ -361,6 +396,7 @@ module tauranga_dre_tb;
   int     accept_cycle  [INPUT_DEPTH];
   int     accept_stalls [INPUT_DEPTH];
   int     reference_latency = -1;
+  int     ready_due         = NEVER;
   int     largest_latency   = -1;
   int     unstalled_beats   = 0;
   int     ana_pixel_beats   = 0;
@@ -373,6 +409,7 @@ module tauranga_dre_tb;
   int     done_cycle        = NEVER;
   bit     late_valid        = 1'b0;
   logic   previous_valid    = 1'b0;
+  bit     output_hold       = 1'b0;
   logic   previous_ready    = 1'b0;
   logic [28:0] previous_payload;
 
@@ -384,6 +421,7 @@ module tauranga_dre_tb;
     equ_frame         = 0;
     equ_remaining     = 0;
     reference_latency = -1;
+    ready_due         = NEVER;
     largest_latency   = -1;
     unstalled_beats   = 0;
     ana_pixel_beats   = 0;
@@ -432,7 +470,8 @@ module tauranga_dre_tb;
       $display("ERROR: +reset=%s is not mid", reset_mode);
       setup_errors++;
     end
-    mid_reset = reset_mode == "mid";
+    mid_reset  = reset_mode == "mid";
+    mid_resets = mid_reset ? MID_RESETS : 0;
     random_state = 32'(seed) * 32'h9e37_79b9 ^ 32'h2545_f491;
     if (random_state == 0) begin
       random_state = 32'h1;
@@ -450,29 +489,63 @@ module tauranga_dre_tb;
     end
   end
 
+  // Resets of three kinds, in an order that follows the seed: after a random
+  // beat, behind the last beat of a band, and behind the last beat of an
+  // equalization frame while its trailer is on its way out. The band kind
+  // comes twice, once while the pyramid sends the coarse row and the box
+  // filter runs, and once anywhere up to the end of the fold.
+  task automatic plan_resets();
+    bit band_early;
+    band_early = 1'b1;
+    for (int r = 0; r < MID_RESETS; r++) begin
+      reset_kind[r] = r == 3 ? 1 : (seed + r) % 3;
+      case (reset_kind[r])
+        0: begin
+          reset_mark[r]  = random_below(pre_ana_count + pre_equ_count);
+          reset_delay[r] = random_below(64);
+        end
+        1: begin
+          reset_mark[r]  = pre_band_end[random_below(pre_band_end.size())];
+          reset_delay[r] = band_early ? 16 + random_below(64) : random_below(400);
+          band_early     = 1'b0;
+        end
+        default: begin
+          reset_mark[r]  = pre_equ_end[random_below(pre_equ_end.size())];
+          reset_delay[r] = random_below(40);
+        end
+      endcase
+    end
+  endtask
+
   task automatic run_case();
     find_frame_lengths();
     if (mid_reset) begin
       build_reset_traffic();
-      reset_beats = random_below(pre_ana_count + pre_equ_count);
-      reset_delay = random_below(64);
+      plan_resets();
     end
-    cycle_limit = 100000 + 8 * (ana_count + equ_count + expected_count) + 32'(idle_total) + (mid_reset ? 10000 : 0);
+    cycle_limit = 100000 + 8 * (ana_count + equ_count + expected_count) + 32'(idle_total) + mid_resets * 40000;
     $display("vectors: %0d analysis beats, %0d equalization beats, %0d output beats in %0d frames; ready %s, seed %0d, reset %s, period %0.3f ns",
              ana_count, equ_count, expected_count, frame_length.size(), ready_mode, seed, reset_mode, period_ns);
     setup_done = 1'b1;
 
-    // reset from time 0, then a reset of the minimum length in mid-traffic
+    // reset from time 0, then resets of the minimum length in mid-traffic
     repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
-    if (mid_reset) begin
-      wait (ana_transfers + equ_transfers >= reset_beats);
-      repeat (reset_delay) @(posedge clk);
+    for (int r = 0; r < mid_resets; r++) begin
+      // the sources restart their transfer counts at the first edge after the release
+      repeat (2) @(posedge clk);
+      case (reset_kind[r])
+        0: wait (ana_transfers + equ_transfers >= reset_mark[r]);
+        1: wait (ana_transfers >= reset_mark[r]);
+        default: wait (equ_transfers >= reset_mark[r]);
+      endcase
+      repeat (reset_delay[r]) @(posedge clk);
       @(negedge clk);
       rst_n = 1'b0;
-      $display("reset in mid-traffic from cycle %0d, after %0d of %0d s_ana beats and %0d of %0d s_equ beats", cycle,
-               ana_transfers, pre_ana_count, equ_transfers, pre_equ_count);
+      $display("reset %0d in mid-traffic from cycle %0d, %0d cycles after %s, after %0d of %0d s_ana beats and %0d of %0d s_equ beats",
+               r + 1, cycle, reset_delay[r], reset_kind[r] == 0 ? "a random beat" : (reset_kind[r] == 1 ? "the end of a band" :
+               "the end of an equalization frame"), ana_transfers, pre_ana_count, equ_transfers, pre_equ_count);
       repeat (RESET_CYCLES) @(posedge clk);
       @(negedge clk);
       rst_n = 1'b1;
@@ -493,16 +566,16 @@ module tauranga_dre_tb;
         first_acted = window_start;
       end
       stop_sources();
-      if (mid_reset && resets_seen == 2) begin
+      if (mid_reset && resets_seen == mid_resets + 1) begin
         clear_statistics();
       end
     end
     if (rst_n && rst_was_low) begin
       window_end = cycle + RESET_EDGE - 2 + CLEAR_CYCLES;
-      start_sources(mid_reset && resets_seen == 1);
+      start_sources(resets_seen <= mid_resets);
     end
     rst_was_low = !rst_n;
-    if (resets_seen == (mid_reset ? 2 : 1) && cycle == window_start) begin
+    if (resets_seen == mid_resets + 1 && cycle == window_start) begin
       checking = 1'b1;
     end
 
@@ -618,6 +691,7 @@ module tauranga_dre_tb;
       equ_frame++;
     end
     if (equ_remaining != 0) begin
+      ready_due = pixel_line_end[live_count] ? NEVER : cycle + 1;
       accept_cycle[live_count]  = cycle;
       accept_stalls[live_count] = stalls_before;
       live_count++;
@@ -796,6 +870,19 @@ module tauranga_dre_tb;
       previous_ready   = m_out_tready;
       previous_payload = payload;
 
+      // After an output stall, s_equ_tready stays low until the FIFO and the
+      // output register are empty. The register is fed from the FIFO before
+      // anything else, so both are empty once m_out_tvalid has fallen.
+      if (!settling && output_hold) begin
+        assert (s_equ_tready === 1'b0) else begin
+          protocol_errors++;
+          if (protocol_errors <= REPORT_LIMIT) begin
+            $display("ERROR: cycle %0d: s_equ_tready high after an output stall, before m_out_tvalid fell", cycle);
+          end
+        end
+      end
+      output_hold = !settling && m_out_tvalid === 1'b1 && (!m_out_tready || output_hold);
+
       ana_fire = sources_running && s_ana_tvalid && s_ana_tready === 1'b1;
       equ_fire = sources_running && s_equ_tvalid && s_equ_tready === 1'b1;
       if (ana_fire || equ_fire || (m_out_tvalid === 1'b1 && m_out_tready) || idle_counting) begin
@@ -813,6 +900,19 @@ module tauranga_dre_tb;
           ana_last_transfer = cycle;
           if (!s_ana_tuser[1]) begin
             ana_pixel_beats++;
+          end
+        end
+
+        // Inside a line, with no output stall so far, every beat is taken
+        // in the cycle after the one before it. Only a line end, a frame
+        // end or an output stall may hold s_equ_tready low.
+        if (cycle == ready_due && stall_count == 0 && !settling) begin
+          assert (s_equ_tready === 1'b1) else begin
+            protocol_errors++;
+            if (protocol_errors <= REPORT_LIMIT) begin
+              $display("ERROR: cycle %0d: s_equ_tready low inside a line after pixel beat %0d, with no output stall", cycle,
+                       live_count - 1);
+            end
           end
         end
 
