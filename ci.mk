@@ -6,7 +6,7 @@ CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-model ci-cases ci-function ci-early
 
-ci: ci-model ci-cases ci-function ci-flow equiv ci-early scan-shift check-vt
+ci: ci-model ci-cases ci-function ci-flow equiv ci-early scan-shift check-vt fourstate fourstate-netlist
 	@echo "ci: every step passed"
 
 ci-model:
