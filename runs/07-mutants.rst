@@ -41,7 +41,7 @@ after a band, at the box filter, and after an equalization frame's last beat.
 
    * - Figure
      - Before
-     - After (commit 1e77ee4)
+     - After (commit 670003f)
    * - Mutants caught, default draw
      - 27 of 30, control 17 of 20
      - 28 of 30, control 18 of 20
