@@ -603,7 +603,16 @@ scan swap (each of 13,397 flops at the area of its scan version), and
 with the long side on the south edge, and with the height a multiple of
 2.16 um so that rows and the SRAM pins stay on the track grid, the core is
 254.88 x 127.44 um (54.3%). A margin of 2.16 um for the power rings gives a
-die of 259.20 x 131.76 um, 34,152 um2. The outline is fixed at RTL freeze.
+die of 259.20 x 131.76 um, 34,152 um2.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2ef4fc2, its last change, which set
+``NUM_SEGMENTS`` to 31. Derived once more from the synthesis of that RTL, the
+outline is the one above, and the floorplan script now uses it as a fixed
+number. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test.
 
 The south strip below 25.92 um holds no SRAM, for the stream registers and
 the output FIFO. Channels between SRAM pairs are 18.36 um wide, against

@@ -11,6 +11,11 @@ from pathlib import Path
 TARGET_UTILIZATION = 0.54
 ASPECT = 2.0
 
+# Outline fixed at RTL freeze, from the synthesis at NUM_SEGMENTS = 31
+# (7,311.6 um2 of cells, 976.6 um2 of scan allowance, 9,349.8 um2 of SRAMs).
+# The script still derives the outline from the netlist and prints both.
+FROZEN_CORE = (254.88, 127.44)
+
 # The core height is a multiple of 2.16 um, the least common multiple of the
 # row pair (0.54 um, one M1/M2 rail period) and the M4 track pitch (0.048 um).
 # Every macro height is a multiple of 0.048 um, so macros flush with the north
@@ -123,8 +128,10 @@ def plan(netlist, lefs):
     macro_area = sum(sizes[m][0] * sizes[m][1] for _, m, _ in MACROS)
 
     core_area = (cell_area + scan_allowance + macro_area) / TARGET_UTILIZATION
-    height = snap(math.sqrt(core_area / ASPECT), GRID)
-    width = round(ASPECT * height, 4)
+    derived_height = snap(math.sqrt(core_area / ASPECT), GRID)
+    derived_width = round(ASPECT * derived_height, 4)
+    print(f"derived core {derived_width} x {derived_height} um, frozen core {FROZEN_CORE[0]} x {FROZEN_CORE[1]} um")
+    width, height = FROZEN_CORE
     utilization = (cell_area + scan_allowance + macro_area) / (width * height)
 
     # north row, west to east: pyramid pair, recursive histogram, box filter,
