@@ -30,6 +30,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# options of the router's own tree builder
+CTS_OPTIONS_TCL := tools/cts_options.tcl
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) \
@@ -39,7 +42,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
 	OPENROAD_EXE=$(OPENROAD_EXE) \
 	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(DONT_USE)'
+	DONT_USE_CELLS='$(DONT_USE)' \
+	CTS_OPTIONS_TCL=$(abspath $(CTS_OPTIONS_TCL))
 
 LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach sram,fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(sram).lef)
@@ -47,21 +51,32 @@ LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.
 # Each stage runs again only when the content of its inputs changes. The
 # stamp of its inputs is rewritten only when their hashes differ, and it
 # holds the stamp of the stage before, the settings and the router's version.
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) $(FUNC_SDC) flow/config.mk flow/floorplan.py \
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) $(FUNC_SDC) flow/floorplan.py \
 	flow/pin_plan.txt flow/pre_floorplan.tcl flow/dont_use.tcl flow/scan_swap.tcl \
 	flow/macro_place.tcl flow/place_pins.tcl flow/pdn.tcl flow/check_grid.tcl flow/check_supplies.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan.inputs flow/scan_stitch.tcl flow/place_report.tcl flow/check_constraints.tcl
-CTS_INPUTS := $(STAMPS)/place.inputs flow/post_cts.tcl
-ROUTE_INPUTS := $(STAMPS)/cts.inputs
-FINISH_INPUTS := $(STAMPS)/route.inputs flow/layer_rc.tcl
+CTS_INPUTS := $(STAMPS)/place.inputs flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl \
+	flow/stage_report.tcl $(CTS_OPTIONS_TCL)
+GRT_INPUTS := $(STAMPS)/cts.inputs flow/pre_global_route.tcl flow/post_global_route.tcl
+ROUTE_INPUTS := $(STAMPS)/grt.inputs
+FINISH_INPUTS := $(STAMPS)/route.inputs flow/layer_rc.tcl flow/post_final_report.tcl
+VIEWS_INPUTS := $(STAMPS)/finish.inputs $(FUNC_SDC) flow/views.tcl
+
+# A stage hashes only its own section of the settings, from its heading in
+# flow/config.mk to the next stage's, so that a later stage's setting does
+# not start the earlier stages again.
+settings = sed -n '/^\# $(1)/,/^\# $(2)/p' flow/config.mk
+settings_before = sed '/^\# $(1)/,$$d' flow/config.mk
+settings_from = sed -n '/^\# $(1)/,$$p' flow/config.mk
 
 define hash_inputs
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo "$(NUM_CORES) $(DONT_USE) $(FLOW_HOME)"; $(OPENROAD_EXE) -version; } > $@.new
+	@{ sha256sum $(1); $(2) | sha256sum; echo "$(NUM_CORES) $(DONT_USE) $(FLOW_HOME)"; \
+	  $(OPENROAD_EXE) -version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route finish ci-flow check-floorplan check-floorplan-bad early clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route finish views ci-flow check-floorplan check-floorplan-bad early clean-flow FORCE
 
 all: place
 
@@ -69,7 +84,7 @@ synth: $(SYNTH_NETLIST)
 
 # floorplan
 $(STAMPS)/floorplan.inputs: $(SYNTH_NETLIST) FORCE
-	$(call hash_inputs,$(FLOORPLAN_INPUTS))
+	$(call hash_inputs,$(FLOORPLAN_INPUTS),$(call settings_before,clock tree))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(LEFS)) --out $(FLOORPLAN_DIR)
@@ -83,7 +98,7 @@ floorplan: $(STAMPS)/floorplan.done
 
 # placement, and timing repair after it
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
-	$(call hash_inputs,$(PLACE_INPUTS))
+	$(call hash_inputs,$(PLACE_INPUTS),true)
 
 $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	$(ORFS) do-place do-3_6_place_repair_timing
@@ -95,33 +110,78 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 
 place: $(STAMPS)/place.done
 
-# clock tree, routing and the final views
+# clock tree, with the SRAM clocks hung on it and timing repaired after it
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
-	$(call hash_inputs,$(CTS_INPUTS))
+	$(call hash_inputs,$(CTS_INPUTS),$(call settings,clock tree,global routing))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts
+	mkdir -p $(BUILD)/cts
+	cp $(REPORTS)/4_clock.txt $(REPORTS)/4_cts_summary.txt $(BUILD)/cts/
 	touch $@
 
 cts: $(STAMPS)/cts.done
 
-$(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
-	$(call hash_inputs,$(ROUTE_INPUTS))
+# global routing, judged on its own before the detailed route
+$(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
+	$(call hash_inputs,$(GRT_INPUTS),$(call settings,global routing,detailed routing))
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.inputs
+	$(ORFS) do-5_1_grt
+	mkdir -p $(BUILD)/grt
+	cp $(REPORTS)/5_grt_summary.txt $(BUILD)/grt/
+	touch $@
+
+grt: $(STAMPS)/grt.done
+
+# detailed routing and fill cells
+$(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS),$(call settings,detailed routing,finish))
 
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 route: $(STAMPS)/route.done
 
+# final database, DEF, netlist and SPEF, then the GDS with the SRAMs as
+# black boxes
 $(STAMPS)/finish.inputs: $(STAMPS)/route.done FORCE
-	$(call hash_inputs,$(FINISH_INPUTS))
+	$(call hash_inputs,$(FINISH_INPUTS),$(call settings_from,finish))
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
 	$(ORFS) do-finish
+	$(ORFS) do-gds
+	mkdir -p $(BUILD)/finish
+	cp $(REPORTS)/6_final_summary.txt $(REPORTS)/6_clock.txt $(BUILD)/finish/
 	touch $@
 
 finish: $(STAMPS)/finish.done
+
+# hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC
+# Each Liberty model is written in a session with only its own corner
+# loaded, from the functional SDC without its driving cells, since those
+# would count into every arc of the model.
+VIEWS := $(BUILD)/views
+VIEWS_SDC := $(VIEWS)/$(TOP)_views.sdc
+
+$(STAMPS)/views.inputs: $(STAMPS)/finish.done FORCE
+	$(call hash_inputs,$(VIEWS_INPUTS),true)
+
+$(STAMPS)/views.done: $(STAMPS)/views.inputs
+	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_SDC)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=slow VIEW_SDC=$(abspath $(VIEWS_SDC)) \
+	  VIEW_DIR=$(abspath $(VIEWS)) RUN_LOG_NAME_STEM=7_views_slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=fast VIEW_SDC=$(abspath $(VIEWS_SDC)) \
+	  VIEW_DIR=$(abspath $(VIEWS)) RUN_LOG_NAME_STEM=7_views_fast
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(TOP).sdc
+	touch $@
+
+views: $(STAMPS)/views.done
 
 # checks of the placed design
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config flow/config.mk --pin-plan flow/pin_plan.txt \
@@ -144,6 +204,6 @@ early: place
 ci-flow: place check-floorplan check-floorplan-bad
 
 clean-flow:
-	rm -rf $(STAMPS) $(FLOORPLAN_DIR) $(ORFS_WORK) $(BUILD)/place
+	rm -rf $(STAMPS) $(FLOORPLAN_DIR) $(ORFS_WORK) $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/finish $(VIEWS)
 
 include ci.mk

@@ -51,10 +51,31 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export TNS_END_PERCENT = 100
 
-# clock tree: port budgets follow the tree, so timing is repaired only after
-# the SDC is read again with the tree built
+# clock tree
+# Port budgets follow the tree, so timing is repaired only after the SDC is
+# read again with the tree built. The tree is LVT, as the flops are.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
-# final report: M8 and M9 carry no resistance in the platform
+# Hold is repaired 10 ps past the SDC's uncertainty at the fast corner, at
+# the tree and again at global route. Detailed routing took up to 4 ps of
+# it, and sign-off read 1.5 ps less than the flow. At 15 ps the scan hops
+# from QN to SI alone took 4,000 buffers.
+export HOLD_SLACK_MARGIN = 10
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
+# detailed routing
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# finish
+# M8 and M9 carry no resistance in the platform. The SRAMs are the kit's
+# abstract macros and have no layout.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final_report.tcl
+export GDS_ALLOW_EMPTY = fake.*
+

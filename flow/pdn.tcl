@@ -16,6 +16,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
+# M7 carries a strap of each net every 5.4 um, so that M6 reaches the mesh
+# through single via layers. A via stack from M5 straight to M8 leaves M6
+# pads taller than M6's 640 nm limit and M7 pads too narrow to enclose V7.
+# With M7 straps every 10.8 um, sign-off's drop fed at bumps reached 2.9%.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.078
+
 # The mesh is reserved for power: a strap of each net every 10.8 um on both
 # layers, the two nets interleaved.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.6
@@ -27,7 +33,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Default via arrays from M6 upwards break the V6 spacing rule, and those
 # between M8 and M9 the wide-metal rule, so their cut pitches are set here.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: the core straps run over them, since they block only M1 to M4, and
