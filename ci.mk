@@ -26,8 +26,8 @@ ci-early: place
 
 # layout picture of the README (a generated file, committed)
 .PHONY: picture
-picture: place
-	$(PYTHON_EXE) flow/picture.py $(BUILD)/place/tauranga_dre.def doc/images/placed.png
+picture: finish
+	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_final.def doc/images/layout.png
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation and Vt mix of a layout
@@ -50,3 +50,23 @@ FINAL_DEF := $(RESULTS)/6_final.def
 
 check-vt: place
 	$(PYTHON) flow/check_vt.py $(BUILD)/place/tauranga_dre.def $(wildcard $(FINAL_DEF))
+
+# ---------------------------------------------------------------------------
+# Whole sign-off: every stage from the RTL to the views, sign-off's command, and the project's own checks
+
+SIGNOFF_DIR := $(BUILD)/signoff/tauranga_dre
+FINAL_NETLIST := $(BUILD)/views/tauranga_dre.v
+
+.PHONY: check-clock signoff
+
+check-clock: finish
+	$(PYTHON) flow/check_clock.py $(BUILD)/finish/6_clock.txt
+
+# Each step runs even when an earlier one fails, and the target fails if any did.
+signoff: views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-vt check-clock || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory fourstate fourstate-netlist || status=1; \
+	exit $$status
