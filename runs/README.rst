@@ -94,3 +94,27 @@ not give.
      - 8,584
      - 48,349
      - 3.7%
+   * - 8 `first whole sign-off <08-signoff.rst>`_
+     - working copy of the flow after 46c068b (layout 1)
+     - 31
+     - GDS, whole sign-off FAIL
+     - +29.2
+     - 0
+     - +3.9
+     - 0
+     - 590
+     - 8,890
+     - 51,691
+     - 2.6%
+   * - 9 `whole sign-off <08-signoff.rst>`_
+     - db2b662
+     - 31
+     - GDS, SIGNOFF PASS
+     - +32.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 8,990
+     - 52,924
+     - 3.1%
