@@ -41,7 +41,8 @@ covers it.
      - high
      - A valid flag per stream, cleared by reset, makes the first fold load
        directly. The window is the full range until then.
-     - ``reset`` with ``reset=mid``; gate-level runs from random states and
+     - ``reset`` with ``reset=mid`` (four minimum-length resets a run);
+       gate-level runs from random states and
        all ones
    * - R5
      - Stacked SRAMs needed 176 um of the 125 um west edge.
