@@ -96,3 +96,13 @@ check, and the four-state simulation on the RTL and the synthesized netlist.
 The SRAM timing, power and drop rest on the SRAMs' typical-only views with a
 10% derate, so they are estimates. Hold at FF has 4 ps of margin; most of the
 3,900 hold buffers sit on the scan hops from QN to SI.
+
+make signoff on a clean clone of commit 9b35ebf (build/ a plain folder, no
+results from earlier runs) rebuilt every stage and reproduced the result::
+
+    SIGNOFF PASS tauranga_dre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Record passed there too, since the figures lie within 2% of runs/signoff.csv,
+and every own check of the target passed (floorplan, Vt, clock, scan shift on
+the routed netlist, four-state on RTL and netlist). CI (.ci/run) on the same
+commit passed as well.
