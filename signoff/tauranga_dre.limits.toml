@@ -78,3 +78,9 @@ min = 1950
 [[goal]]
 figure = "bench_equ_latency_cycles"
 max = 18
+
+# outline fixed at RTL freeze: die 259.20 x 131.76 um
+[[goal]]
+figure = "die_area_um2"
+min = 34151
+max = 34153
