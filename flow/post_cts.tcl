@@ -158,6 +158,9 @@ dict for {inst pins} $sram_pins {
     [$inst getName] [$tap getName] $arrival [expr {$arrival - $target}] $length]
 }
 
+# scan chains along the built tree, ahead of hold repair
+source $::env(FLOW_DIR)/scan_order.tcl
+
 # timing repair against the port budgets of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)

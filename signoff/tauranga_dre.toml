@@ -2,10 +2,14 @@
 include = "signoff/tauranga_dre.limits.toml"
 design = "design.json"
 
+# -D layout=FOLDER judges another layout of the same netlist
+[vars]
+layout = "build/flow/results/asap7/tauranga_dre/base"
+
 [files]
 synth = "build/synth/tauranga_dre.v"
-def = "build/flow/results/asap7/tauranga_dre/base/6_final.def"
-gds = "build/flow/results/asap7/tauranga_dre/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # functional mode first: it is the main mode
 [[mode]]
