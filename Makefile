@@ -59,8 +59,9 @@ CTS_INPUTS := $(STAMPS)/place.inputs flow/pre_cts.tcl flow/post_cts.tcl flow/sca
 	flow/stage_report.tcl $(CTS_OPTIONS_TCL)
 GRT_INPUTS := $(STAMPS)/cts.inputs flow/pre_global_route.tcl flow/post_global_route.tcl
 ROUTE_INPUTS := $(STAMPS)/grt.inputs
-FINISH_INPUTS := $(STAMPS)/route.inputs flow/layer_rc.tcl flow/post_final_report.tcl
-VIEWS_INPUTS := $(STAMPS)/finish.inputs $(FUNC_SDC) flow/views.tcl
+FINISH_INPUTS := $(STAMPS)/eco.inputs flow/layer_rc.tcl flow/post_final_report.tcl
+VIEWS_INPUTS := $(STAMPS)/finish.inputs $(FUNC_SDC) constraints/shift.sdc /opt/signoff/sdc.tcl flow/views.tcl \
+	flow/view_reference.tcl flow/resolve_sdc.tcl
 
 # A stage hashes only its own section of the settings, from its heading in
 # flow/config.mk to the next stage's, so that a later stage's setting does
@@ -136,13 +137,38 @@ grt: $(STAMPS)/grt.done
 
 # detailed routing and fill cells
 $(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
-	$(call hash_inputs,$(ROUTE_INPUTS),$(call settings,detailed routing,finish))
+	$(call hash_inputs,$(ROUTE_INPUTS),$(call settings,detailed routing,post-route ECO))
 
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 route: $(STAMPS)/route.done
+
+# post-route ECO: setup, hold, slew, capacitance and fanout repaired on the
+# extracted layout, and the touched nets routed again. It reads the routed
+# and filled database and writes the one that finish reads.
+ECO_OPTIONS_TCL := tools/eco_options.tcl
+ECO_INPUTS := $(STAMPS)/route.inputs flow/eco.tcl flow/dont_use.tcl $(ECO_OPTIONS_TCL)
+
+$(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
+	$(call hash_inputs,$(ECO_INPUTS),$(call settings,post-route ECO,finish))
+
+# The route stage writes 5_route.odb afresh whenever it runs, so the ECO
+# follows every run of it, not only a change of its inputs.
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs $(STAMPS)/route.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_OPTIONS_TCL=$(abspath $(ECO_OPTIONS_TCL)) \
+	  RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	mkdir -p $(BUILD)/eco
+	cp $(REPORTS)/5_4_eco_summary.txt $(BUILD)/eco/summary.txt
+	touch $@
+
+# finish starts from the ECO's database
+$(STAMPS)/finish.inputs: $(STAMPS)/eco.done
+
+.PHONY: eco
+eco: $(STAMPS)/eco.done
 
 # final database, DEF, netlist and SPEF, then the GDS with the SRAMs as
 # black boxes
@@ -158,27 +184,43 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
 
 finish: $(STAMPS)/finish.done
 
-# hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC
+# hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF, and the SDC of
+# each mode
 # Each Liberty model is written in a session with only its own corner
 # loaded, from the functional SDC without its driving cells, since those
-# would count into every arc of the model.
+# would count into every arc of the model. The mode SDCs count the port
+# budgets from a register's clock arrival that the sign-off helper picks
+# with the tree built. Sessions of one corner each find that register and
+# its arrival, and the views get the mode SDCs with those arrivals turned
+# into numbers.
 VIEWS := $(BUILD)/views
-VIEWS_SDC := $(VIEWS)/$(TOP)_views.sdc
+VIEW_MODES := func shift
+LIBERTY_SDC := $(RESULTS)/7_views_undriven.sdc
+TCLSH ?= tclsh
 
 $(STAMPS)/views.inputs: $(STAMPS)/finish.done FORCE
 	$(call hash_inputs,$(VIEWS_INPUTS),true)
 
 $(STAMPS)/views.done: $(STAMPS)/views.inputs
+	rm -rf $(VIEWS) $(RESULTS)/7_reference_*.txt
 	mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_SDC)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=slow VIEW_SDC=$(abspath $(VIEWS_SDC)) \
-	  VIEW_DIR=$(abspath $(VIEWS)) RUN_LOG_NAME_STEM=7_views_slow
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=fast VIEW_SDC=$(abspath $(VIEWS_SDC)) \
-	  VIEW_DIR=$(abspath $(VIEWS)) RUN_LOG_NAME_STEM=7_views_fast
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(LIBERTY_SDC)
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$$corner VIEW_SDC=$(LIBERTY_SDC) \
+	    VIEW_DIR=$(abspath $(VIEWS)) RUN_LOG_NAME_STEM=7_views_$$corner; \
+	  for mode in $(VIEW_MODES); do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/view_reference.tcl CORNERS=$$corner \
+	      VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc VIEW_REFERENCE=$(RESULTS)/7_reference_$${mode}_$$corner.txt \
+	      RUN_LOG_NAME_STEM=7_reference_$${mode}_$$corner; \
+	  done; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  $(TCLSH) flow/resolve_sdc.tcl constraints/$$mode.sdc $(RESULTS)/7_reference_$${mode}_slow.txt \
+	    $(RESULTS)/7_reference_$${mode}_fast.txt $(VIEWS)/$(TOP)_$$mode.sdc; \
+	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(TOP).sdc
 	touch $@
 
 views: $(STAMPS)/views.done
@@ -204,6 +246,7 @@ early: place
 ci-flow: place check-floorplan check-floorplan-bad
 
 clean-flow:
-	rm -rf $(STAMPS) $(FLOORPLAN_DIR) $(ORFS_WORK) $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/finish $(VIEWS)
+	rm -rf $(STAMPS) $(FLOORPLAN_DIR) $(ORFS_WORK) $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/eco $(BUILD)/finish \
+	  $(BUILD)/paths $(VIEWS)
 
 include ci.mk

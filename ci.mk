@@ -67,6 +67,67 @@ signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-vt check-clock || status=1; \
+	$(MAKE) --no-print-directory check-views check-views-bad || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory fourstate fourstate-netlist || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Read-back of the hand-off views
+
+# The kit's Liberty of one corner, as the flow reads it, and the SRAM views
+VIEW_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(SRAM_LIBS)
+VIEW_CHECK_DIR := $(BUILD)/views_check
+PYTHON_EXE ?= $(PYTHON)
+CHECK_VIEWS = $(PYTHON_EXE) flow/check_views.py --views $(VIEWS) --top $(TOP) --def $(RESULTS)/6_final.def \
+	--pin-plan flow/pin_plan.txt --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(foreach mode,$(VIEW_MODES),--mode $(mode)=constraints/$(mode).sdc) \
+	--slow-libs $(call VIEW_CELL_LIBS,SS) --fast-libs $(call VIEW_CELL_LIBS,FF) \
+	--timer $(OPENROAD_EXE) --timer-script flow/check_views.tcl
+
+.PHONY: check-views check-views-bad
+
+# The port table goes beside the views, for the integration notes.
+check-views: views
+	$(CHECK_VIEWS) --work $(VIEW_CHECK_DIR)/views --table $(VIEWS)/$(TOP)_ports.txt
+
+# The read-back must reject a LEF with one south pin moved out of the pin
+# plan's order, and one with a pin renamed.
+check-views-bad: views
+	mkdir -p $(VIEW_CHECK_DIR)
+	awk '/^  PIN s_ana_tdata\[0\]$$/ { pin = 1 } pin && /^ +RECT / { $$0 = "        RECT  258 0 258.024 0.192 ;"; pin = 0 } { print }' \
+	  $(VIEWS)/$(TOP).lef > $(VIEW_CHECK_DIR)/moved_pin.lef
+	sed 's/^\(  \(PIN\|END\) \)s_equ_tvalid$$/\1s_equ_valid/' $(VIEWS)/$(TOP).lef > $(VIEW_CHECK_DIR)/renamed_pin.lef
+	! cmp -s $(VIEWS)/$(TOP).lef $(VIEW_CHECK_DIR)/moved_pin.lef
+	! cmp -s $(VIEWS)/$(TOP).lef $(VIEW_CHECK_DIR)/renamed_pin.lef
+	for defect in moved_pin renamed_pin; do \
+	  if $(CHECK_VIEWS) --work $(VIEW_CHECK_DIR)/$$defect --lef $(VIEW_CHECK_DIR)/$$defect.lef \
+	    > $(VIEW_CHECK_DIR)/$$defect.log; then \
+	    echo "check_views.py passed $$defect.lef"; exit 1; fi; \
+	done
+	grep -q "the south edge does not follow the pin plan's order" $(VIEW_CHECK_DIR)/moved_pin.log
+	grep -q "the pin plan names s_equ_tvalid, which the LEF lacks" $(VIEW_CHECK_DIR)/renamed_pin.log
+	echo "check_views.py rejects the moved and the renamed pin"
+
+# ---------------------------------------------------------------------------
+# Worst paths of the final layout: hold at FF in each mode, setup at SS in func, and the hold buffers by class
+
+PATHS_DIR := $(BUILD)/paths
+PATH_SPEF ?= $(RESULTS)/6_final.spef
+PATH_COUNT ?= 20
+
+.PHONY: path-report
+
+path-report: finish
+	mkdir -p $(PATHS_DIR)
+	for run in func:fast shift:fast func:slow; do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/path_report.tcl CORNERS=$$corner PATH_REPORT_DB=$(RESULTS)/6_final.odb \
+	    PATH_REPORT_SDC=$(CURDIR)/constraints/$$mode.sdc PATH_REPORT_SPEF=$(abspath $(PATH_SPEF)) \
+	    PATH_REPORT_OUT=$(abspath $(PATHS_DIR))/$${mode}_$$corner PATH_REPORT_COUNT=$(PATH_COUNT) \
+	    RUN_LOG_NAME_STEM=8_paths_$${mode}_$$corner > $(PATHS_DIR)/$${mode}_$$corner.log; \
+	done
+	cat $(PATHS_DIR)/func_fast.txt

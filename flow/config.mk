@@ -59,11 +59,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
-# Hold is repaired 10 ps past the SDC's uncertainty at the fast corner, at
-# the tree and again at global route. Detailed routing took up to 4 ps of
-# it, and sign-off read 1.5 ps less than the flow. At 15 ps the scan hops
-# from QN to SI alone took 4,000 buffers.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired 18 ps past the SDC's uncertainty at the fast corner, at
+# the tree and again at global route. Detailed routing took up to 12 ps of
+# it on the input ports, and the chip's own timing of the block is expected
+# to read 4 to 6 ps worse, so sign-off should see 10 ps. With the chains in
+# clock order this took 1,359 hold buffers, against 1,139 at 10 ps.
+export HOLD_SLACK_MARGIN = 18
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
@@ -71,6 +72,17 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
 # detailed routing
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# post-route ECO
+# Margins past the SDC's uncertainty, at either corner on the extracted
+# wires. Sign-off read hold 1 to 2 ps below the ECO's own timing, and the
+# ECO's buffers are routed after it, so 14 ps leaves sign-off above 10 ps.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 14
+
+# The ECO's route keeps to four threads whatever NUM_CORES is, so that it
+# stays within its share of a shared machine. One thread gave the same wires.
+export ECO_ROUTE_THREADS = 4
 
 # finish
 # M8 and M9 carry no resistance in the platform. The SRAMs are the kit's

@@ -1,5 +1,12 @@
 # Liberty model of one corner (the session's only one), and the abstract LEF
 
+# The models come from the functional SDC alone. One written in shift mode
+# equals it but for the rst_n arc, which shift holds at 1, and for under
+# 0.5 ps on the clock's fall: scan_en is held in both modes, and the scan
+# flops' chain checks do not depend on it. The top times shift with these.
+# Their delay arcs leave out the SDC's derates, which the top puts on the
+# cell as the hand-off SDC does.
+
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
