@@ -66,6 +66,42 @@ Order of events
 * Output beats leave in the order of their frames, and a frame's trailer
   follows its last pixel beat and precedes the next frame's first beat.
 
+Start of an equalization frame
+------------------------------
+
+The start beat of equalization frame ``m`` waits at the port until the
+background of analysis frame ``m`` is final. When that analysis frame ends
+with its last counted beat, the moment follows from its last beat on
+``s_ana``, apart from a wait of up to 7 cycles for the pyramid's coarse
+slot. The pyramid's shared SRAM serves its levels in a rotation of 8 cycles
+that every reset restarts. If the cycle that follows the third rising edge of
+``clk`` after ``rst_n`` rises is cycle 1, the coarse slots are cycles 7, 15,
+23 and every 8th cycle after. Level 5 writes the last word of a band and the
+coarse row is read back only in these slots.
+
+Let ``a`` be the cycle in which the last beat of analysis frame ``m`` is
+accepted, ``cw`` its coarse width (``W / 32``), and ``g`` the first coarse
+slot at or after cycle ``a + 14``. The last coarse sample of the frame
+reaches the box filter in cycle ``g + 4 cw + 15`` and the background is final
+40 cycles later. The start beat is accepted no earlier than cycle
+``e = g + 4 cw + 62``, which lies between ``a + 4 cw + 76`` and
+``a + 4 cw + 83``. If ``m_out_tready`` holds back no beat from the last
+transfer on ``s_equ`` before the start beat (or from the reset, when there is
+none) until the start beat is accepted, the start beat is accepted in exactly
+the latest of these cycles:
+
+* ``e``,
+* 7 cycles after the first cycle in which the start beat is valid on
+  ``s_equ``,
+* 6 cycles after the first cycle in which the last trailer beat of
+  equalization frame ``m - 1`` is valid on ``m_out``.
+
+For example, a start of a 2,048-pixel-wide frame (``cw`` = 64) that is
+already waiting, with the previous trailer gone, is accepted 332 to 339 cycles
+after the frame's last beat on ``s_ana``. A frame closed early by a start is
+finished from its complete bands by a flush, whose length depends on those
+bands, so this page gives no cycle for the start that follows it.
+
 Requests that meet
 ------------------
 

@@ -3,7 +3,8 @@
 
 Each case holds the beats offered on s_ana (ana.hex) and s_equ (equ.hex) and the beats expected on m_out (exp.hex).
 Frames are synthetic fluoroscopy scenes or directed patterns, built with a fixed seed so that the files only change
-when the generator or the model does.
+when the generator or the model does. A start beat in equ.hex also carries the coarse width of its analysis frame
+when that frame ended with its last counted beat, so that the testbench can time the start.
 """
 
 import argparse
@@ -311,14 +312,17 @@ def case_bins(rng, num_segments):
     ana.frame(rows, 0, idle=lambda index: 2 if index % 7 == 0 else 0)
     frames.append((rows, 0))
 
-    # A flat 2048x64 frame puts 2**17 counts into bin 1 of a new stream, so the
-    # next fold of that stream filters against a recursive histogram above 2**17.
-    # Only its first line is returned, and the third frame shows the window.
-    ana.config(frame_registers(2048, 64, hist_shift=2, pct_shift=1, pct_low=655, pct_high=65535))
-    rows = flat_frame(2048, 64, 0x01A7)
+    # A 2048x128 frame puts 2**17 counts into bin 2 (even pixels) and bin 1 (odd
+    # pixels) of a new stream. The next fold of that stream then filters against
+    # recursive-histogram values of 2**17 in both lanes of the fold, the even and
+    # the odd bin, which sit in lanes 2 and 1 of the histogram SRAM word. Only
+    # the first line is returned, and the third frame shows the window. The
+    # first fold puts both percentiles into bin 1, so its gain saturates.
+    ana.config(frame_registers(2048, 128, hist_shift=2, pct_shift=1, pct_low=655, pct_high=32768))
+    rows = [[0x02A7, 0x01A7] * 1024 for _ in range(128)]
     ana.frame(rows, 2)
     frames.append((rows, 2))
-    ana.config([(model.WIDTH_ADDRESS, 64), (model.HEIGHT_ADDRESS, 32)])
+    ana.config([(model.WIDTH_ADDRESS, 64), (model.HEIGHT_ADDRESS, 32), (model.PCT_HIGH_ADDRESS, 65535)])
     for _ in range(2):
         rows = scene_frame(rng, 64, 32, random_scene(rng))
         ana.frame(rows, 2)
@@ -540,6 +544,32 @@ CASES = {
 }
 
 
+# timing of equalization starts
+
+def equalize(ana_beats, equ_beats, num_segments):
+    """Output beats of the model, and the coarse width of the analysis frame behind each equalization beat that
+    starts a frame, where that analysis frame ended with its last counted beat and the start waits for it."""
+    analysis = model.AnalysisPass(num_segments)
+    for beat in ana_beats:
+        analysis.accept(beat)
+    equalization = model.EqualizationPass(analysis.slots)
+    columns = {}
+    for index, beat in enumerate(equ_beats):
+        started = equalization.started
+        equalization.accept(beat)
+        if equalization.started == started:
+            continue
+        slot = analysis.slots[started]
+        if slot.flags & model.ANA_SHORT:
+            continue
+        # the testbench finds the analysis frame's last beat through the gate
+        if beat.gate != slot.end_count:
+            raise SystemExit(f"equalization beat {index} waits for s_ana beat {beat.gate}, "
+                             f"but its analysis frame ends at beat {slot.end_count}")
+        columns[index] = slot.settings.coarse_width
+    return equalization.output, columns
+
+
 # files
 
 def ana_line(beat):
@@ -548,8 +578,8 @@ def ana_line(beat):
     return f"{word:016x}"
 
 
-def equ_line(beat):
-    word = ((beat.gate << 72) | (beat.idle << 56) | ((beat.tid & 3) << 36) | (beat.last << 35)
+def equ_line(beat, columns=0):
+    word = ((beat.gate << 72) | (beat.idle << 56) | (columns << 38) | ((beat.tid & 3) << 36) | (beat.last << 35)
             | (beat.start << 33) | beat.data)
     return f"{word:024x}"
 
@@ -586,12 +616,13 @@ def main():
     for name in arguments.cases or CASES:
         rng = random.Random(f"{SEED}-{name}")
         ana, equ = CASES[name](rng, num_segments)
-        output = model.run(ana.beats, equ.beats, num_segments)
+        output, columns = equalize(ana.beats, equ.beats, num_segments)
 
         folder = arguments.output / name
         folder.mkdir(parents=True, exist_ok=True)
         write_hex(folder / "ana.hex", [ana_line(beat) for beat in ana.beats], 16)
-        write_hex(folder / "equ.hex", [equ_line(beat) for beat in equ.beats], 24)
+        write_hex(folder / "equ.hex", [equ_line(beat, columns.get(index, 0)) for index, beat in enumerate(equ.beats)],
+                  24)
         write_hex(folder / "exp.hex", [exp_line(beat) for beat in output], 8)
         print(f"{name:10s} ana {len(ana.beats):7d}  equ {len(equ.beats):7d}  out {len(output):7d}"
               f"  (NUM_SEGMENTS {num_segments})")

@@ -4,9 +4,12 @@ Each test is small: one rounding, clamp, priority or framing rule, with inputs c
 can be followed on paper.
 """
 
+import random
+
 import pytest
 
 import dre_model as model
+import gen_cases
 from dre_model import AnalysisBeat, EqualizationBeat
 
 
@@ -295,3 +298,27 @@ def test_frame_number_wraps_at_16_bits():
     slot = model.FrameSlot(65537, 0, settings(), 0, 256, [[0, 0]], model.ANA_SHORT, 300, 0)
     words = [beat.data for beat in model.trailer_beats(slot, slot.flags, 2, 0)]
     assert words == [model.ANA_SHORT | 1, (255 << 8) | 2, 0, 256]
+
+
+# generated cases
+
+def test_bins_case_filters_both_fold_lanes_past_two_to_the_17(monkeypatch):
+    # The fold takes an even and an odd bin per cycle, so a prior with bit 17
+    # set must reach a filtering fold in an even bin and in an odd bin.
+    priors = []
+    fold = model.fold
+
+    def recording_fold(stream, even_counts, odd_counts, frame_settings):
+        if stream.valid:
+            priors.append(list(stream.histogram))
+        fold(stream, even_counts, odd_counts, frame_settings)
+
+    monkeypatch.setattr(model, "fold", recording_fold)
+    num_segments = gen_cases.rtl_num_segments()
+    ana, _ = gen_cases.case_bins(random.Random(f"{gen_cases.SEED}-bins"), num_segments)
+    priors.clear()
+    analysis = model.AnalysisPass(num_segments)
+    for beat in ana.beats:
+        analysis.accept(beat)
+    lanes = {index & 1 for histogram in priors for index, value in enumerate(histogram) if value >> 17 & 1}
+    assert lanes == {0, 1}

@@ -22,6 +22,18 @@ module tauranga_dre_tb;
   localparam int REPORT_LIMIT     = 8;
   localparam int NEVER            = 32'h7fff_ffff;
 
+  // Start of an equalization frame after its analysis frame's last beat. The
+  // pyramid's shared SRAM turns through 8 cycles, and its coarse slot is
+  // cycle 7 of each turn, counting the cycle after the third rising edge
+  // after rst_n rises as cycle 1.
+  localparam int ROTATION            = 8;
+  localparam int COARSE_SLOT         = 7;
+  localparam int COARSE_SLOT_AFTER   = 14;
+  localparam int CYCLES_PER_COLUMN   = 4;
+  localparam int START_AFTER_SLOT    = 62;
+  localparam int START_AFTER_VALID   = 7;
+  localparam int START_AFTER_TRAILER = 6;
+
   // end lines, and fill values that no legal line can hold
   localparam logic [63:0] ANA_END     = '1;
   localparam logic [95:0] EQU_END     = '1;
@@ -135,6 +147,7 @@ module tauranga_dre_tb;
   int protocol_errors = 0;
   int reset_errors    = 0;
   int unknown_errors  = 0;
+  int start_errors    = 0;
   int run_errors      = 0;
 
   function automatic bit file_exists(string path);
@@ -147,7 +160,10 @@ module tauranga_dre_tb;
     return 1'b1;
   endfunction
 
-  // vector files
+  // Vector files. An equ.hex line holds, from the top, the s_ana transfers
+  // that the beat waits for (bits 95 to 72), the idle cycles before it, and in
+  // bits 44 to 38 of a start the coarse width of its analysis frame when that
+  // frame ended with its last counted beat, which is then the beat waited for.
   task automatic load_vectors();
     string folder;
     string names [3];
@@ -205,8 +221,12 @@ module tauranga_dre_tb;
         ended = 1'b1;
       end else if (equ_beats[i] == EQU_MISSING) begin
         break;
-      end else if (equ_beats[i][55:38] != 0 || equ_beats[i][34] != 0 || equ_beats[i][32] != 0) begin
+      end else if (equ_beats[i][55:45] != 0 || equ_beats[i][34] != 0 || equ_beats[i][32] != 0) begin
         $display("ERROR: equ.hex line %0d has unused bits set: %024h", equ_count, equ_beats[i]);
+        setup_errors++;
+        ended = 1'b1;
+      end else if (equ_beats[i][44:38] > 64 || (equ_beats[i][44:38] != 0 && (!equ_beats[i][33] || equ_beats[i][95:72] == 0))) begin
+        $display("ERROR: equ.hex line %0d has a coarse width on a beat that is no gated start: %024h", equ_count, equ_beats[i]);
         setup_errors++;
         ended = 1'b1;
       end else begin
@@ -407,11 +427,20 @@ module tauranga_dre_tb;
   int     out_last_transfer = -1;
   int     last_progress     = 0;
   int     done_cycle        = NEVER;
+
   bit     late_valid        = 1'b0;
   logic   previous_valid    = 1'b0;
   bit     output_hold       = 1'b0;
   logic   previous_ready    = 1'b0;
   logic [28:0] previous_payload;
+
+  // start timing state
+  int ana_accept_cycle [INPUT_DEPTH];
+  int rotation_origin   = 0;
+  int equ_valid_cycle   = NEVER;
+  int equ_last_transfer = 0;
+  int trailer_end_cycle = -1;
+  int last_stall_cycle  = -1;
 
   task automatic clear_statistics();
     output_count      = 0;
@@ -573,6 +602,13 @@ module tauranga_dre_tb;
     if (rst_n && rst_was_low) begin
       window_end = cycle + RESET_EDGE - 2 + CLEAR_CYCLES;
       start_sources(resets_seen <= mid_resets);
+      // This is the first rising edge after rst_n rises, so the next cycle
+      // is cycle 0 of the pyramid's rotation.
+      rotation_origin   = cycle + 1;
+      equ_valid_cycle   = NEVER;
+      equ_last_transfer = cycle + 1;
+      trailer_end_cycle = -1;
+      last_stall_cycle  = -1;
     end
     rst_was_low = !rst_n;
     if (resets_seen == mid_resets + 1 && cycle == window_start) begin
@@ -699,6 +735,49 @@ module tauranga_dre_tb;
     end
   endtask
 
+  // A start beat whose analysis frame ended with its last counted beat is
+  // accepted no earlier than e = g + 4 cw + 62, with g the first coarse slot
+  // from 14 cycles after that last beat. Without an output stall since
+  // the last s_equ transfer it is accepted exactly in the latest of e, 7
+  // cycles after it became valid and 6 after the last trailer beat appeared.
+  task automatic check_start_timing();
+    int columns;
+    int last_beat;
+    int coarse_slot;
+    int earliest;
+    int expected;
+    bit stall_free;
+
+    columns = int'(equ_beats[equ_index][44:38]);
+    if (columns == 0) begin
+      return;
+    end
+    last_beat = ana_accept_cycle[equ_beats[equ_index][95:72] - 1];
+    coarse_slot = last_beat + COARSE_SLOT_AFTER;
+    while ((coarse_slot - rotation_origin) % ROTATION != COARSE_SLOT) begin
+      coarse_slot++;
+    end
+    earliest = coarse_slot + CYCLES_PER_COLUMN * columns + START_AFTER_SLOT;
+    expected = earliest;
+    if (equ_valid_cycle + START_AFTER_VALID > expected) begin
+      expected = equ_valid_cycle + START_AFTER_VALID;
+    end
+    if (trailer_end_cycle >= 0 && trailer_end_cycle + START_AFTER_TRAILER > expected) begin
+      expected = trailer_end_cycle + START_AFTER_TRAILER;
+    end
+    stall_free = last_stall_cycle < equ_last_transfer;
+
+    if (cycle < earliest || (stall_free && cycle != expected)) begin
+      start_errors++;
+      if (start_errors <= REPORT_LIMIT) begin
+        $display("ERROR: cycle %0d: start beat of equalization frame %0d accepted %0d cycles after its analysis frame's last beat in cycle %0d; expected %s (%0d coarse columns, coarse slot %0d, valid from %0d, last trailer beat in %0d)",
+                 cycle, equ_frame, cycle - last_beat, last_beat,
+                 stall_free ? $sformatf("exactly in cycle %0d", expected) : $sformatf("no earlier than cycle %0d", earliest),
+                 columns, coarse_slot, equ_valid_cycle, trailer_end_cycle);
+      end
+    end
+  endtask
+
   // one output beat transferred
   task automatic check_output(int stalls_before);
     logic [31:0] got;
@@ -805,9 +884,10 @@ module tauranga_dre_tb;
       end
     end
 
-    errors = mismatches + extra_beats + latency_errors + protocol_errors + reset_errors + unknown_errors + run_errors;
-    $display("checks: %0d mismatches, %0d extra beats, %0d latency, %0d protocol, %0d reset, %0d unknown, %0d run errors",
-             mismatches, extra_beats, latency_errors, protocol_errors, reset_errors, unknown_errors, run_errors);
+    errors = mismatches + extra_beats + latency_errors + protocol_errors + reset_errors + unknown_errors + start_errors
+           + run_errors;
+    $display("checks: %0d mismatches, %0d extra beats, %0d latency, %0d protocol, %0d reset, %0d unknown, %0d start timing, %0d run errors",
+             mismatches, extra_beats, latency_errors, protocol_errors, reset_errors, unknown_errors, start_errors, run_errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -851,6 +931,19 @@ module tauranga_dre_tb;
         end
       end
 
+      // what the start rule looks back at: the s_equ beat's first valid cycle,
+      // the last trailer beat's first cycle on m_out, and output stalls
+      if (s_equ_tvalid && equ_valid_cycle == NEVER) begin
+        equ_valid_cycle = cycle;
+      end
+      if (m_out_tvalid === 1'b1 && m_out_tuser[1] === 1'b1 && m_out_tlast === 1'b1
+          && !(previous_valid === 1'b1 && previous_ready === 1'b0)) begin
+        trailer_end_cycle = cycle;
+      end
+      if (m_out_tvalid === 1'b1 && !m_out_tready) begin
+        last_stall_cycle = cycle;
+      end
+
       // output held while stalled
       if (!settling && previous_valid === 1'b1 && previous_ready === 1'b0) begin
         assert (m_out_tvalid === 1'b1) else begin
@@ -885,6 +978,9 @@ module tauranga_dre_tb;
 
       ana_fire = sources_running && s_ana_tvalid && s_ana_tready === 1'b1;
       equ_fire = sources_running && s_equ_tvalid && s_equ_tready === 1'b1;
+      if (ana_fire) begin
+        ana_accept_cycle[ana_transfers] = cycle;
+      end
       if (ana_fire || equ_fire || (m_out_tvalid === 1'b1 && m_out_tready) || idle_counting) begin
         last_progress = cycle;
       end
@@ -922,6 +1018,7 @@ module tauranga_dre_tb;
         end
         // a transfer inside the reset window is reported above and not checked again
         if (equ_fire && !in_window) begin
+          check_start_timing();
           note_acceptance(stalls_before);
         end
         if (m_out_tvalid === 1'b1 && m_out_tready && !in_window) begin
@@ -940,6 +1037,11 @@ module tauranga_dre_tb;
         if (done_cycle != NEVER && cycle >= done_cycle + DRAIN_CYCLES) begin
           finish_run("");
         end
+      end
+
+      if (equ_fire) begin
+        equ_valid_cycle   = NEVER;
+        equ_last_transfer = cycle;
       end
 
       // watchdogs
