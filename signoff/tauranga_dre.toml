@@ -42,7 +42,7 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped after the floorplan, stitched by location after global placement and re-ordered along the clock tree once it is built"
 
 # reset pin
 [[crossing]]
