@@ -61,9 +61,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # Hold is repaired 18 ps past the SDC's uncertainty at the fast corner, at
 # the tree and again at global route. Detailed routing took up to 12 ps of
-# it on the input ports, and the chip's own timing of the block is expected
-# to read 4 to 6 ps worse, so sign-off should see 10 ps. With the chains in
-# clock order this took 1,359 hold buffers, against 1,139 at 10 ps.
+# it on the input ports, and the ECO stage repairs what falls below its own
+# margin after that. The block aims at 10 ps in sign-off, since its hold
+# reads 4 to 6 ps worse once timed inside its top. With the chains in clock
+# order 18 ps took 1,359 hold buffers, against 1,139 at 10 ps.
 export HOLD_SLACK_MARGIN = 18
 
 # global routing

@@ -118,3 +118,63 @@ not give.
      - 8,990
      - 52,924
      - 3.1%
+   * - 10 `mutants and start timing <10-mutants.rst>`__
+     - 63d58b5
+     - 31
+     - function groups only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 11, attempt 1 `chains in clock order <11-hold-closure.rst>`__
+     - da43713
+     - 31
+     - GDS, sign-off slack
+     - +23.6
+     - 0
+     - +4.4
+     - 0
+     - \-
+     - 8,781
+     - 50,117
+     - 2.9%
+   * - 11, attempt 2 `hold margin 18 ps <11-hold-closure.rst>`__
+     - flow of 875273a without the ECO stage
+     - 31
+     - GDS, sign-off slack
+     - +20.2
+     - 0
+     - +11.0
+     - 0
+     - \-
+     - 8,801
+     - 50,337
+     - 2.9%
+   * - 11, attempt 3 `ECO on run 9's layout <11-hold-closure.rst>`__
+     - ECO stage of 875273a at a 12 ps margin, layout of db2b662
+     - 31
+     - GDS, sign-off slack and layout checks
+     - +32.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - \-
+     - 53,080
+     - 3.1%
+   * - 11 `whole sign-off <11-hold-closure.rst>`__
+     - 63d58b5
+     - 31
+     - GDS, SIGNOFF PASS
+     - +20.2
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 8,801
+     - 50,337
+     - 2.9%
