@@ -15,8 +15,8 @@ to 12 bits. Both passes take two pixels per clock cycle.
 The block is hardened in ASAP7 as one flat macro, ``tauranga_dre``, at 1.0 GHz
 at the slow corner (SS, 0.63 V, 100 C). The reference model in ``model/`` is
 bit-exact with this document, and the RTL is bit-exact with the model.
-``doc/interface.rst`` gives what is seen at the ports and registers, including
-every case where two requests meet on one resource.
+The interface description gives what is seen at the ports and registers,
+including every case where two requests meet on one resource.
 
 Ports
 -----
@@ -602,8 +602,9 @@ scan swap (each of 13,397 flops at the area of its scan version), and
 9,349.8 um2 of SRAMs, at 54% utilization, give 32,481 um2 of core. At 2:1
 with the long side on the south edge, and with the height a multiple of
 2.16 um so that rows and the SRAM pins stay on the track grid, the core is
-254.88 x 127.44 um (54.3%). A margin of 2.16 um for the power rings gives a
-die of 259.20 x 131.76 um, 34,152 um2.
+254.88 x 127.44 um (54.3%). A margin of 2.16 um on every side, which keeps
+the rows and the grid's straps clear of the pins on the edge, gives a die of
+259.20 x 131.76 um, 34,152 um2. The grid has no rings (see Power grid).
 
 RTL freeze
 ----------
@@ -614,6 +615,691 @@ outline is the one above, and the floorplan script now uses it as a fixed
 number. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test.
 
-The south strip below 25.92 um holds no SRAM, for the stream registers and
-the output FIFO. Channels between SRAM pairs are 18.36 um wide, against
-16.7 um that the 128-bit pin edges need for access.
+The floorplan inside this outline is derived in `Floorplan`_.
+
+Floorplan
+---------
+
+The core holds ten SRAMs and the standard cells, 50,337 of them after the
+clock tree and repair in run 11 (commit 63d58b5), at 56.3% utilization. The
+south edge holds 110 pins. The floorplan script places the SRAMs and the pins
+from the data flow, and the router's timing-driven placer places every
+standard cell. Positions below are die coordinates in um. The core runs from
+2.16 to 257.04 across and from 2.16 to 129.60 up.
+
+SRAM placement
+^^^^^^^^^^^^^^
+
+Every SRAM has its signal pins on M4 along one edge, spread over its full
+height, and blocks only M1 to M4. It faces its logic through R0 (pins on the
+west edge) or MY (pins on the east edge) and is never turned by 90 degrees.
+The power grid and the signal routes on M5 to M7 pass over it. The position
+is the lower-left corner of the SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 16 8 16 16
+
+   * - SRAM
+     - Master
+     - Position
+     - Orient
+     - Pins face
+     - Unit
+   * - Bin counts, even pixels
+     - ``fakeregfile_128x64``
+     - 2.16, 28.08
+     - MY
+     - bins channel
+     - ``dre_hist_bin``
+   * - Bin counts, odd pixels
+     - ``fakeregfile_128x64``
+     - 28.88, 28.08
+     - R0
+     - bins channel
+     - ``dre_hist_bin``
+   * - Pyramid level 1
+     - ``fakeram_256x64``
+     - 2.16, 87.60
+     - MY
+     - pyramid channel
+     - ``dre_pyramid``
+   * - Pyramid levels 2 to 5
+     - ``fakeram_256x64``
+     - 37.24, 87.60
+     - R0
+     - pyramid channel
+     - ``dre_pyramid``
+   * - Recursive histograms
+     - ``fakeram_256x128``
+     - 72.32, 45.60
+     - R0
+     - fold channel
+     - ``dre_hist_fold``
+   * - Box-filter rows
+     - ``fakeram7_128x64``
+     - 107.40, 108.00
+     - R0
+     - box channel
+     - ``dre_boxfilter``
+   * - Background, slot 0, even rows
+     - ``fakeram_256x128``
+     - 153.44, 45.60
+     - MY
+     - slot 0 channel
+     - ``dre_boxfilter``, ``dre_interp``
+   * - Background, slot 0, odd rows
+     - ``fakeram_256x128``
+     - 188.52, 45.60
+     - R0
+     - slot 0 channel
+     - ``dre_boxfilter``, ``dre_interp``
+   * - Background, slot 1, even rows
+     - ``fakeram_256x128``
+     - 205.24, 45.60
+     - MY
+     - slot 1 channel
+     - ``dre_boxfilter``, ``dre_interp``
+   * - Background, slot 1, odd rows
+     - ``fakeram_256x128``
+     - 240.32, 45.60
+     - R0
+     - slot 1 channel
+     - ``dre_boxfilter``, ``dre_interp``
+
+The bin files are placed first. Each counts one pixel a cycle with a
+read-modify-write whose forward path must close in one cycle next to the
+macro (see `Histogram`_). They sit as a mirrored pair on the west edge just
+above the south strip, with both ``dre_hist_bin`` copies in the channel
+between their pin edges. Their pixels come from the analysis input register,
+10 to 40 um to the south-east.
+
+The two pyramid SRAMs sit side by side in the north-west corner, flush with
+the north edge, and face the pyramid logic in the channel between them.
+Stacked on the west edge with the bin files they would need 176 um of its
+127.44 um (design review, R5). The recursive-histogram SRAM follows to the
+east and faces west to the fold logic, which lies between it and the bin
+files. The box-filter SRAM comes next, also facing west. The filter's logic
+lies in front of it and in the gap up to the first background SRAM, which the
+filter writes.
+
+The four background SRAMs fill the north-east corner and end flush with the
+east edge. The even-row and odd-row SRAMs of one slot face one channel,
+because every pixel line reads a word from each of them at a time (see
+`Memories`_). The slot 0 odd and slot 1 even SRAMs stand back to back. The
+interpolation lanes lie under them, with 80% of their registers at x 153 to
+237 and y 5 to 61 in run 11.
+
+Every SRAM but the bin files is flush with the north edge. The core height is
+a multiple of 2.16 um, so their M4 pins stay on the 0.048 um track grid.
+Under the 84 um SRAMs 43.44 um of core is left for logic.
+
+Sizes across the die
+^^^^^^^^^^^^^^^^^^^^
+
+The west edge holds, from the bottom, the south strip, the bin files
+(33.6 um), a gap and the pyramid SRAMs (42.0 um). The strip and the gap share
+the rest evenly::
+
+    strip = gap = (127.44 - 33.6 - 42.0) / 2 = 25.92 um
+
+That is twelve steps of 2.16 um. The gap above the bin files takes part of
+the pyramid logic.
+
+Along the north edge, the pyramid pair, the recursive-histogram SRAM and the
+box-filter SRAM take 4 x 16.72 + 3 x 18.36 = 121.96 um from the west edge,
+with a channel before each of the last three. The background SRAMs take
+4 x 16.72 + 2 x 18.36 = 103.60 um from the east edge. That leaves
+254.88 - 121.96 - 103.60 = 29.32 um between them, which the placer fills
+with the box filter's logic and the output FIFO.
+
+Channels
+^^^^^^^^
+
+Each signal pin of an SRAM needs one vertical track in the channel in front
+of its pin edge. The vertical layers M3, M5 and M7 have pitches of 0.036,
+0.048 and 0.064 um, which give 64.2 tracks per um together. We count on half
+of them, 32 tracks per um, since the cells use M3 and the grid takes part of
+M5 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Pin edges facing it
+     - Signal pins
+     - Width needed (um)
+   * - bins
+     - both bin files
+     - 2 x 210
+     - 13.12
+   * - pyramid
+     - both pyramid SRAMs
+     - 2 x 139
+     - 8.69
+   * - fold
+     - recursive histograms
+     - 267
+     - 8.34
+   * - box
+     - box-filter rows
+     - 138
+     - 4.31
+   * - slot 0
+     - both slot 0 SRAMs
+     - 2 x 267
+     - 16.69
+   * - slot 1
+     - both slot 1 SRAMs
+     - 2 x 267
+     - 16.69
+
+All six channels are 18.36 um wide, 1.67 um more than the widest need. The
+floorplan script would put a soft placement blockage over any channel
+narrower than its pins need, and in this floorplan there is none. Global
+routing holds back a quarter of the tracks on M2 to M4 and a tenth on M5 and
+M7, but none on M6. Nets between the two background channels cross the
+abutting pair on M6, where the grid leaves only one or two tracks a gcell.
+
+Halos and blockages
+^^^^^^^^^^^^^^^^^^^
+
+Standard-cell rows end 2.16 um from the sides of every SRAM and 1.08 um from
+its top and bottom, so no cell is placed against a pin edge. The power
+grid's SRAM connection uses a halo of 0.54 um around each SRAM. There are no
+placement blockages, and no routing blockages beyond the SRAMs' own
+obstructions on M1 to M4. Placement aims at a density of 60%.
+
+The floorplan check in CI holds the placed design to these rules: every SRAM
+in R0 or MY, none within 25 um of the south edge, at least 5 um free in front
+of every pin edge, no cell inside a halo, utilization from 50% to 62%, and no
+signal above M7.
+
+Logic against the pins
+^^^^^^^^^^^^^^^^^^^^^^
+
+Only the SRAMs, pins, grid and halos are fixed. The placer put the stream
+logic of run 11 here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Registers
+     - x (um)
+     - y (um)
+     - Its pins, x (um)
+   * - ``s_ana`` input register and skid buffer
+     - 188
+     - 37 to 78
+     - 3 to 20
+     - 4.1 to 127.6
+   * - ``s_equ`` input register (pixels)
+     - 32
+     - 128 to 184
+     - 2 to 5
+     - 131.6 to 198.8
+   * - Window multipliers, both lanes
+     - 176
+     - 102 to 128
+     - 31 to 54
+     -
+   * - Output FIFO
+     - 928
+     - 119 to 150
+     - 42 to 84
+     -
+   * - Output register
+     - 30
+     - 146 to 150
+     - 44 to 57
+     - 200.6 to 255.0
+
+The input registers of both input streams sit in the south strip against
+their pins. The rest of the strip is taken by the configuration registers
+(80% of them lie at y 7 to 36) and the curve lanes, because each lane
+compares the background with every segment start of its slot.
+
+The window multipliers, the output FIFO and the output register sit north of
+the strip in the middle of the die, at y 31 to 84 and 50 to 110 um west of
+the ``m_out`` pins. Every port has a buffer of its own. The placer put the
+buffers of 18 of the 30 ``m_out`` outputs beside the output register, so
+their wires to the pins run up to 143 um. The longest output net carries
+23.0 fF (``m_out_tdata[18]``). ``m_out_tready`` runs from the east end of the
+edge to the FIFO read and the output register's load. It has the least setup
+slack of any port, 59.2 ps at SS in sign-off, against 175.7 ps for the worst
+output.
+
+Pin plan
+--------
+
+All three streams are on the south edge, west to east in the port order of
+the abutting stream switch. The pin plan (``flow/pin_plan.txt``) lists that
+order, and the pin placement reads it. ``clk`` and ``rst_n`` sit between the
+analysis and equalization groups at the middle of the edge, where the clock
+tree starts. The pins ahead of ``clk`` fill the west half of the edge evenly,
+and those after ``rst_n`` the east half. The analysis stream thus enters
+below the histogram, pyramid and fold in the west, and the equalization and
+output streams below the interpolation and the background SRAMs in the
+east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 8 22 12
+
+   * - Group
+     - Ports, in order
+     - Pins
+     - From, to (um)
+     - Pitch (um)
+   * - analysis
+     - ``s_ana_tdata[0]`` to ``[31]``, ``s_ana_tuser[0:1]``,
+       ``s_ana_tid[0:1]``, ``s_ana_tlast``, ``s_ana_tvalid``,
+       ``s_ana_tready``
+     - 39
+     - x 4.140 to 127.596
+     - 3.248
+   * - clock, reset
+     - ``clk``, ``rst_n``
+     - 2
+     - x 129.084, 130.092
+     -
+   * - equalization
+     - ``s_equ_tdata[0]`` to ``[31]``, ``s_equ_tuser``,
+       ``s_equ_tid[0:1]``, ``s_equ_tlast``, ``s_equ_tvalid``,
+       ``s_equ_tready``
+     - 38
+     - x 131.580 to 198.780
+     - 1.815
+   * - output
+     - ``m_out_tdata[0]`` to ``[23]``, ``m_out_tuser[0:1]``,
+       ``m_out_tid[0:1]``, ``m_out_tlast``, ``m_out_tvalid``,
+       ``m_out_tready``
+     - 31
+     - x 200.604 to 255.036
+     - 1.815
+   * - scan (west edge)
+     - ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for i = 0 to 7
+     - 17
+     - y 6.732 to 83.052
+     - 2.400
+
+Each half of the south edge runs from 2 um inside the core edge to 2 um short
+of the middle (129.60 um), which is 123.44 um. The west half has 39 pins and
+38 gaps of 3.248 um, the east half 69 pins and 68 gaps of 1.815 um. Every pin
+moves to the nearest M5 track (0.048 um pitch), so neighbouring pins lie
+3.216 or 3.264 um apart in the west and 1.776 or 1.824 um apart in the east.
+The stream pins are 0.024 x 0.192 um on M5 at the die edge. The scan pins are
+on M4 on the west edge, where they avoid the two SRAMs flush with it by
+2.16 um. The 43.2 um left there is shared by 17 pins at 2.4 um.
+
+Because the block keeps the switch's order, the wires between the two edges
+never cross. Where the switch's pins lie at another pitch, the chip's routing
+fans between the two edges without a crossing. The floorplan check in CI
+holds every stream pin to the south edge in the plan's order.
+
+Power grid
+----------
+
+The grid is a set of straps on every layer from M5 up, tied to the row rails
+below and to the block's supply pins on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - vertical
+     - 0.120
+     - 2.7
+     - straps, joined to the rails by via stacks and to the SRAMs
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - mesh and supply pins
+
+The two nets alternate on every layer. The rails join the M5 straps through
+via stacks, and each layer from M5 up joins the next one through via arrays.
+The core straps run over the SRAMs. Each SRAM has M4 supply stripes across
+its width, one per net every 0.768 um, and they join every M5 strap of their
+net that crosses them.
+
+Current
+^^^^^^^
+
+Sign-off's power of run 11 with the workload's activity at TT (0.7 V) is
+74.6 mW, of which 10.9 mW is in the standard cells and 63.6 mW in the SRAMs.
+The SRAM figure is their typical-view power under the workload (33.6 mW) plus
+the 3 mW per SRAM that the drop target assumes, so a bin file is charged
+8.52 mW and each other SRAM 5.82 to 5.84 mW. Each rail carries
+74.6 / 0.7 = 106.5 mA, of which 90.9 mA serves the SRAMs and 12.2 mA a single
+bin file.
+
+Drop budget
+^^^^^^^^^^^
+
+The limit of 3% of the 0.7 V supply that the drop analysis uses is 21 mV per
+rail. We share it out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Layers
+     - Budget
+     - Estimate at a bin file
+   * - Rails
+     - M1 and M2, up to the M5 straps
+     - 0.2% (1.4 mV)
+     - 0.04 mV
+   * - Straps
+     - M5, M6, M7 and the SRAM joins
+     - 1.2% (8.4 mV)
+     - 5.3 to 7.3 mV
+   * - Mesh
+     - M8 and M9, from the feed points
+     - 1.6% (11.2 mV)
+     - about 10.5 mV
+   * - Total
+     -
+     - 3.0% (21 mV)
+     - about 18 mV
+
+Sign-off measured 2.03% (14.2 mV) on VSS and 1.68% (11.7 mV) on VDD in run
+11, both at the even bin file (x 6.34, y 45.0). The analysis reports the drop
+at the cells and SRAMs, not by layer, so the split above is a budget. The
+estimates use the sheet resistances that the drop analysis takes (M1 1.268,
+M2 0.832, M5 0.463, M6 0.38, M7 to M9 0.401 ohm per square, V4 11.8 ohm a
+cut). A strap with a uniform load of i per um, fed every L um, drops
+i r L\ :sup:`2` / 8 midway, with r its resistance per um.
+
+* Rails. The densest logic of run 11 draws 2.25 uW/um2 (the even curve lane
+  and the clock root, over a 10.8 um tile), which is 3.21 uA/um2. A rail of
+  each net every 0.54 um then carries 1.74 uA per um, and M1 and M2 in
+  parallel give 27.9 ohm/um. Between M5 straps 2.7 um apart the rail drops
+  0.04 mV (0.18 mV at 5.4 um). The drop analysis agrees. Along a row, the
+  cells within one strap pitch differ by at most 0.56 mV at the 99th
+  percentile, and by 2.4 mV next to a bin file.
+* Straps. The 12.2 mA of a bin file enters its three M5 straps of each net
+  through 132 two-cut vias (0.55 mV). It runs along M5 to the M6 straps
+  5.4 um apart (0.12 mA/um on 3.86 ohm/um, 1.7 mV), along M6 to the M7 straps
+  (1.1 mV), and along one or two M7 straps to the M8 straps 10.8 um apart
+  (0.36 mA/um on one strap of 0.74 ohm/um, 2.0 to 3.9 mV).
+* Mesh. The M8 and M9 straps of one net act as a sheet of
+  0.401 x 10.8 / 1.6 = 2.7 ohm per square. A bump feeds 106.5 / 18 = 5.9 mA
+  on average over its 43.2 um tile. A uniformly loaded disc of that area
+  (radius 24.4 um), fed over 5.4 um at its centre, drops
+  (I R / 2 pi) (ln(24.4 / 5.4) - 1/2) = 2.6 mV. The two bin files put
+  24.3 mA, four times that, under one pair of bumps, which gives about
+  10.5 mV there.
+
+The estimates add up to more than the measured drop, partly because the mesh
+spreads the bin files' current to more than one bump.
+
+Strap pitches
+^^^^^^^^^^^^^
+
+The rails alone would allow M5 straps every 5.4 um. The 2.7 um pitch serves
+the SRAMs, which join the grid only where an M5 strap crosses their supply
+stripes. A bin file, 8.36 um wide, is crossed by three M5 straps of each net
+at 2.7 um and by one or two at 5.4 um, which would put up to three times the
+current through each join. In run 2 (a working copy before commit
+9ef4390), M5 straps every 2.7 um together with the 10.8 um mesh took the
+flow's own drop figure from 4.65% to 1.25% on VDD. Those figures used the
+timer's default activity with every M9 strap fed, so they are not sign-off's.
+
+M7 straps every 5.4 um replace the via stacks from M5 straight to M8, whose
+M6 and M7 pads broke the M6 width and V7 enclosure rules in run 8 (a working
+copy after commit 46c068b). With the M7 straps every 10.8 um the drop with
+bump feed points was 2.89%, and every 5.4 um it is 2.03% (run 8, layouts 3
+and 4, and runs 9 and 11).
+
+Feed points
+^^^^^^^^^^^
+
+The drop analysis takes ideal supplies at the feed points that the sign-off
+configuration lists in its ``[power]`` table, not along every M9 strap. They
+model a bump array on a 43.2 um grid per rail (four M9 pitches), with the VSS
+array offset from the VDD array by half a pitch in both directions. Each
+16 um pad feeds the M9 straps of its net under it at three points 5.4 um
+apart. A VDD pad covers one strap and a VSS pad two, which gives 54 VDD and
+108 VSS points. Feeding every M9 strap would understate the drop, since it
+gave 2.25% where the bumps gave 2.89% (run 8, layout 3). The centre of the
+even bin file lies 22 um from the nearest VSS feed point and 7 um from the
+nearest VDD one, so VSS is the worse rail.
+
+Clock tree
+----------
+
+The clock enters at the middle of the south edge (x 129.08 um). After
+placement the router's tree builder builds one tree from the port to the
+13,397 registers. It is bounded to 25 ps of skew and 70 ps of slew at SS,
+uses LVT buffers from ``BUFx4`` to ``BUFx24``, lets a leaf buffer drive at
+most 64 pins, and routes the upper half of the levels at double spacing. The
+clock nets are routed on M4 to M7.
+
+The tree of run 11 has 747 buffers, 666 of them at the leaves, with 25,936 um
+of wire by the tree builder's estimate. A register is 6 to 8 cells from the
+port. A skew bound of 25 ps leaves 15 ps of the 40 ps target to routing and
+repair. After the repair that follows the tree, still on placement
+parasitics, the registers' mean arrival at SS was 256.3 ps with 16.4 ps of
+skew. Aiming at 70 ps of slew instead of 60 ps took one level out of the
+tree, with the insertion delay falling from 288 to 261 ps and the skew from
+20.8 to 15.9 ps (run 8, layouts 2 and 3).
+
+Clock gates
+^^^^^^^^^^^
+
+There are 120 clock gates (``ICGx2``), 3 to 5 buffers from the port, and
+9,477 registers (70.7%) are behind one. The placer puts each gate with its
+registers. Every gate's test enable is on ``scan_en``, so all gates are
+transparent in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - What each gate clocks
+     - Place in run 11, x and y (um)
+   * - ``dre_config``, pending set
+     - 93
+     - start, slope or offset of one segment
+     - 76 to 212, 5 to 39
+   * - ``dre_config``, frame slots
+     - 8
+     - header, starts, slopes or offsets of one slot
+     - 95 to 200, 16 to 38
+   * - ``dre_boxfilter``
+     - 8
+     - engine, each pass's window, five words collected for the background
+     - 99 to 173, 92 to 113
+   * - ``dre_hist_fold``
+     - 5
+     - datapath, each stream's levels and gain
+     - 52 to 82, 33 to 52
+   * - ``dre_pyramid``
+     - 6
+     - level 1, levels 2 to 5, coarse-row output
+     - 27 to 68, 86 to 108
+
+SRAM clock pins
+^^^^^^^^^^^^^^^
+
+Left alone, the tree builder would balance the SRAMs on a macro tree of their
+own. Their 12 clock pins (one per single-port SRAM, the read and write clocks
+of each bin file) are taken off the clock net before the tree is built and
+hung on it afterwards. Each SRAM gets two buffers of its own: a ``BUFx8`` at
+a tap of the tree ahead of every clock gate, so that the tree sees one small
+load, and a ``BUFx12f`` beside the SRAM for a sharp edge at its 25 fF clock
+pin. The tap is chosen to clock the SRAM 75 ps ahead of the registers' mean
+arrival at SS, aiming within 10 ps, and no tap serves more than three SRAMs.
+The early clock covers the 50 ps hold of the SRAM inputs at FF without delay
+chains. Paths into the SRAMs had more setup slack at placement than paths out
+of them, so they pay for it.
+
+At the tree of run 11, on placement parasitics, the registers' mean arrival
+was 275.2 ps and the SRAMs came within -6.0 to +22.3 ps of their 200.2 ps
+aim. On the routed layout the SRAMs are clocked ahead of the registers' mean
+by 45.9 to 76.9 ps at SS and by 26.4 to 43.2 ps at FF. In the flow's final
+report, paths into the SRAMs keep 80.5 ps of setup slack at SS and 17.5 ps of
+hold slack at FF, and paths out of them 83.5 and 121.8 ps.
+
+Clock figures
+^^^^^^^^^^^^^
+
+Our own clock check reads the flow's clock report and fails above 300 ps of
+insertion or 40 ps of skew at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Run 11 (commit 63d58b5)
+   * - Insertion delay at SS, mean of the registers
+     - at most 300 ps
+     - 241.3 ps (sign-off), latest register 249.9 ps (own check)
+   * - Skew at SS
+     - at most 40 ps
+     - 15.9 ps (sign-off), 16.3 ps (own check)
+   * - Insertion delay and skew at FF
+     -
+     - 145.8 ps (sign-off), 15.0 ps (own check)
+   * - Slew at the register clock pins, TT
+     - at most 60 ps (sign-off)
+     - 43.4 ps
+   * - Largest slew at a register or SRAM clock pin, SS
+     - 70 ps (tree builder's aim)
+     - 65.0 ps
+   * - Port registers' spread around the mean, SS
+     - at most 50 ps (sign-off)
+     - 7.3 ps
+   * - SRAMs ahead of the registers' mean, SS
+     - 75 ps, within 10 ps
+     - 45.9 to 76.9 ps
+
+Hold margin
+-----------
+
+We close the block with at least +10 ps of hold slack at FF in both modes,
+past the 8 ps hold uncertainty. A block's hold reads 4 to 6 ps worse once it
+is timed inside its top, where the clock arrival and the parasitics at the
+boundary differ.
+
+The flow therefore repairs hold at FF to 18 ps past the uncertainty after the
+clock tree and again after global routing, because detailed routing took up
+to 12 ps of that margin on the input ports. A post-route ECO then repairs on
+the extracted wires to 14 ps, because sign-off reads 1 to 2 ps below the
+ECO's own timing. In run 11 the ECO found one endpoint under 14 ps
+(+12.4 ps in its own timing) and fixed it by resizing one cell, with no cell
+added. Sign-off measured +14.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers in the routed netlist, run 11
+     - Count
+   * - On paths to or from a port
+     - 207
+   * - On paths into the SRAMs
+     - 17
+   * - On paths out of the SRAMs
+     - 0
+   * - On scan hops
+     - 599
+   * - On other functional paths
+     - 760
+   * - Total
+     - 1,583
+
+Of these, 224 come from placement, 922 from the repair after the tree and
+437 from the repair after global routing.
+
+Scan
+----
+
+Every flop but the two stages of the reset synchronizer is a scan flop
+(``SDFH``, swapped in after the floorplan), 13,395 in all, on eight chains
+from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Each scan port has a
+``BUFx2`` beside it. The chains are stitched twice.
+
+#. After global placement the flops are sorted south to north into eight
+   bands of equal count, one chain a band, taken in the order of their
+   ``scan_in`` pins. In its band a chain runs east along the lower half and
+   back west along the upper half, so both of its ends lie near its pins.
+#. After the clock tree each chain keeps its flops and its ends. Its flops
+   are grouped by the clock leaf net that clocks them. The groups run east
+   along the lower half of the band and back west along the upper half, and
+   within a group the flops follow in falling clock arrival, so a hop within
+   a group never captures later than it launches.
+
+In run 11 the second stitch cut the hops that capture more than 2 ps later
+than they launch from 1,417 to 293.
+
+``SDFH`` has only a ``QN`` output, so the data is inverted at every flop. A
+chain of even length delivers the data of ``scan_in`` true at ``scan_out``,
+and a chain of odd length inverted. The scan shift simulation expects that.
+
+The scan-enable tree is built after global placement. The buffers that
+placement put on ``scan_en`` are removed, and its 13,515 loads (the scan
+enable of every scan flop and the test enable of every clock gate) are split
+by location into groups of at most 24, each behind a ``BUFx4`` at its centre.
+The buffers are grouped the same way up to one buffer at the port. Repair
+leaves the tree as built (run 6).
+
+``scan_en`` is static within either mode, so the layout's constraints leave
+it free with a zero budget. The hold repair then also sees the hops from
+``QN`` to ``SI``, which the functional case analysis would hide, and one
+repair covers both modes (see `Hold margin`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 11 (commit 63d58b5)
+   * - Chain lengths
+     - 1,674 (chains 0, 1, 3, 4, 6), 1,675 (chains 2, 5, 7)
+   * - Data at ``scan_out``
+     - true on chains 0, 1, 3, 4, 6, inverted on chains 2, 5, 7
+   * - Scan-enable tree
+     - 1,093 ``BUFx4`` in four levels (1,024, 64, 4, 1), 4 to 16 loads a net
+   * - Hold buffers on scan hops
+     - 599, on 553 of the 13,395 hops (3,609 in run 9, before the second
+       stitch)
+   * - Hold slack at FF, ``func`` and ``shift``
+     - +14.7 ps (``s_ana_tuser[1]`` into its input register), +15.4 ps on a
+       scan hop
+   * - Setup slack in ``shift`` at SS
+     - +4,109.2 ps
+
+The floorplan check in CI holds the chains to eight, with lengths within one
+flop of each other, every scan flop on a chain and on the ``scan_en`` tree,
+and no ``scan_en`` net above 32 pins. The scan shift simulation shifts
+through every chain of the placed netlist in CI and of the routed netlist in
+``make signoff``.

@@ -4,8 +4,8 @@
 # net that clocks them, the groups run east along the lower half of the
 # band and back west along the upper half as before, and inside a group the
 # flops follow in falling clock arrival. A hop inside a group then never
-# captures later than it launches, so only the hops between groups can need
-# hold buffers.
+# captures later than it launches at SS, where the order is taken, and most
+# hops need no hold buffer.
 
 set block [ord::get_db_block]
 set chains 8
