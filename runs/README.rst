@@ -178,3 +178,15 @@ not give.
      - 8,801
      - 50,337
      - 2.9%
+   * - 12 `release 1.0 <12-release.rst>`__
+     - 21a2742 (tag ``v1.0``), clean clone
+     - 31
+     - GDS, SIGNOFF PASS, ``--release`` PASS
+     - +20.2
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 8,801
+     - 50,337
+     - 2.9%
