@@ -54,7 +54,8 @@ LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) $(FUNC_SDC) flow/floorplan.py \
 	flow/pin_plan.txt flow/pre_floorplan.tcl flow/dont_use.tcl flow/scan_swap.tcl \
 	flow/macro_place.tcl flow/place_pins.tcl flow/pdn.tcl flow/check_grid.tcl flow/check_supplies.tcl
-PLACE_INPUTS := $(STAMPS)/floorplan.inputs flow/scan_stitch.tcl flow/place_report.tcl flow/check_constraints.tcl
+PLACE_INPUTS := $(STAMPS)/floorplan.inputs flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+	flow/post_detail_place.tcl flow/place_report.tcl flow/check_constraints.tcl
 CTS_INPUTS := $(STAMPS)/place.inputs flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/clock_report.tcl \
 	flow/stage_report.tcl $(CTS_OPTIONS_TCL)
 GRT_INPUTS := $(STAMPS)/cts.inputs flow/pre_global_route.tcl flow/post_global_route.tcl
@@ -77,7 +78,8 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts grt route finish views ci-flow check-floorplan check-floorplan-bad early clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route finish views ci-flow check-floorplan check-floorplan-bad check-spares \
+	check-spares-bad check-spares-final early clean-flow FORCE
 
 all: place
 
@@ -240,10 +242,28 @@ check-floorplan-bad: place
 	grep -q "orientation" $(BUILD)/place/rotated_macro.log
 	echo "check_floorplan.py rejects the rotated macro"
 
+# spare cells of the placed design, and of the final layout against it
+CHECK_SPARES = $(PYTHON) flow/check_spares.py --config flow/config.mk $(addprefix --lef ,$(LEFS))
+
+check-spares: place
+	$(CHECK_SPARES) --def $(BUILD)/place/tauranga_dre.def | tee $(BUILD)/place/spares.txt
+
+# The check must reject a placed design with one spare gate missing.
+check-spares-bad: place
+	$(CHECK_SPARES) --drop-one-spare $(BUILD)/place/tauranga_dre.def > $(BUILD)/place/spare_missing.def
+	if $(CHECK_SPARES) --def $(BUILD)/place/spare_missing.def > $(BUILD)/place/spare_missing.log; then \
+		echo "check_spares.py passed a missing spare"; exit 1; fi
+	grep -q "^FAIL island" $(BUILD)/place/spare_missing.log
+	echo "check_spares.py rejects the missing spare"
+
+check-spares-final: finish
+	mkdir -p $(BUILD)/finish
+	$(CHECK_SPARES) --def $(RESULTS)/6_final.def --reference $(BUILD)/place/tauranga_dre.def | tee $(BUILD)/finish/spares.txt
+
 early: place
 	signoff run signoff/tauranga_dre.toml --early $(BUILD)/place/tauranga_dre.def
 
-ci-flow: place check-floorplan check-floorplan-bad
+ci-flow: place check-floorplan check-floorplan-bad check-spares check-spares-bad
 
 clean-flow:
 	rm -rf $(STAMPS) $(FLOORPLAN_DIR) $(ORFS_WORK) $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/eco $(BUILD)/finish \

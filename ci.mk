@@ -67,6 +67,7 @@ signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-vt check-clock || status=1; \
+	$(MAKE) --no-print-directory check-spares check-spares-bad check-spares-final || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-bad || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory fourstate fourstate-netlist || status=1; \

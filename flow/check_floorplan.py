@@ -55,7 +55,7 @@ def read_lefs(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "block": False, "outputs": set()}
+                masters[name] = {"size": (0.0, 0.0), "block": False, "outputs": set(), "inputs": set()}
             elif name is None:
                 continue
             elif words[0] == "CLASS" and pin is None:
@@ -66,6 +66,8 @@ def read_lefs(paths):
                 pin = words[1]
             elif words[0] == "DIRECTION" and pin and words[1].rstrip(";") == "OUTPUT":
                 masters[name]["outputs"].add(pin)
+            elif words[0] == "DIRECTION" and pin and words[1].rstrip(";") == "INPUT":
+                masters[name]["inputs"].add(pin)
             elif words[0] == "END" and len(words) > 1:
                 if words[1] == pin:
                     pin = None
@@ -123,11 +125,13 @@ def read_def(path):
     for words in def_statements(lines, start, end):
         name, master = words[1], words[2]
         place = None
+        status = None
         for key in ("PLACED", "FIXED", "FIRM", "COVER"):
             if key in words:
                 i = words.index(key)
                 place = (float(words[i + 2]) / units, float(words[i + 3]) / units, words[i + 5])
-        design["components"][name] = {"master": master, "place": place}
+                status = key
+        design["components"][name] = {"master": master, "place": place, "status": status}
 
     start, end = sections["PINS"]
     for words in def_statements(lines, start, end):
@@ -348,7 +352,8 @@ def check_chains(design, masters, failures):
                     ports.append(port)
         return found, ports, fanouts
 
-    scan_flops = {n for n, c in components.items() if SCAN_FLOP.match(c["master"])}
+    # Spare flops have their scan pins tied and stay off the chains.
+    scan_flops = {n for n, c in components.items() if SCAN_FLOP.match(c["master"]) and not n.startswith("spare_")}
     plain_flops = {n for n, c in components.items() if PLAIN_FLOP.match(c["master"])}
     chained = set()
     lengths = []

@@ -103,7 +103,9 @@ def main():
     args = parser.parse_args()
 
     cells, loads, ports, resolve = read_netlist(args.netlist)
-    scan_flops = {inst for inst, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    # Spare flops have their scan pins tied and stay off the chains.
+    scan_flops = {inst for inst, (master, _) in cells.items()
+                  if SCAN_FLOP.match(master) and not inst.startswith("spare_")}
     failures = []
     lines = []
     chained = set()

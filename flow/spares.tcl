@@ -1,0 +1,158 @@
+# Spare cells: one island at each point of a lattice over the placed logic
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# The lattice holds the points (i, j) of a square grid whose i + j is even,
+# so that no place on the rows is farther from a point than one pitch,
+# counted along the axes. A point on the rows takes its island there. A
+# point inside a macro or its halo takes it at the nearest logic cell, if
+# one lies within half a pitch, so that logic along the macros' edges is
+# served too.
+set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
+set x0 [$core xMin]
+set y0 [$core yMin]
+set columns [expr {[$core dx] / $pitch + 1}]
+set lines [expr {[$core dy] / $pitch + 1}]
+
+set logic {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lappend logic [$inst getLocation]
+}
+
+proc on_rows {block x y} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set nearest {}
+for {set i 0} {$i <= $columns} {incr i} {
+  for {set j [expr {$i % 2}]} {$j <= $lines} {incr j 2} {
+    set x [expr {$x0 + $i * $pitch}]
+    set y [expr {$y0 + $j * $pitch}]
+    set reach [expr {[on_rows $block $x $y] ? $pitch : $pitch / 2}]
+    set best {}
+    set best_distance Inf
+    foreach location $logic {
+      lassign $location cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $location
+      }
+    }
+    if {$best_distance > $reach} {
+      continue
+    }
+    if {$reach == $pitch} {
+      set best [list $x $y]
+    }
+    dict set nearest "$i $j" [list $best_distance {*}$best]
+  }
+}
+
+# Each island starts at its place in two rows and is legalized with the
+# rest of the design. Every input is tied low: the
+# gates through one tie cell, the flop through another of its own, so that
+# its clock pin shares no net with a gate that a fix takes into use.
+set spare_masters {}
+foreach name $::env(SPARE_CELLS) {
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} {
+    error "Spare cell $name is not in the libraries."
+  }
+  lappend spare_masters $master
+}
+set tie_master [$db findMaster $::env(SPARE_TIE_CELL)]
+foreach mterm [$tie_master getMTerms] {
+  if {[$mterm getIoType] eq "OUTPUT"} {
+    set tie_pin [$mterm getName]
+  }
+}
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set per_row [expr {([llength $spare_masters] + 3) / 2}]
+
+proc spare_type {master} {
+  string tolower [lindex [split [$master getName] _] 0]
+}
+
+set islands 0
+set spares 0
+foreach key [lsort -dictionary [dict keys $nearest]] {
+  lassign $key i j
+  lassign [dict get $nearest $key] distance x y
+  set x [expr {min($x, [$core xMax] - 4 * $pitch / 10)}]
+  set y [expr {min($y, [$core yMax] - 2 * $row_height)}]
+  set y [expr {[$core yMin] + $row_height * round(double($y - [$core yMin]) / $row_height)}]
+  set x [expr {[$core xMin] + $site_width * round(double($x - [$core xMin]) / $site_width)}]
+  set prefix [format "spare_%02d_%02d" $i $j]
+
+  set ties {}
+  foreach use {gates flop} {
+    set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$use]
+    set net [odb::dbNet_create $block ${prefix}_low_$use]
+    [$tie findITerm $tie_pin] connect $net
+    dict set ties $use [list $tie $net]
+  }
+
+  set cells [list [lindex [dict get $ties gates] 0] [lindex [dict get $ties flop] 0]]
+  set count {}
+  foreach master $spare_masters {
+    set type [spare_type $master]
+    dict incr count $type
+    set inst [odb::dbInst_create $block $master ${prefix}_${type}_[dict get $count $type]]
+    set sequential [expr {[$master isSequential]}]
+    set net [lindex [dict get $ties [expr {$sequential ? "flop" : "gates"}]] 1]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+        $iterm connect $net
+      }
+    }
+    # The tree builder stops on a flop that may not be touched, so only
+    # the gates are marked. The flop has no timed path to be repaired.
+    if {!$sequential} {
+      $inst setDoNotTouch 1
+    }
+    lappend cells $inst
+    incr spares
+  }
+  dict for {use tie} $ties {
+    lassign $tie inst net
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
+
+  # two rows, west to east
+  set column 0
+  set cursor $x
+  set level $y
+  foreach inst $cells {
+    if {$column == $per_row} {
+      set cursor $x
+      set level [expr {$y + $row_height}]
+    }
+    $inst setLocation $cursor $level
+    $inst setPlacementStatus PLACED
+    set cursor [expr {$cursor + [[$inst getMaster] getWidth] + $site_width}]
+    incr column
+  }
+  incr islands
+}
+
+global_connect
+utl::info FLW 951 [format "Spare cells: %d in %d islands on a %.2f um lattice, %d tie cells." \
+  $spares $islands [expr {double($pitch) / $dbu}] [expr {2 * $islands}]]
