@@ -53,7 +53,7 @@ LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.
 # holds the stamp of the stage before, the settings and the router's version.
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) $(FUNC_SDC) flow/floorplan.py \
 	flow/pin_plan.txt flow/pre_floorplan.tcl flow/dont_use.tcl flow/scan_swap.tcl \
-	flow/macro_place.tcl flow/place_pins.tcl flow/pdn.tcl flow/check_grid.tcl flow/check_supplies.tcl
+	flow/macro_place.tcl flow/post_macro_place.tcl flow/place_pins.tcl flow/output_region.tcl flow/pdn.tcl flow/check_grid.tcl flow/check_supplies.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan.inputs flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
 	flow/post_detail_place.tcl flow/place_report.tcl flow/check_constraints.tcl
 CTS_INPUTS := $(STAMPS)/place.inputs flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/clock_report.tcl \

@@ -34,11 +34,17 @@ export PIN_PLAN = $(FLOW_DIR)/pin_plan.txt
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/place_pins.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/post_macro_place.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
+
+# The output stage (FIFO and output register) is fenced over the m_out pins
+# for global placement, at a density below the placer's.
+export OUTPUT_STAGE = u_equalizer.u_out_tx.*
+export OUTPUT_STAGE_DENSITY = 0.45
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -1,8 +1,9 @@
 """Layout picture for the README.
 
-Draws every placed cell of a DEF as a box coloured by the top-level unit that owns it, and the SRAMs as grey
-blocks, so that the floorplan can be read at a glance; the power mesh and wires are left out. Cell sizes come
-from the kit's LEF views. KLayout renders the PNG.
+Draws every placed cell of a DEF as a box coloured by the top-level unit that owns it, the output stage's
+registers in a colour of their own, the SRAMs as grey blocks and each spare island as a black square, so that
+the floorplan can be read at a glance; the power mesh and wires are left out. Cell sizes come from the kit's
+LEF views. KLayout renders the PNG.
 """
 
 import os
@@ -22,8 +23,14 @@ UNITS = {
     "u_hist_fold": "#ff9896",
     "u_equalizer": "#9467bd",
 }
+OUTPUT_STAGE = ("u_equalizer.u_out_tx.", "#17becf")
 OTHER_COLOUR = "#c7c7c7"
 MACRO_COLOUR = "#555555"
+SPARE_COLOUR = "#111111"
+
+# A spare cell is a pixel or two wide at this scale, so each island is drawn
+# as a square of this half-width around its cells.
+ISLAND_HALF_WIDTH = 1.6
 
 
 def master_sizes(lef_paths):
@@ -74,21 +81,34 @@ def main(def_path, png_path):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("tauranga_dre")
-    colours = list(dict.fromkeys(list(UNITS.values()) + [OTHER_COLOUR, MACRO_COLOUR, "#000000"]))
+    colours = list(dict.fromkeys(list(UNITS.values()) + [OUTPUT_STAGE[1], OTHER_COLOUR, MACRO_COLOUR,
+                                                          SPARE_COLOUR, "#000000"]))
     layers = {colour: layout.layer(index + 1, 0) for index, colour in enumerate(colours)}
 
     top.shapes(layers["#000000"]).insert(db.DBox(die[0], die[1], die[2], die[3]))
+    islands = {}
     for name, master, x, y, orient in placed:
         if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
+        if name.startswith("spare_"):
+            island = "_".join(name.split("_")[:3])
+            islands.setdefault(island, []).append((x + width / 2, y + height / 2))
+            continue
         if master.startswith("fake"):
             colour = MACRO_COLOUR
+        elif name.lstrip("\\").startswith(OUTPUT_STAGE[0]):
+            colour = OUTPUT_STAGE[1]
         else:
             colour = UNITS.get(name.split(".")[0].lstrip("\\"), OTHER_COLOUR)
         top.shapes(layers[colour]).insert(db.DBox(x, y, x + width, y + height))
+    for centres in islands.values():
+        x = sum(c[0] for c in centres) / len(centres)
+        y = sum(c[1] for c in centres) / len(centres)
+        top.shapes(layers[SPARE_COLOUR]).insert(
+            db.DBox(x - ISLAND_HALF_WIDTH, y - ISLAND_HALF_WIDTH, x + ISLAND_HALF_WIDTH, y + ISLAND_HALF_WIDTH))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
