@@ -17,6 +17,20 @@ proc clock_pin_arrivals {scene} {
   return [list $registers $srams]
 }
 
+# input port registers: the loads of the buffers that post_cts.tcl added
+set port_pins {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![regexp {^port_\d+_clk} [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set cell [get_cells [[$iterm getInst] getName]]
+      dict set port_pins [get_full_name [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]] 1
+    }
+  }
+}
+
 set report [open $::env(CLOCK_REPORT) w]
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
   lassign [clock_pin_arrivals $scene] registers srams
@@ -40,6 +54,17 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
   puts $report [format "%-6s registers %d  latency mean %.1f ps  min %.1f  max %.1f  skew %.1f ps" \
     $scene $count $mean $low $high [expr {$high - $low}]]
   puts $report [format "%-6s latest register %s" $scene $slowest]
+  set port_low Inf
+  set port_high -Inf
+  foreach {pin early late} $registers {
+    if {[dict exists $port_pins $pin]} {
+      set middle [expr {($early + $late) / 2 - $mean}]
+      set port_low [expr {min($port_low, $middle)}]
+      set port_high [expr {max($port_high, $middle)}]
+    }
+  }
+  puts $report [format "%-6s input port registers %d  from %+.1f to %+.1f ps against the mean" \
+    $scene [dict size $port_pins] $port_low $port_high]
   foreach {pin early late} $srams {
     set middle [expr {($early + $late) / 2}]
     puts $report [format "%-6s SRAM %s  latency %.1f ps  ahead of the mean by %.1f ps" \

@@ -73,13 +73,15 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
-# Hold is repaired 18 ps past the SDC's uncertainty at the fast corner, at
-# the tree and again at global route. Detailed routing took up to 12 ps of
-# it on the input ports, and the ECO stage repairs what falls below its own
-# margin after that. The block aims at 10 ps in sign-off, since its hold
-# reads 4 to 6 ps worse once timed inside its top. With the chains in clock
-# order 18 ps took 1,359 hold buffers, against 1,139 at 10 ps.
-export HOLD_SLACK_MARGIN = 18
+# Hold is repaired 12 ps past the SDC's uncertainty at the fast corner, at
+# the tree and again at global route, and the ECO stage repairs what falls
+# below its own margin after routing. The block aims at 10 ps in sign-off,
+# since its hold reads 4 to 6 ps worse once timed inside its top. Release
+# 1.0 repaired to 18 ps because routing took up to 12 ps from the input
+# ports. With the input registers on taps of their own the ports' hold reads
+# 4 to 6 ps lower at global route than on the routed layout, and at 18 ps
+# the input ports ended with 20 to 45 ps of slack.
+export HOLD_SLACK_MARGIN = 12
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

@@ -115,4 +115,83 @@ dict for {class number} $classes {
   incr total $number
 }
 puts $summary [format "  %-12s %6d" total $total]
+
+# Stream registers and their pins: the registers that an input pin reaches,
+# or that reach an output pin, through gates and buffers alone, and their
+# distance from that pin along the axes
+proc pin_center {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc stream_registers {bterm} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set pending [list [$bterm getNet]]
+  set seen {}
+  set registers {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {$input != [$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set master [$inst getMaster]
+      if {[regexp {^(SDF|DFF)} [$master getName]]} {
+        lappend registers $inst
+      } elseif {![$master isBlock] && ![$master isSequential]} {
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [$other getSigType] eq "SIGNAL" &&
+              ($input ? [$other isOutputSignal] : [$other isInputSignal])} {
+            lappend pending [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# clock arrival at a register, midway between early and late, as the port
+# budgets take it
+proc clock_middle {inst} {
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
+  with_output_to_variable text {report_arrival $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "No clock arrival at [$inst getName]."
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+puts $summary ""
+puts $summary [format "stream registers and their pins (um, along the axes), and their clock against the\
+  registers' mean arrival of %.1f ps" [mean_clock_arrival clk]]
+set dbu [$block getDbUnitsPerMicron]
+set mean [mean_clock_arrival clk]
+foreach {group pattern} {s_ana {^s_ana_} s_equ {^s_equ_} m_out {^m_out_t(data|valid|last|user|id)} m_out_tready {^m_out_tready$}} {
+  set distances {}
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [pin_center $bterm] px py
+    foreach inst [stream_registers $bterm] {
+      lassign [$inst getLocation] x y
+      lappend distances [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+      dict set registers [$inst getName] 1
+    }
+  }
+  if {[llength $distances] == 0} {
+    error "No register found behind the $group pins."
+  }
+  set clocks [lmap name [dict keys $registers] {expr {[clock_middle [$block findInst $name]] - $mean}}]
+  puts $summary [format "  %-12s %5d registers  distance mean %6.1f  largest %6.1f  clock %+.1f to %+.1f ps" \
+    $group [dict size $registers] [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] \
+    [tcl::mathfunc::max {*}$distances] [tcl::mathfunc::min {*}$clocks] [tcl::mathfunc::max {*}$clocks]]
+}
 close $summary

@@ -1,5 +1,5 @@
-# SRAM clock pins on the register tree, then timing repair with the port
-# budgets taken from the built tree
+# SRAM and input register clock pins on the register tree, then timing
+# repair with the port budgets taken from the built tree
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,9 +14,11 @@ set offset_tolerance 10
 
 # Each SRAM gets two buffers of its own: one at the tap, so that the
 # register tree sees one small pin load, and a strong one beside the SRAM
-# for a sharp edge at its 25 fF clock pin.
+# for a sharp edge at its 25 fF clock pin. A group of input port registers
+# gets one buffer beside it, of the size that brings it closer to its aim.
 set ::tap_buffer BUFx8_ASAP7_75t_L
-set ::sram_buffer BUFx12f_ASAP7_75t_L
+set sram_buffer BUFx12f_ASAP7_75t_L
+set port_buffers {BUFx8_ASAP7_75t_L 25 BUFx4_ASAP7_75t_L 33}
 
 # Taps are the nets of the tree ahead of every clock gate, found from the
 # clock port through buffers alone.
@@ -43,8 +45,9 @@ estimate_parasitics -placement
 set sum 0.0
 set count 0
 foreach pin [all_registers -clock_pins] {
-  if {![get_property [$pin instance] is_memory]} {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![get_property [$pin instance] is_memory] && [string is double -strict $arrival] && abs($arrival) < 1e6} {
+    set sum [expr {$sum + $arrival}]
     incr count
   }
 }
@@ -72,91 +75,189 @@ proc tap_nearest {net x y} {
   return [list $distance $place]
 }
 
-# Hangs the SRAM's clock pins on a tap through their own buffers and
-# returns their arrival.
-proc hang_sram {inst pins tap tap_location sram_location} {
+# Hangs the clock pins on a tap through a buffer beside them, and one at the
+# tap if tap_buffer names a cell, and returns their mean arrival.
+proc hang {iterms tap tap_location location near_buffer tap_buffer name} {
   set load_pins {}
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $tap
-    lappend load_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == $pin"]
+  foreach iterm $iterms {
+    $iterm connect $tap
+    set cell [get_cells [[$iterm getInst] getName]]
+    lappend load_pins [get_pins -of_objects $cell -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
   }
-  set near [insert_buffer -buffer_cell $::sram_buffer -load_pins $load_pins -location $sram_location \
-    -buffer_name sram_clkbuf -net_name sram_clk]
-  set input [get_pins -of_objects $near -filter "direction == input"]
-  insert_buffer -buffer_cell $::tap_buffer -load_pins [list $input] -location $tap_location \
-    -buffer_name sram_clktap -net_name sram_clktap
+  set near [insert_buffer -buffer_cell $near_buffer -load_pins $load_pins -location $location \
+    -buffer_name ${name}_clkbuf -net_name ${name}_clk]
+  if {$tap_buffer ne ""} {
+    set input [get_pins -of_objects $near -filter "direction == input"]
+    insert_buffer -buffer_cell $tap_buffer -load_pins [list $input] -location $tap_location \
+      -buffer_name ${name}_clktap -net_name ${name}_clktap
+  }
   estimate_parasitics -placement
-  return [get_property [lindex $load_pins 0] arrival_max_rise]
-}
-
-proc unhang_sram {inst pins} {
-  set sram_net [[$inst findITerm [lindex $pins 0]] getNet]
-  set near [[$sram_net getFirstOutput] getInst]
-  set tap_net [[$near findITerm A] getNet]
-  set far [[$tap_net getFirstOutput] getInst]
-  foreach pin $pins {
-    [$inst findITerm $pin] disconnect
+  set sum 0.0
+  foreach pin $load_pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
-  odb::dbInst_destroy $near
-  odb::dbInst_destroy $far
-  odb::dbNet_destroy $sram_net
-  odb::dbNet_destroy $tap_net
+  return [expr {$sum / [llength $load_pins]}]
 }
 
-set sram_pins {}
-foreach entry $::sram_clock_pins {
-  lassign $entry inst pin
-  dict lappend sram_pins $inst $pin
+# the buffers and nets that hang added, from the pins up to the tap
+proc hung_cells {iterms tap_buffer} {
+  set near_net [[lindex $iterms 0] getNet]
+  set near [[$near_net getFirstOutput] getInst]
+  set cells [list $near $near_net]
+  if {$tap_buffer ne ""} {
+    set tap_net [[$near findITerm A] getNet]
+    lappend cells [[$tap_net getFirstOutput] getInst] $tap_net
+  }
+  return $cells
 }
-set used {}
-dict for {inst pins} $sram_pins {
-  set box [[$inst findITerm [lindex $pins 0]] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set side [expr {[$inst getOrient] eq "R0" ? -1.5 : 1.5}]
-  set sram_location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu - 1.0}]]
 
-  # Taps are tried in the order of a rough forecast (50 ps for the buffers
-  # and 0.25 ps per um of wire between them), each tap serving three SRAMs
-  # at most.
+proc unhang {iterms tap_buffer} {
+  set cells [hung_cells $iterms $tap_buffer]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach {inst net} $cells {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# Clocks the pins from the tap and near buffer that bring them closest to
+# the target. near_buffers pairs each cell that may drive the pins with a
+# rough delay of the buffers that hang them. Taps are ranked by a rough
+# forecast (that delay and 0.25 ps per um of wire to the pins), each tap
+# serving three groups at most. Each trial
+# corrects the forecast by the mean error of the trials so far, and the
+# next trial takes the best untried tap by the corrected forecast. Only
+# taps within reach um of the pins are tried. Returns the arrival, its
+# error, the tap and the length.
+proc clock_from_tap {iterms location near_buffers tap_buffer name target tolerance reach} {
+  global taps tap_uses
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $location x y
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
   set ranked {}
   foreach tap $taps {
-    if {[llength [lsearch -all -exact $used $tap]] >= 3} {
+    if {[llength [lsearch -all -exact $tap_uses $tap]] >= 3} {
       continue
     }
     lassign [tap_nearest $tap $x $y] distance place
     set length [expr {$distance / double($dbu)}]
-    set forecast [expr {[tap_arrival $tap] + 50 + 0.25 * $length}]
+    if {$length > $reach} {
+      continue
+    }
     set tap_location [lmap coordinate $place {expr {double($coordinate) / $dbu}}]
-    lappend ranked [list [expr {abs($forecast - $target)}] $tap $tap_location $length]
+    foreach {near_buffer buffer_delay} $near_buffers {
+      set forecast [expr {[tap_arrival $tap] + $buffer_delay + 0.25 * $length}]
+      lappend ranked [list $forecast $tap $tap_location $length $near_buffer]
+    }
+  }
+  if {[llength $ranked] == 0} {
+    error "No clock tap lies within $reach um of $name."
   }
   set best {}
   set best_error Inf
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 9] {
-    lassign $candidate forecast_error tap tap_location length
-    set error [expr {abs([hang_sram $inst $pins $tap $tap_location $sram_location] - $target)}]
-    unhang_sram $inst $pins
+  set bias 0.0
+  set trials 0
+  while {$trials < 10 && [llength $ranked] > 0} {
+    set ranked [lsort -real -index 0 [lmap candidate $ranked {
+      linsert $candidate 0 [expr {abs([lindex $candidate 0] + $bias - $target)}]
+    }]]
+    set ranked [lassign $ranked candidate]
+    set ranked [lmap entry $ranked {lrange $entry 1 end}]
+    lassign $candidate forecast_error forecast tap tap_location length near_buffer
+    set arrival [hang $iterms $tap $tap_location $location $near_buffer $tap_buffer $name]
+    unhang $iterms $tap_buffer
+    incr trials
+    set bias [expr {($bias * ($trials - 1) + $arrival - $forecast) / $trials}]
+    set error [expr {abs($arrival - $target)}]
     if {$error < $best_error} {
-      set best $candidate
+      set best [list $forecast $tap $tap_location $length $near_buffer]
       set best_error $error
     }
-    if {$error <= $offset_tolerance} {
+    if {$error <= $tolerance} {
       break
     }
   }
-  lassign $best forecast_error tap tap_location length
-  set arrival [hang_sram $inst $pins $tap $tap_location $sram_location]
-  lappend used $tap
-  set sram_net [[$inst findITerm [lindex $pins 0]] getNet]
-  set near [[$sram_net getFirstOutput] getInst]
-  set tap_net [[$near findITerm A] getNet]
-  foreach net [list $sram_net $tap_net] {
+  lassign $best forecast tap tap_location length near_buffer
+  set arrival [hang $iterms $tap $tap_location $location $near_buffer $tap_buffer $name]
+  lappend tap_uses $tap
+  foreach {inst net} [hung_cells $iterms $tap_buffer] {
     $net setSigType CLOCK
-    set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
+    set_dont_touch [get_cells [$inst getName]]
   }
-  utl::info FLW 932 [format "%s clocked from %s at %.1f ps, %.1f ps from the aim, over %.0f um." \
-    [$inst getName] [$tap getName] $arrival [expr {$arrival - $target}] $length]
+  return [list $arrival [expr {$arrival - $target}] $tap $length $near_buffer]
 }
+
+set ::taps $taps
+set ::tap_uses {}
+
+# SRAMs
+set sram_pins {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst pin
+  dict lappend sram_pins $inst [$inst findITerm $pin]
+}
+dict for {inst iterms} $sram_pins {
+  set box [[lindex $iterms 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side [expr {[$inst getOrient] eq "R0" ? -1.5 : 1.5}]
+  set location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu - 1.0}]]
+  lassign [clock_from_tap $iterms $location [list $sram_buffer 50] $::tap_buffer sram \
+    $target $offset_tolerance Inf] arrival error tap length
+  utl::info FLW 932 [format "%s clocked from %s at %.1f ps, %.1f ps from the aim, over %.0f um." \
+    [$inst getName] [$tap getName] $arrival $error $length]
+}
+
+# Input port registers
+# They are split along the longer side of their spread until a group holds
+# at most port_group_size registers within port_group_span um, and each
+# group gets a buffer of its own on a tap of the tree, aimed at the
+# registers' mean arrival. Taps are taken from within port_reach um, since
+# global routing priced a long tap wire higher than the extracted layout
+# did, and hold repair then padded the port paths behind it with buffers
+# that the layout did not need.
+set port_group_size 16
+set port_group_span 40.0
+set port_tolerance 2.0
+set port_reach 30.0
+
+proc split_group {members size span} {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] <= $size && $dx + $dy <= $span} {
+    return [list $members]
+  }
+  set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_group [lrange $sorted $half end] $size $span]]
+}
+
+set members [lmap iterm $::port_register_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}]
+set port_target [expr {$target + $sram_offset}]
+set group_index 0
+set worst_error 0.0
+foreach group [split_group $members $port_group_size $port_group_span] {
+  set iterms [lmap member $group {lindex $member 0}]
+  set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+  lassign [clock_from_tap $iterms [list $x $y] $port_buffers "" port_$group_index \
+    $port_target $port_tolerance $port_reach] arrival error tap length buffer
+  utl::info FLW 933 [format "Port register group %d (%d registers at %.0f, %.0f um) clocked from %s through %s at %.1f ps, %.1f ps from the mean." \
+    $group_index [llength $group] $x $y [$tap getName] $buffer $arrival $error]
+  set worst_error [expr {max($worst_error, abs($error))}]
+  incr group_index
+}
+utl::info FLW 934 [format "%d input port registers in %d groups, at most %.1f ps from the registers' mean arrival at SS." \
+  [llength $members] $group_index $worst_error]
 
 # scan chains along the built tree, ahead of hold repair
 source $::env(FLOW_DIR)/scan_order.tcl
