@@ -27,8 +27,9 @@ REPORTS := $(ORFS_WORK)/reports/asap7/tauranga_dre/base
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # The platform sets its own list, so ours goes on the command line. DFFHQx4
-# has no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# has no scan twin. Scan flops are open to sizing and Vt swaps once the scan
+# swap has made them, while synthesis keeps them out by its own list.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # options of the router's own tree builder
 CTS_OPTIONS_TCL := tools/cts_options.tcl

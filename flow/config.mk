@@ -58,6 +58,11 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export TNS_END_PERCENT = 100
 
+# Setup is repaired 30 ps past the SDC's uncertainty at the tree and at
+# global route, so that a metal fix on the worst paths has room. With no
+# margin repair stopped at the first slack above zero.
+export SETUP_SLACK_MARGIN = 30
+
 # Spare islands, one a lattice point: the pitch keeps a fix's detour within
 # its wire budget at SS, and the mix serves inversion, gating, a mux or an
 # AND-OR in a path, a new driver and a retimed or added flop.
