@@ -10,6 +10,8 @@
 set block [ord::get_db_block]
 set chains 8
 
+# the flop whose scan input the net reaches, through the buffers and
+# inverters that repair may have put on the hop
 proc scan_load {net} {
   set pending [list $net]
   while {[llength $pending] > 0} {
@@ -22,8 +24,11 @@ proc scan_load {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return $inst
       }
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
       }
     }
   }
@@ -124,13 +129,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend lengths [llength $order]
 }
 
-# buffers of the old hops that now drive nothing
+# buffers and inverters of the old hops that now drive nothing
 set removed 0
 set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
@@ -147,5 +152,17 @@ while {$again} {
   }
 }
 
+# Every scan flop but the spares must have been found on a chain, or the
+# restitch has dropped some.
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    incr scan_flops
+  }
+}
+if {[tcl::mathop::+ {*}$lengths] != $scan_flops} {
+  error "The chains hold [tcl::mathop::+ {*}$lengths] of the $scan_flops scan flops."
+}
+
 utl::info FLW 941 "Scan chains re-ordered by clock leaf: [join $lengths { }] flops,\
-  hops capturing later than launching $hops_before before and $hops_after after, $removed buffers removed."
+  hops capturing later than launching $hops_before before and $hops_after after, $removed buffers and inverters removed."
