@@ -58,11 +58,6 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export TNS_END_PERCENT = 100
 
-# Setup is repaired 30 ps past the SDC's uncertainty at the tree and at
-# global route, so that a metal fix on the worst paths has room. With no
-# margin repair stopped at the first slack above zero.
-export SETUP_SLACK_MARGIN = 30
-
 # Spare islands, one a lattice point: the pitch keeps a fix's detour within
 # its wire budget at SS, and the mix serves inversion, gating, a mux or an
 # AND-OR in a path, a new driver and a retimed or added flop.
@@ -77,6 +72,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Setup is repaired 30 ps past the SDC's uncertainty after the tree and at
+# global route (post_cts.tcl and pre_global_route.tcl set the flow's margin
+# from this), so that a metal fix on the worst paths has room. With no
+# margin repair stopped at the first slack above zero. The floorplan's
+# repair on wire-load estimates keeps no margin: there a margin left the
+# cells it would have moved to RVT on LVT, and hold repair then took
+# 2,531 buffers against 1,776.
+export REPAIR_SETUP_MARGIN = 30
 
 # Hold is repaired 12 ps past the SDC's uncertainty at the fast corner, at
 # the tree and again at global route, and the ECO stage repairs what falls

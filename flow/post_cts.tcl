@@ -126,11 +126,9 @@ proc unhang {iterms tap_buffer} {
 # the target. near_buffers pairs each cell that may drive the pins with a
 # rough delay of the buffers that hang them. Taps are ranked by a rough
 # forecast (that delay and 0.25 ps per um of wire to the pins), each tap
-# serving three groups at most. Each trial
-# corrects the forecast by the mean error of the trials so far, and the
-# next trial takes the best untried tap by the corrected forecast. Only
-# taps within reach um of the pins are tried. Returns the arrival, its
-# error, the tap and the length.
+# serving three groups at most, and the twelve best are tried until one
+# comes within the tolerance. Only taps within reach um of the pins are
+# tried. Returns the arrival, its error, the tap, the length and the cell.
 proc clock_from_tap {iterms location near_buffers tap_buffer name target tolerance reach} {
   global taps tap_uses
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -158,19 +156,12 @@ proc clock_from_tap {iterms location near_buffers tap_buffer name target toleran
   }
   set best {}
   set best_error Inf
-  set bias 0.0
-  set trials 0
-  while {$trials < 10 && [llength $ranked] > 0} {
-    set ranked [lsort -real -index 0 [lmap candidate $ranked {
-      linsert $candidate 0 [expr {abs([lindex $candidate 0] + $bias - $target)}]
-    }]]
-    set ranked [lassign $ranked candidate]
-    set ranked [lmap entry $ranked {lrange $entry 1 end}]
+  foreach candidate [lrange [lsort -real -index 0 [lmap candidate $ranked {
+    linsert $candidate 0 [expr {abs([lindex $candidate 0] - $target)}]
+  }]] 0 11] {
     lassign $candidate forecast_error forecast tap tap_location length near_buffer
     set arrival [hang $iterms $tap $tap_location $location $near_buffer $tap_buffer $name]
     unhang $iterms $tap_buffer
-    incr trials
-    set bias [expr {($bias * ($trials - 1) + $arrival - $forecast) / $trials}]
     set error [expr {abs($arrival - $target)}]
     if {$error < $best_error} {
       set best [list $forecast $tap $tap_location $length $near_buffer]
@@ -263,6 +254,7 @@ utl::info FLW 934 [format "%d input port registers in %d groups, at most %.1f ps
 source $::env(FLOW_DIR)/scan_order.tcl
 
 # timing repair against the port budgets of the built tree
+set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]

@@ -1,4 +1,6 @@
-# Global routing capacity by layer
+# Global routing capacity by layer, and the setup margin of the repair after it
+
+set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
