@@ -6,7 +6,8 @@ Tauranga-DRE is delivered as one hard macro, ``tauranga_dre``, of
 ``func`` and 100 MHz in scan shift, one asynchronous reset, three AXI4-Stream
 ports on the south edge that abut the stream switch, eight scan chains on the
 west edge, and its supply pins on M9. The figures on this page are those of
-run 11, the whole sign-off of the layout of commit 63d58b5, which passed. What
+run 13, the whole sign-off of the layout of commit e4d09c8, which is the
+layout of release 1.1. What
 the block does at its ports is in the interface description, and its
 floorplan, power grid and clock tree are derived in the specification.
 
@@ -45,8 +46,8 @@ Views
    * - Netlist
      - ``tauranga_dre.v``
      - all
-     - the routed netlist with scan chains, clock tree and repair buffers,
-       without tap and fill cells
+     - the routed netlist with scan chains, clock tree, repair buffers and
+       spare cells, without tap and fill cells
    * - Parasitics
      - ``tauranga_dre.spef``
      - one set for every corner
@@ -76,8 +77,11 @@ since it would count into every arc, and the top adds its own. The models
 cover mode ``func``, in which ``scan_en`` is held at 0 and has no arc. A model
 of mode ``shift`` would differ only in the ``rst_n`` arc and by under 0.5 ps,
 so the top times scan shift with these. The models' area attribute
-(17,951.3 um2) is not the footprint, which is the abstract's
-259.20 x 131.76 um.
+(18,037.6 um2) is not the footprint, which is the abstract's
+259.20 x 131.76 um. The FF model reads the hold of the ``s_ana`` inputs
+2.3 ps higher than the netlist with its parasitics (17.6 against 15.3 ps),
+where release 1.0 agreed within 0.7 ps, and ``make check-views`` holds the
+models to the netlist within 2.5 ps.
 
 Pins and the stream switch
 --------------------------
@@ -94,9 +98,9 @@ the wires between the two never cross. The block's pins lie 3.248 um apart in
 the analysis group and 1.815 um apart in the equalization and output groups.
 Where the switch's pins lie at another pitch, the chip's routing fans between
 the two edges in order. Every port has a buffer of its own inside the block.
-Those of 18 of the 30 ``m_out`` outputs sit beside the output register, up to
-143 um from their pins, so an output pin carries up to 23.0 fF of the block's
-own wire (``m_out_tdata[18]``), which the timing models include.
+The output stage sits over the ``m_out`` pins, so an output pin carries at
+most 3.0 fF of the block's own wire (``m_out_tdata[12]``; 23.0 fF in release
+1.0), which the timing models include.
 
 Port timing
 -----------
@@ -155,15 +159,15 @@ header of each resolved SDC gives the register and its arrivals.
      - Reference register
      - Early, late arrival (ps)
    * - SS
-     - ``u_config.g_slot[0].seg_slope[206]``
-     - 220.36, 262.62
+     - ``u_equalizer.u_interp.top_left[9]``
+     - 258.37, 302.07
    * - FF
-     - ``u_boxfilter.g_word[3].lanes[1][11]``
-     - 134.24, 157.03
+     - ``u_config.g_pending[7].slope_register[10]``
+     - 150.27, 174.75
 
-For example, the ``s_ana`` inputs get ``-max`` 450 + 262.62 = 712.62 ps and
-``-min`` 0 + 134.24 = 134.24 ps, and the ``m_out`` outputs get ``-max``
-500 - 220.36 = 279.64 ps and ``-min`` 0 - 157.03 = -157.03 ps.
+For example, the ``s_ana`` inputs get ``-max`` 450 + 302.07 = 752.07 ps and
+``-min`` 0 + 150.27 = 150.27 ps, and the ``m_out`` outputs get ``-max``
+500 - 258.37 = 241.63 ps and ``-min`` 0 - 174.75 = -174.75 ps.
 
 The stream switch therefore meets the budgets as written when its own flops
 are clocked with the block's registers. The chip's tree must reach the
@@ -186,26 +190,26 @@ tree against the registers' mean arrival, where the budgets count from.
      - FF
    * - Insertion from ``clk`` (models, with the switch's driver and 5%
        derates)
-     - 160.6 to 257.6 ps
-     - 100.4 to 157.7 ps
+     - 207.5 to 297.3 ps
+     - 120.6 to 175.9 ps
    * - Registers' mean arrival (sign-off)
-     - 241.3 ps
-     - 145.8 ps
+     - 282.1 ps
+     - 163.9 ps
    * - Registers, earliest to latest (own clock check)
-     - 233.6 to 249.9 ps
-     - 138.1 to 153.1 ps
+     - 261.9 to 289.0 ps
+     - 153.8 to 171.7 ps
    * - Port registers around the mean (sign-off)
-     - 7.3 ps
-     - 4.8 ps
+     - 16.7 ps
+     - 9.2 ps
    * - Minimum period (models)
-     - 984.4 ps
-     - 625.4 ps
+     - 952.3 ps
+     - 601.1 ps
    * - Minimum pulse width, high and low, 20 ps transition (models)
-     - 129.0, 116.5 ps
-     - 60.4, 67.1 ps
+     - 133.7, 126.7 ps
+     - 62.2, 70.7 ps
    * - ``clk`` pin capacitance (models)
-     - 2.44 fF
-     - 2.90 fF
+     - 2.36 fF
+     - 2.51 fF
 
 Port arcs
 ^^^^^^^^^
@@ -231,75 +235,81 @@ worst path of the group, counted from the edge at ``clk``.
      - Slack (ps)
    * - 38 ``s_ana`` inputs
      - 450
-     - up to 9.5
-     - setup -40.9
-     - 301.0
-     - hold 111.3
-     - 15.2
+     - up to 9.2
+     - setup -68.3
+     - 273.8
+     - hold 128.5
+     - 17.6
    * - 37 ``s_equ`` inputs
      - 450
-     - up to 8.7
-     - setup 131.8
-     - 125.4
-     - hold 105.4
-     - 17.6
+     - up to 2.3
+     - setup 118.3
+     - 101.2
+     - hold 115.6
+     - 23.4
    * - ``m_out_tready``
      - 550
-     - 4.1
-     - setup 91.8
-     - 56.7
-     - hold 96.9
-     - 30.5
+     - 4.7
+     - setup 42.1
+     - 68.2
+     - hold 117.5
+     - 27.3
    * - 8 ``scan_in``
      - 450
-     - up to 0.9
-     - setup -18.7
-     - 279.9
-     - hold 104.4
-     - 17.9
+     - up to 0.8
+     - setup -69.8
+     - 292.5
+     - hold 118.1
+     - 20.8
    * - ``s_ana_tready``
      - 550
      -
-     - out 469.0
-     - 162.0
-     - out 212.8
-     - 51.4
+     - out 495.2
+     - 174.0
+     - out 234.7
+     - 55.4
    * - ``s_equ_tready``
      - 550
      -
-     - out 503.2
-     - 127.7
-     - out 231.5
-     - 70.2
+     - out 508.9
+     - 160.4
+     - out 237.5
+     - 58.2
    * - 30 ``m_out`` outputs
      - 500
      -
-     - out 547.3
-     - 133.7
-     - out 219.3
-     - 58.0
+     - out 563.3
+     - 155.9
+     - out 217.8
+     - 38.6
    * - 8 ``scan_out``
      - 500
      -
-     - out 494.9
-     - 186.1
-     - out 193.2
-     - 31.9
+     - out 490.4
+     - 228.8
+     - out 216.5
+     - 37.3
 
 An input meets setup when its ``-max`` delay, the setup arc and the 30 ps
-uncertainty fit in the period. For the ``s_equ`` inputs that leaves
-1,000 - 712.6 - 131.8 - 30 = 125.6 ps, which the table gives as 125.4 ps. An
-input holds when its ``-min`` delay exceeds the hold arc and the 8 ps
-uncertainty, for the ``s_ana`` inputs by 134.2 - 111.3 - 8 = 14.9 ps (15.2 ps
-in the table).
+uncertainty fit in the period, and it holds when its ``-min`` delay exceeds
+the hold arc and the 8 ps uncertainty. The table's slacks come from timing
+the models with the switch's driver and the derates, so they are not that
+sum of the columns.
 
-The netlist with its parasitics gives the same slacks within 0.7 ps. With
-the block's own constraints, the outputs read 6 to 18 ps better, since the
-timer credits the clock path that the launch register shares with the
-reference register, and a number cannot carry that. Sign-off's timer reads
-the inputs within 5 ps of the table (hold +14.7 ps on ``s_ana_tuser[1]``) and
-the outputs 20 to 50 ps higher (setup +175.7 ps on ``s_equ_tready``, hold
-+52.9 ps on ``scan_out[5]``). We budget with the table.
+The netlist with its parasitics gives the same slacks within 0.7 ps, but for
+the ``s_ana`` hold, which it reads 2.3 ps lower (15.3 ps). With the block's
+own constraints, the outputs read 6 to 28 ps better, since the timer credits
+the clock path that the launch register shares with the reference register,
+and a number cannot carry that. Sign-off's timer reads hold +12.9 ps on an
+internal path, and no port path below it. We budget with the table.
+
+Against release 1.0, ``m_out_tready`` gained 11.5 ps of setup slack at SS
+(68.2 against 56.7 ps) and the ``m_out`` outputs 22.2 ps (155.9 against
+133.7 ps), since the output stage now sits over their pins. The ``s_equ``
+inputs lost 24.2 ps of setup slack (101.2 against 125.4 ps) and the ``s_ana``
+inputs 27.2 ps: their registers are clocked up to 18 ps ahead of the mean at
+SS (see the specification, section Input port registers). At FF every input
+group holds by 17.6 ps or more, 2.4 ps more than in release 1.0.
 
 Reset
 -----
@@ -317,7 +327,7 @@ lost. The frame store must be flushed together with the block, since frame
 numbers restart at 0 (specification, section Clock, reset and modes).
 
 The only timing on ``rst_n`` is its path to the synchronizer's first stage,
-at most 1,000 ps, which has 630.6 ps of slack at SS. The chip may drive it
+at most 1,000 ps, which has 632.3 ps of slack at SS. The chip may drive it
 from any clock or none. In ``shift`` it must be held at 1, because the
 synchronizer flops are on no chain.
 
@@ -325,7 +335,8 @@ Scan
 ----
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge.
-Every flop but the two synchronizer stages is on one of them. The flops have
+Every flop but the two synchronizer stages and the spare flops is on one of
+them. The flops have
 only an inverting scan output, so a chain of odd length delivers the data of
 ``scan_in`` inverted at ``scan_out``.
 
@@ -383,9 +394,8 @@ runs at 100 MHz, every clock gate is transparent and ``rst_n`` is held at 1.
 In ``func`` it is 0. The block is timed with ``scan_en`` constant within each
 mode, so the delay of its scan-enable tree (four levels of ``BUFx4`` to
 13,515 loads) is not given. The chip must switch ``scan_en`` with ``clk``
-stopped, or allow for that tree in its own test timing. In run 11 the shift
-mode had 4,109.2 ps of setup slack at SS and 14.7 ps of hold slack at FF, with
-15.4 ps on the tightest scan hop. The flops of a chain follow the clock tree,
+stopped, or allow for that tree in its own test timing. In run 13 the shift
+mode had 4,124.2 ps of setup slack at SS and 12.9 ps of hold slack at FF. The flops of a chain follow the clock tree,
 so their order changes with every layout, while the lengths and ends stay.
 
 Power
@@ -422,7 +432,7 @@ x = 33.76 + 43.2 i and y = 32.6 + 43.2 j, and each touches two straps at three
 points, 108 points in all. The chip must feed the block at least as densely.
 
 The block's share of the chip's drop budget is 3% of the supply on each rail,
-from these feed points to any cell or SRAM pin. Run 11 measured 2.03%
+from these feed points to any cell or SRAM pin. Run 13 measured 2.03%
 (14.2 mV of 0.7 V) on ``VSS`` and 1.68% (11.7 mV) on ``VDD``, both at the
 even bin SRAM, with 74.6 mW at TT under the workload. Of that, 10.9 mW is in
 the standard cells and 63.6 mW in the SRAMs, which is their power under the
@@ -454,37 +464,79 @@ DRC and LVS took the SRAMs as black boxes with their abstract's pins. Once
 real SRAM views exist, the block's timing, power and drop must be checked
 again with them.
 
+Spare cells and metal fixes
+---------------------------
+
+The base layers hold 675 spare cells in 75 islands, one island
+on each point of a 14.04 um checkerboard over the logic (specification,
+section Spare cells). They are in the GDS and in the netlist, so the
+netlist, the layout and LVS agree as delivered. An island at lattice point
+(i, j) holds cells named ``spare_II_JJ_TYPE_K`` (``spare_07_02_nand2x1_1``,
+for example), with its inputs on the nets ``spare_II_JJ_low_gates`` and
+``spare_II_JJ_low_flop`` from the tie cells ``spare_II_JJ_tie_gates`` and
+``spare_II_JJ_tie_flop``. No timing arc passes through a spare, so the
+timing models do not change with them, and the abstract already covers
+them.
+
+A fix made in metal alone keeps every cell, fill and tap where it is and
+changes only V1 and the layers above it. It goes this way.
+
+#. Synthesize the changed RTL and find, register by register, the logic
+   that differs from the released netlist.
+#. Write the change in the cells of the spare mix: an inversion, a gate, a
+   mux of ``AO22x1`` and ``INVx2``, an AND-OR, a buffer or a register.
+#. Take the spares from the islands nearest the logic that changes. The
+   spare report (``make check-spares``) lists the islands by region, and the
+   DEF gives each cell's place. Every logic cell has each spare type within
+   25.1 um, counted along the axes.
+#. In the released routed database, take the chosen spares' inputs off the
+   tie net, connect their inputs and outputs to the design's nets, and
+   route again only the nets whose pins changed. A spare flop takes a leaf
+   net of the clock tree on ``CLK``, and ``scan_en`` and a hop of a chain on
+   ``SE`` and ``SI`` if it is to be scanned. A spare that stays unused keeps
+   its tie.
+#. Sign off the fix with the limits of this block and a frozen table that
+   holds the base layers and the placement to the released layout.
+
+The ECO stage of our own flow (``flow/eco.tcl``) repairs timing with new
+and resized cells, which changes the base layers, and serves layout closure
+only, not a metal fix.
+
 Known weaknesses
 ----------------
 
 No chip-level timing or drop analysis has been run with these views.
 
-* Hold at FF has 14.7 ps of margin in sign-off, on the ``s_ana`` inputs. The
-  specification (section Hold margin) gives why we aim above 10 ps.
+* Hold at FF has 12.9 ps of margin in sign-off, on an internal path of the
+  configuration registers. The specification (section Hold margin) gives
+  why we aim above 10 ps.
 * SRAM timing, power and drop are estimates from typical-only views.
 * Each resolved SDC is exact for one corner per bound, as its header says.
   The ``-max`` delays carry the arrival at SS and the ``-min`` delays the
   arrival at FF, so at the other corner a bound is off by the difference in
-  arrival, 86 to 106 ps. In this block setup binds at SS and hold at FF,
+  arrival, 108 to 127 ps. In this block setup binds at SS and hold at FF,
   where the bounds are exact.
 * The timing models' arcs leave out the derates. The top must apply 5% on
   the block's cell, or the clock-to-output times read about 5% short, and
   the SRAMs' further 5% is in no view.
+* The FF model reads the ``s_ana`` hold 2.3 ps higher than the netlist
+  (17.6 against 15.3 ps). A top that times the block with the model should
+  keep that much in hand on these inputs.
 * The ``rst_n`` arc of the models is optimistic by about the clock latency,
   since the bound on ``rst_n`` leaves the latency out and the arc counts it
-  (837.1 ps of slack in the model, 627.3 ps in the netlist at SS). The netlist
+  (881.3 ps of slack in the model, 632.3 ps in the netlist at SS). The netlist
   figure is the one to read.
 * The abstract obstructs M8 and M9 over the whole block, so the chip cannot
   run its own grid or any wire across it on those layers.
-* The output FIFO, the output register and the buffers of 18 ``m_out``
-  outputs sit mid-die, at y 31 to 84 and 50 to 110 um west of the ``m_out``
-  pins, so ``m_out_tready`` and the ``m_out`` outputs run long wires inside
-  the block. ``m_out_tready`` has the least setup slack of any port, 56.7 ps
-  at SS in the port table.
-* The flops end mostly RVT after repair (13,198 of the 13,395 scan flops),
-  though synthesis maps them to LVT to match the LVT clock tree, and the 120
-  clock gates are RVT cells inside that tree. Their delays track the tree's
-  buffers less closely across corners.
+* The clock tree of release 1.1 is about 40 ps later and has 26.6 ps of skew
+  at SS, against 15.9 ps in release 1.0 (specification, section Clock tree).
+  The input port registers are clocked up to 18 ps ahead of the mean at SS.
+* The scan flops end mostly RVT after repair (12,930 of the 13,395; 349
+  LVT, 116 SLVT), though synthesis maps them to LVT to match the LVT clock
+  tree, and the 120 clock gates are RVT cells inside that tree. Their delays
+  track the tree's buffers less closely across corners.
+* Logic in the channels beside the SRAMs lies up to 25.1 um from the nearest
+  spare of a type, where the island pitch plans for about 15 um.
 * The delay of the scan-enable tree is not timed.
 * Four mutants of the default draw survive (3, 10, 91 and 101), and two of
   the draw with seed 2 (24 and 91), as the run record "Run 10: start timing

@@ -620,8 +620,9 @@ The floorplan inside this outline is derived in `Floorplan`_.
 Floorplan
 ---------
 
-The core holds ten SRAMs and the standard cells, 50,337 of them after the
-clock tree and repair in run 11 (commit 63d58b5), at 56.3% utilization. The
+The core holds ten SRAMs and the standard cells, 51,275 of them after the
+clock tree, repair and the ECO stage in run 13 (commit e4d09c8), at 56.6%
+utilization. 825 of them are spare and tie cells (see `Spare cells`_). The
 south edge holds 110 pins. The floorplan script places the SRAMs and the pins
 from the data flow, and the router's timing-driven placer places every
 standard cell. Positions below are die coordinates in um. The core runs from
@@ -818,8 +819,16 @@ signal above M7.
 Logic against the pins
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Only the SRAMs, pins, grid and halos are fixed. The placer put the stream
-logic of run 11 here:
+The SRAMs, pins, grid and halos are fixed, and so is one region for global
+placement: the output stage is fenced over the ``m_out`` pins. The floorplan
+script (``flow/output_region.tcl``) takes the span of the ``m_out`` pins
+that the pin plan put on the south edge, 200.6 to 255.0 um, and raises the
+fence from the core's south edge. It holds the output stage's 971 registers
+(the FIFO, the output register and the pointers) and the 2,221 gates whose
+every load is one of them, 590.3 um2, at 0.45 density, which gives a fence
+of 54.5 x 24.3 um. The fence is lifted right after global placement, so
+that repair and clock buffers may go anywhere. The router's timing-driven
+placer places every other standard cell. In run 13 (commit e4d09c8):
 
 .. list-table::
    :header-rows: 1
@@ -829,46 +838,40 @@ logic of run 11 here:
      - x (um)
      - y (um)
      - Its pins, x (um)
-   * - ``s_ana`` input register and skid buffer
-     - 188
-     - 37 to 78
-     - 3 to 20
+   * - ``s_ana`` input register
+     - 39
+     - 18 to 84
+     - 3 to 17
      - 4.1 to 127.6
    * - ``s_equ`` input register (pixels)
      - 32
-     - 128 to 184
-     - 2 to 5
+     - 135 to 182
+     - 2 to 4
      - 131.6 to 198.8
    * - Window multipliers, both lanes
      - 176
-     - 102 to 128
-     - 31 to 54
+     - 174 to 228
+     - 8 to 37
      -
    * - Output FIFO
      - 928
-     - 119 to 150
-     - 42 to 84
+     - 200 to 254
+     - 2 to 26
      -
    * - Output register
      - 30
-     - 146 to 150
-     - 44 to 57
+     - 200 to 222
+     - 2 to 12
      - 200.6 to 255.0
 
 The input registers of both input streams sit in the south strip against
-their pins. The rest of the strip is taken by the configuration registers
-(80% of them lie at y 7 to 36) and the curve lanes, because each lane
-compares the background with every segment start of its slot.
-
-The window multipliers, the output FIFO and the output register sit north of
-the strip in the middle of the die, at y 31 to 84 and 50 to 110 um west of
-the ``m_out`` pins. Every port has a buffer of its own. The placer put the
-buffers of 18 of the 30 ``m_out`` outputs beside the output register, so
-their wires to the pins run up to 143 um. The longest output net carries
-23.0 fF (``m_out_tdata[18]``). ``m_out_tready`` runs from the east end of the
-edge to the FIFO read and the output register's load. It has the least setup
-slack of any port, 59.2 ps at SS in sign-off, against 175.7 ps for the worst
-output.
+their pins, and the output stage fills the strip's east end under the
+background SRAMs. The window multipliers moved east with it, between the
+``s_equ`` pins and the output stage. The registers behind the ``m_out``
+outputs lie 22.1 um from their pins on average and 42.9 um at most,
+counted along the axes (129.1 and 154.1 um in release 1.0). ``m_out_tready``
+reaches the output stage's loads and pointers and the ``s_equ`` receiver's
+state, 54.6 um away on average.
 
 Pin plan
 --------
@@ -1103,14 +1106,25 @@ uses LVT buffers from ``BUFx4`` to ``BUFx24``, lets a leaf buffer drive at
 most 64 pins, and routes the upper half of the levels at double spacing. The
 clock nets are routed on M4 to M7.
 
-The tree of run 11 has 747 buffers, 666 of them at the leaves, with 25,936 um
-of wire by the tree builder's estimate. A register is 6 to 8 cells from the
-port. A skew bound of 25 ps leaves 15 ps of the 40 ps target to routing and
-repair. After the repair that follows the tree, still on placement
-parasitics, the registers' mean arrival at SS was 256.3 ps with 16.4 ps of
-skew. Aiming at 70 ps of slew instead of 60 ps took one level out of the
-tree, with the insertion delay falling from 288 to 261 ps and the skew from
-20.8 to 15.9 ps (run 8, layouts 2 and 3).
+The tree of run 13 has 703 buffers, 626 of them at the leaves, with
+25,792 um of wire by the tree builder's estimate. A register is 6 to 8
+cells from the port. A skew bound of 25 ps leaves 15 ps of the 40 ps target
+to routing and repair. Aiming at 70 ps of slew instead of 60 ps took one
+level out of the tree, with the insertion delay falling from 288 to 261 ps
+and the skew from 20.8 to 15.9 ps (run 8, layouts 2 and 3).
+
+The tree of run 13 is about 40 ps later than that of release 1.0 (302.7 to
+313.2 ps at SS by the builder's estimate, against 256.8 to 270.9 ps). The
+fence of the output stage is what moved it: on the same placement without
+the fence the builder reached 268.6 to 278.8 ps, and with the fence but
+without the spares 298.4 to 315.5 ps (run 13, attempts 3 and 4). With the
+fence the builder took a ``BUFx8`` for the root and a ``BUFx10`` for the
+first level, which drives 61.6 fF of trunk with 61.7 ps of delay at SS,
+where it had taken a ``BUFx10`` and a ``BUFx24`` before. A ``BUFx24`` root
+given to it did not help (287.6 to 306.7 ps). The port budgets count from
+the registers' mean arrival, so the later tree costs no port slack. It
+costs about 3 ps of derate on each side of a path between distant
+branches, and more hold buffers.
 
 Clock gates
 ^^^^^^^^^^^
@@ -1163,12 +1177,47 @@ The early clock covers the 50 ps hold of the SRAM inputs at FF without delay
 chains. Paths into the SRAMs had more setup slack at placement than paths out
 of them, so they pay for it.
 
-At the tree of run 11, on placement parasitics, the registers' mean arrival
-was 275.2 ps and the SRAMs came within -6.0 to +22.3 ps of their 200.2 ps
-aim. On the routed layout the SRAMs are clocked ahead of the registers' mean
-by 45.9 to 76.9 ps at SS and by 26.4 to 43.2 ps at FF. In the flow's final
-report, paths into the SRAMs keep 80.5 ps of setup slack at SS and 17.5 ps of
-hold slack at FF, and paths out of them 83.5 and 121.8 ps.
+The tap is taken from the twelve best forecasts. At the tree of run 13, on
+placement parasitics, the registers' mean arrival was 323.6 ps and the SRAMs
+came within -3.4 to +36.2 ps of their 248.6 ps aim: the taps near the aim
+are few in this tree, and the background SRAM at the east end took a tap
+153 um away. On the routed layout the SRAMs are clocked ahead of the
+registers' mean by 42.9 to 68.9 ps at SS and by 18.2 to 40.0 ps at FF. In
+the flow's final report, paths
+into the SRAMs keep 110.4 ps of setup slack at SS and 28.8 ps of hold slack
+at FF, and paths out of them 124.8 and 135.8 ps.
+
+Input port registers
+^^^^^^^^^^^^^^^^^^^^
+
+The port budgets count from the registers' mean clock arrival. The 112
+registers that the ``s_ana`` and ``s_equ`` inputs reach through gates and
+buffers are taken off the clock net before the tree is built, as the SRAM
+clock pins are, and hung on it afterwards (``flow/post_cts.tcl``). None of
+them is behind a clock gate. They are split along the longer side of their
+spread into groups of at most 16 registers within 40 um, 11 groups in
+run 13. Each group gets one buffer beside it on a tap of the tree within
+30 um, a ``BUFx8`` or a ``BUFx4``, whichever of the twelve best forecasts
+brings the group's arrival at SS closest to the mean. A tap farther away is
+not used, because global routing priced its long wire higher than
+extraction did, and hold repair padded the ports behind it with buffers
+that the routed layout did not need (run 13, attempt 5).
+
+On placement parasitics the groups came -18.5 to +0.4 ps from the mean at
+SS. On the routed layout they are clocked -6.0 to +6.2 ps from the mean at
+FF, where port hold is decided, and -18.4 to +1.8 ps at SS. Sign-off's
+port-register check reads 16.7 ps at SS and 9.2 ps at FF, within its
+50 ps limit.
+
+In release 1.0 the same registers hung on the tree's own leaves, -3.4 to
++4.5 ps from the mean at FF, and sign-off read 7.3 ps at SS. Its records
+gave the ``s_ana`` registers 22.7 ps after the reference at FF. That figure
+is the gap between the reference register's early arrival and an input
+register's late arrival, which holds 16 to 20 ps of the 5% derates on
+160 ps of latency, and no tap can remove that part. A trial that put each
+register on the leaf of the tree closest to the mean came within +0.6 to
++7.6 ps at both corners but took 312 port hold buffers, against 196 with
+the taps of their own (run 13, attempt 8).
 
 Clock figures
 ^^^^^^^^^^^^^
@@ -1181,28 +1230,85 @@ insertion or 40 ps of skew at SS.
 
    * - Figure
      - Target
-     - Run 11 (commit 63d58b5)
+     - Run 13 (commit e4d09c8)
+     - Release 1.0 (run 11)
    * - Insertion delay at SS, mean of the registers
      - at most 300 ps
-     - 241.3 ps (sign-off), latest register 249.9 ps (own check)
+     - 282.1 ps (sign-off), latest register 289.0 ps (own check)
+     - 241.3 ps, latest 249.9 ps
    * - Skew at SS
      - at most 40 ps
-     - 15.9 ps (sign-off), 16.3 ps (own check)
+     - 26.6 ps (sign-off), 27.2 ps (own check)
+     - 15.9 ps, 16.3 ps
    * - Insertion delay and skew at FF
      -
-     - 145.8 ps (sign-off), 15.0 ps (own check)
+     - 163.9 ps (sign-off), 18.0 ps (own check)
+     - 145.8 ps, 15.0 ps
    * - Slew at the register clock pins, TT
      - at most 60 ps (sign-off)
+     - 46.5 ps
      - 43.4 ps
    * - Largest slew at a register or SRAM clock pin, SS
      - 70 ps (tree builder's aim)
+     - 70.1 ps
      - 65.0 ps
-   * - Port registers' spread around the mean, SS
+   * - Port registers' spread around the mean, SS and FF
      - at most 50 ps (sign-off)
-     - 7.3 ps
+     - 16.7 and 9.2 ps
+     - 7.3 and 4.8 ps
    * - SRAMs ahead of the registers' mean, SS
      - 75 ps, within 10 ps
+     - 42.9 to 68.9 ps
      - 45.9 to 76.9 ps
+
+Setup margin
+------------
+
+Repair after the tree and after global routing aims at 30 ps of setup slack
+past the 30 ps uncertainty at SS, so that a metal fix on one of the worst
+paths has room for a spare gate and its detour (see `Spare cells`_). Without
+a margin repair stopped at the first positive slack, and release 1.0 signed
+off at +20.2 ps. The margin applies from the tree on only: in the
+floorplan's repair, which works on wire-load estimates before placement, it
+left on LVT the cells that the repair would have moved to RVT, and a trial
+layout then took 2,531 hold buffers (run 13, attempt 7).
+
+Repair may also size the scan flops and swap their Vt once the scan swap has
+made them. Synthesis keeps its own list of cells it may not use and still
+maps plain flops. The worst path of release 1.0 launched from an ``SDFHx1``
+RVT with a fanout of 11 and 131 ps from clock to ``QN``. In run 13 the worst
+paths launch from ``SDFHx2`` cells, LVT (``lane2_sum[3]``, 105.7 ps with a
+fanout of 8) or SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Five worst setup paths at SS, sign-off
+     - Slack (ps)
+   * - Release 1.0 (run 11): ``u_interp.bottom_slope[0]`` to ``g_lane[0].bottom_3[17]``
+     - +20.2
+   * - ``u_interp.bottom_slope[0]`` to ``g_lane[0].bottom_3[21]``
+     - +20.7
+   * - ``u_curve_odd.slope_8[8]`` to ``product_high[23]``
+     - +34.6
+   * - ``u_curve_odd.slope_8[8]`` to ``product_high[22]``
+     - +36.0
+   * - ``u_interp.fy_4[1]`` to ``bg_lane[1][9]``
+     - +38.0
+   * - Run 13: ``u_boxfilter.lane2_sum[3]`` to ``u_lane2_scale.low_part[27]``
+     - +55.3
+   * - ``u_curve_odd.slope_8[8]`` to ``product_low[23]``
+     - +56.2
+   * - ``u_curve_even.slope_8[1]`` to ``product_low[17]``
+     - +59.6
+   * - ``u_curve_odd.slope_8[8]`` to ``product_high[13]``
+     - +60.8
+   * - ``u_curve_even.slope_8[1]`` to ``product_low[23]``
+     - +61.5
+
+All of them are the carry-save reductions of the box filter's scaling, the
+curve's slope products and the interpolation, 700 to 900 ps of logic in a
+single stage.
 
 Hold margin
 -----------
@@ -1212,34 +1318,47 @@ past the 8 ps hold uncertainty. A block's hold reads 4 to 6 ps worse once it
 is timed inside its top, where the clock arrival and the parasitics at the
 boundary differ.
 
-The flow therefore repairs hold at FF to 18 ps past the uncertainty after the
-clock tree and again after global routing, because detailed routing took up
-to 12 ps of that margin on the input ports. A post-route ECO then repairs on
+The flow repairs hold at FF to 12 ps past the uncertainty after the clock
+tree and again after global routing, and a post-route ECO then repairs on
 the extracted wires to 14 ps, because sign-off reads 1 to 2 ps below the
-ECO's own timing. In run 11 the ECO found one endpoint under 14 ps
-(+12.4 ps in its own timing) and fixed it by resizing one cell, with no cell
-added. Sign-off measured +14.7 ps.
+ECO's own timing. Release 1.0 repaired to 18 ps before routing, because
+detailed routing took up to 12 ps of the margin on the input ports. With
+the input registers on taps of their own the ports' hold reads 4 to 6 ps
+lower at global route than on the routed layout, and at 18 ps the input
+ports ended with 20 to 45 ps of slack (run 13, attempts 5 and 6). In run 13
+the ECO found 25 endpoints under 14 ps (+11.5 ps the worst in its own
+timing) and mended them with 27 buffers. Sign-off measured +12.9 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Hold buffers in the routed netlist, run 11
-     - Count
+   * - Hold buffers in the routed netlist
+     - Run 13
+     - Release 1.0 (run 11)
    * - On paths to or from a port
+     - 196
      - 207
    * - On paths into the SRAMs
+     - 25
      - 17
    * - On paths out of the SRAMs
      - 0
+     - 0
    * - On scan hops
+     - 510
      - 599
    * - On other functional paths
+     - 937
      - 760
    * - Total
+     - 1,668
      - 1,583
 
-Of these, 224 come from placement, 922 from the repair after the tree and
-437 from the repair after global routing.
+In run 13 the repairs inserted 250 buffers after placement, 525 after the
+tree, 912 after global routing and 27 in the ECO stage, and later repair
+took some of them out again. The functional paths took 177 more than in
+release 1.0. We did not trace them; the later tree, with 26.6 ps of skew at
+SS against 15.9 ps, is the likely cause.
 
 Scan
 ----
@@ -1259,8 +1378,16 @@ from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Each scan port has a
    within a group the flops follow in falling clock arrival, so a hop within
    a group never captures later than it launches.
 
-In run 11 the second stitch cut the hops that capture more than 2 ps later
-than they launch from 1,417 to 293.
+In run 13 the second stitch cut the hops that capture more than 2 ps later
+than they launch from 1,097 to 273 (1,417 to 293 in run 11). Repair before
+the tree may put a hop behind an inverter pair or onto a functional inverter
+of the same polarity, so the second stitch follows a chain through buffers
+and inverters alike, and it stops with an error unless the chains hold
+every scan flop but the spares.
+
+Repair may size the scan flops and swap their Vt once they are made (see
+`Setup margin`_). The spare flops (``SDFHx1``) have their scan pins tied low
+and are on no chain.
 
 ``SDFH`` has only a ``QN`` output, so the data is inverted at every flop. A
 chain of even length delivers the data of ``scan_in`` true at ``scan_out``,
@@ -1282,7 +1409,7 @@ repair covers both modes (see `Hold margin`_).
    :header-rows: 1
 
    * - Figure
-     - Run 11 (commit 63d58b5)
+     - Run 13 (commit e4d09c8)
    * - Chain lengths
      - 1,674 (chains 0, 1, 3, 4, 6), 1,675 (chains 2, 5, 7)
    * - Data at ``scan_out``
@@ -1290,16 +1417,183 @@ repair covers both modes (see `Hold margin`_).
    * - Scan-enable tree
      - 1,093 ``BUFx4`` in four levels (1,024, 64, 4, 1), 4 to 16 loads a net
    * - Hold buffers on scan hops
-     - 599, on 553 of the 13,395 hops (3,609 in run 9, before the second
-       stitch)
+     - 510 (599 in run 11, 3,609 in run 9 before the second stitch)
    * - Hold slack at FF, ``func`` and ``shift``
-     - +14.7 ps (``s_ana_tuser[1]`` into its input register), +15.4 ps on a
-       scan hop
+     - +12.9 ps (``u_config.g_pending[30].start_register[7]`` into
+       ``u_config.g_slot[0].seg_start[425]``)
    * - Setup slack in ``shift`` at SS
-     - +4,109.2 ps
+     - +4,124.2 ps
 
 The floorplan check in CI holds the chains to eight, with lengths within one
 flop of each other, every scan flop on a chain and on the ``scan_en`` tree,
 and no ``scan_en`` net above 32 pins. The scan shift simulation shifts
 through every chain of the placed netlist in CI and of the routed netlist in
 ``make signoff``.
+
+Spare cells
+-----------
+
+From release 1.1 the base layers carry spare cells, so that a late fix can
+be made in the metal layers alone. A fix takes a spare into the design by
+new wires on V1 and above and leaves every cell where it is. The spares are
+LVT, the fastest Vt that the Vt plan leaves unrestricted, because a fix
+usually lands on a path that is already short of time. By the kit's TT
+tables an island leaks about 6 nW, so the 75 islands of run 13 add about
+0.5 uW to the block's 1.32 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Cell
+     - An island
+     - Fix it serves
+   * - ``INVx2``
+     - 2
+     - an inverted signal, the select of a mux built from ``AO22x1``, or
+       the polarity of a signal restored
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - a signal gated by an enable or a condition (AND and OR with an
+       ``INVx2``)
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux with one ``INVx2`` on the select, or an AND-OR of two terms
+       in a path
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - an AND-OR or an OR-AND with its inversion, in one stage
+   * - ``BUFx4``
+     - 1
+     - a driver for a net that a fix makes longer, or delay on a hold path
+   * - ``SDFHx1``
+     - 1
+     - a retimed or an added register; its scan pins let a fix put it on
+       a chain
+   * - ``TIELOx1``
+     - 2
+     - not a spare: one holds the gates' inputs low, the other the flop's
+       ``D``, ``SI``, ``SE`` and ``CLK``
+
+Every input of a spare is tied low, and every output is left open. The flop
+has a tie cell of its own, so that its clock pin shares no net with a gate
+that a fix takes into use. The spare gates and the tie cells are marked so
+that no repair may change them. The spare flops are not marked, since the
+tree builder is known to stop on a flop so marked, and they have
+no timed path that a repair would touch. No spare flop is on a scan chain.
+
+Island pitch
+^^^^^^^^^^^^
+
+A metal fix usually puts one spare into an existing path, and the detour to
+the spare and back costs wire delay. We plan for fixes on near-critical
+paths, those with up to 80 ps of setup slack at SS. The spare itself takes
+30 to 40 ps there (``AO22x1`` with a 20 ps input slew into 2 to 3 fF), and
+10 ps are kept in hand, which leaves 30 ps for the detour. At SS the net's
+driver (an x1 RVT gate, 6.4 ps/fF) and the spare (an x1 LVT gate, 5.1 ps/fF)
+both drive the added wire, which carries about 0.18 fF/um on M2 to M5. A
+spare at a distance d from the path, counted along the axes, therefore costs
+about (6.4 + 5.1) x 0.18 = 2.1 ps for each um of d, and 30 ps allow d of
+about 14 um.
+
+The islands sit on the points (i, j) of a square grid of pitch p whose
+i + j is even, a checkerboard. No place is then farther than p from a
+point, counted along the axes, and an island spreads over about 2 um. We
+take p = 14.04 um (52 rows). A point that lies on the rows takes its island
+there. A point inside an SRAM or its halo takes its island at the nearest
+logic cell if one lies within half a pitch, and otherwise none, so that
+logic along the SRAM edges is served too.
+
+The islands are placed after global placement, by flow/spares.tcl, and
+legalized with the rest of the design. Global placement has put the logic
+by then, so islands go where it is, and legalization moves every cell at
+once, so no hole is left for later. Detailed placement is followed by fixing
+every spare and tie cell in place, before the clock tree, so that the tree,
+the repairs, hold repair, the ECO stage and fill all work around them. After
+the tree the logic would have had to move again to make room.
+
+Count and distribution
+^^^^^^^^^^^^^^^^^^^^^^
+
+Run 13 (commit e4d09c8) holds 675 spares in 75 islands, 1.34% of the 50,450
+other standard cells, and 150 tie cells, 90.8 um2 in all (0.28% of the
+core). The table splits the core into thirds across and halves up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Count
+     - Farthest logic, placed (um)
+     - Farthest logic, final (um)
+     - South: west, middle, east
+     - North: west, middle, east
+   * - ``INVx2``
+     - 150
+     - 18.4
+     - 23.2
+     - 32, 30, 30
+     - 26, 22, 10
+   * - ``NAND2x1``
+     - 75
+     - 18.7
+     - 23.8
+     - 16, 15, 15
+     - 13, 11, 5
+   * - ``NOR2x1``
+     - 75
+     - 19.9
+     - 24.2
+     - 15, 16, 15
+     - 13, 11, 5
+   * - ``AO22x1``
+     - 75
+     - 18.4
+     - 23.7
+     - 16, 15, 15
+     - 13, 11, 5
+   * - ``AOI21x1``
+     - 75
+     - 18.3
+     - 23.3
+     - 16, 15, 15
+     - 13, 11, 5
+   * - ``OAI21x1``
+     - 75
+     - 19.4
+     - 24.5
+     - 15, 16, 15
+     - 13, 11, 5
+   * - ``BUFx4``
+     - 75
+     - 19.7
+     - 23.7
+     - 15, 16, 15
+     - 13, 11, 5
+   * - ``SDFHx1``
+     - 75
+     - 20.8
+     - 25.1
+     - 14, 15, 17
+     - 13, 11, 5
+
+A type's counts by region differ by one or two where legalization moved a
+cell of an island across a border. The north-east holds few islands, since
+the four background SRAMs fill it.
+
+The farthest logic cell from each type lies where a lattice point falls
+inside an SRAM and no logic cell is within half a pitch of it. After
+placement that is the channel west of the box filter's row SRAM, near
+(95.5, 113.9) um, 18.3 to 20.8 um from the nearest spare of each type. In
+the final layout the clock, repair and hold buffers placed later add cells
+in the channels, and the farthest lie 23.2 to 25.1 um away, at (91.3,
+114.8) um in the same channel and at (237.1, 128.2) um between the
+background SRAMs on the north edge. A fix there costs about 20 ps more wire
+than the pitch allows for.
+
+``make check-spares`` lists the spares of the placed design by type and by
+region, holds every island to the mix, its tie cells, tied inputs and open
+outputs, and fails otherwise. It runs in CI, together with
+``make check-spares-bad``, which shows that a placed design with one spare
+missing fails. ``make signoff`` runs it on the final layout as well, against
+the places that the spares had after placement.

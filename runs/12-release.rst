@@ -1,7 +1,7 @@
 Run 12: release 1.0
 ===================
 
-Release 1.0 is commit 21a2742 (tag ``v1.0``). We cloned it into an empty
+Release 1.0 is commit 21a2742. We cloned it into an empty
 folder beside the project, so that sign-off's lock check finds the locked
 limits, and ran ``make signoff`` there and then sign-off with
 ``--release``. Every stage was rebuilt from the RTL: synthesis, the flow to

@@ -179,7 +179,7 @@ not give.
      - 50,337
      - 2.9%
    * - 12 `release 1.0 <12-release.rst>`__
-     - 21a2742 (tag ``v1.0``), clean clone
+     - 21a2742, clean clone
      - 31
      - GDS, SIGNOFF PASS, ``--release`` PASS
      - +20.2
@@ -189,4 +189,28 @@ not give.
      - 0
      - 8,801
      - 50,337
+     - 2.9%
+   * - 13, attempts 1 to 8 `spares and interfaces <13-spares-and-interfaces.rst>`__
+     - working copies between 1d81ca4 and e4d09c8
+     - 31
+     - GDS, flow's report (attempt 1 whole sign-off PASS)
+     - +17.5 to +55.6
+     - 0
+     - +14.0 to +15.3
+     - 0
+     - \-
+     - \-
+     - 51,358 to 54,045
+     - 2.4 to 3.6%
+   * - 13 `spares and interfaces <13-spares-and-interfaces.rst>`__
+     - e4d09c8 (view check of 3eac08f)
+     - 31
+     - GDS, SIGNOFF PASS
+     - +55.3
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 8,887.5
+     - 51,275
      - 2.9%

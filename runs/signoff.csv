@@ -2,16 +2,16 @@ name,figure,value
 tauranga_dre,bench_ana_pixels_per_kcycle,1992
 tauranga_dre,bench_equ_latency_cycles,16
 tauranga_dre,bench_equ_pixels_per_kcycle,1989
-tauranga_dre,cell_area_um2,8801.29
+tauranga_dre,cell_area_um2,8887.55
 tauranga_dre,core_area_um2,32481.9
 tauranga_dre,die_area_um2,34152.2
 tauranga_dre,excepted_endpoints,2
 tauranga_dre,exceptions,5
-tauranga_dre,hold_slack_ns,0.014669
+tauranga_dre,hold_slack_ns,0.012893
 tauranga_dre,max_delays_ns,1
 tauranga_dre,period_ns,1
-tauranga_dre,power_mw,74.5625
-tauranga_dre,setup_slack_ns,0.020174
+tauranga_dre,power_mw,74.5616
+tauranga_dre,setup_slack_ns,0.055316
 tauranga_dre,synth_cells,45030
 tauranga_dre,timed_endpoints,56287
-tauranga_dre,wire_length_um,331627
+tauranga_dre,wire_length_um,331862
