@@ -214,3 +214,15 @@ not give.
      - 8,887.5
      - 51,275
      - 2.9%
+   * - 14 `release 1.1 <14-release.rst>`__
+     - 244be4e, clean clone
+     - 31
+     - GDS, SIGNOFF PASS, ``--release`` PASS
+     - +55.3
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 8,887.5
+     - 51,275
+     - 2.9%
