@@ -1115,16 +1115,16 @@ and the skew from 20.8 to 15.9 ps (run 8, layouts 2 and 3).
 
 The tree of run 13 is about 40 ps later than that of release 1.0 (302.7 to
 313.2 ps at SS by the builder's estimate, against 256.8 to 270.9 ps). The
-fence of the output stage is what moved it: on the same placement without
-the fence the builder reached 268.6 to 278.8 ps, and with the fence but
+fence of the output stage moved most of it: in a trial layout without the
+fence the builder reached 268.6 to 278.8 ps, and in one with the fence but
 without the spares 298.4 to 315.5 ps (run 13, attempts 3 and 4). With the
 fence the builder took a ``BUFx8`` for the root and a ``BUFx10`` for the
-first level, which drives 61.6 fF of trunk with 61.7 ps of delay at SS,
-where it had taken a ``BUFx10`` and a ``BUFx24`` before. A ``BUFx24`` root
-given to it did not help (287.6 to 306.7 ps). The port budgets count from
-the registers' mean arrival, so the later tree costs no port slack. It
-costs about 3 ps of derate on each side of a path between distant
-branches, and more hold buffers.
+first level, which drives 61.6 fF of trunk with 61.7 ps of delay at SS;
+without it, a ``BUFx10`` and a ``BUFx24``. A ``BUFx24`` root given to it did
+not help (287.6 to 306.7 ps). The port budgets count from the registers'
+mean arrival, so the later tree costs no port slack. It costs about 2 ps of
+derate on each side of a path between distant branches, and more hold
+buffers.
 
 Clock gates
 ^^^^^^^^^^^

@@ -41,9 +41,9 @@ Output stage and input registers
 placement. The output registers now lie 22.1 um from their pins on average
 (129.1 um in release 1.0), and ``m_out_tready`` gained 11.5 ps of setup
 slack in the port table. The fence made the clock tree about 40 ps later:
-on the same placement the tree builder reached 268.6 to 278.8 ps without the
+in trial layouts the tree builder reached 268.6 to 278.8 ps without the
 fence and 298.4 to 315.5 ps with it but without the spares (attempts 3
-and 4).
+and 4), against 302.7 to 313.2 ps in run 13.
 
 The issue behind the input register change read the 1.0 records as saying
 that the ``s_ana`` registers were clocked 22.7 ps after the budgets'
