@@ -190,40 +190,47 @@ finish: $(STAMPS)/finish.done
 # hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF, and the SDC of
 # each mode
 # Each Liberty model is written in a session with only its own corner
-# loaded, from the functional SDC without its driving cells, since those
-# would count into every arc of the model. The mode SDCs count the port
-# budgets from a register's clock arrival that the sign-off helper picks
-# with the tree built. Sessions of one corner each find that register and
-# its arrival, and the views get the mode SDCs with those arrivals turned
-# into numbers.
+# loaded, from the functional SDC without its driving cells. The model's
+# arcs take an ideal ramp at every pin whatever the SDC says, and the top
+# brings its own drivers. flow/views.tcl keeps the model from reading more
+# hold than the netlist through the wires between the pins and their first
+# cells. The mode SDCs count the port budgets from a register's clock
+# arrival that the sign-off helper picks with the tree built. Sessions of
+# one corner each find that register and its arrival, and the views get the
+# mode SDCs with those arrivals turned into numbers.
 VIEWS := $(BUILD)/views
 VIEW_MODES := func shift
-LIBERTY_SDC := $(RESULTS)/7_views_undriven.sdc
 TCLSH ?= tclsh
 
 $(STAMPS)/views.inputs: $(STAMPS)/finish.done FORCE
 	$(call hash_inputs,$(VIEWS_INPUTS),true)
 
-$(STAMPS)/views.done: $(STAMPS)/views.inputs
-	rm -rf $(VIEWS) $(RESULTS)/7_reference_*.txt
-	mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(LIBERTY_SDC)
+# views of the layout in results folder $(1), written to $(2); $(3) passes
+# the flow variant
+define write_views
+	rm -rf $(2) $(1)/7_reference_*.txt
+	mkdir -p $(2)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(1)/7_views_undriven.sdc
 	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$$corner VIEW_SDC=$(LIBERTY_SDC) \
-	    VIEW_DIR=$(abspath $(VIEWS)) RUN_LOG_NAME_STEM=7_views_$$corner; \
+	  $(ORFS) $(3) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$$corner VIEW_SDC=$(1)/7_views_undriven.sdc \
+	    VIEW_DIR=$(abspath $(2)) RUN_LOG_NAME_STEM=7_views_$$corner; \
 	  for mode in $(VIEW_MODES); do \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/view_reference.tcl CORNERS=$$corner \
-	      VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc VIEW_REFERENCE=$(RESULTS)/7_reference_$${mode}_$$corner.txt \
+	    $(ORFS) $(3) run RUN_SCRIPT=$(CURDIR)/flow/view_reference.tcl CORNERS=$$corner \
+	      VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc VIEW_REFERENCE=$(1)/7_reference_$${mode}_$$corner.txt \
 	      RUN_LOG_NAME_STEM=7_reference_$${mode}_$$corner; \
 	  done; \
 	done
 	for mode in $(VIEW_MODES); do \
-	  $(TCLSH) flow/resolve_sdc.tcl constraints/$$mode.sdc $(RESULTS)/7_reference_$${mode}_slow.txt \
-	    $(RESULTS)/7_reference_$${mode}_fast.txt $(VIEWS)/$(TOP)_$$mode.sdc; \
+	  $(TCLSH) flow/resolve_sdc.tcl constraints/$$mode.sdc $(1)/7_reference_$${mode}_slow.txt \
+	    $(1)/7_reference_$${mode}_fast.txt $(2)/$(TOP)_$$mode.sdc; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
+	cp $(1)/6_final.gds $(2)/$(TOP).gds
+	cp $(1)/6_final.v $(2)/$(TOP).v
+	cp $(1)/6_final.spef $(2)/$(TOP).spef
+endef
+
+$(STAMPS)/views.done: $(STAMPS)/views.inputs
+	$(call write_views,$(RESULTS),$(VIEWS),)
 	touch $@
 
 views: $(STAMPS)/views.done

@@ -87,7 +87,7 @@ CHECK_VIEWS = $(PYTHON_EXE) flow/check_views.py --views $(VIEWS) --top $(TOP) --
 	--pin-plan flow/pin_plan.txt --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	$(foreach mode,$(VIEW_MODES),--mode $(mode)=constraints/$(mode).sdc) \
 	--slow-libs $(call VIEW_CELL_LIBS,SS) --fast-libs $(call VIEW_CELL_LIBS,FF) \
-	--timer $(OPENROAD_EXE) --timer-script flow/check_views.tcl
+	--timer $(OPENROAD_EXE) --timer-script flow/check_views.tcl --allowed-warnings tools/timer_warnings.txt
 
 .PHONY: check-views check-views-bad
 
@@ -96,7 +96,10 @@ check-views: views
 	$(CHECK_VIEWS) --work $(VIEW_CHECK_DIR)/views --table $(VIEWS)/$(TOP)_ports.txt
 
 # The read-back must reject a LEF with one south pin moved out of the pin
-# plan's order, and one with a pin renamed.
+# plan's order, one with a pin renamed, and a FF model whose hold arcs at one
+# input are 3 ps short, which makes it optimistic there.
+SHORT_HOLD_PIN := s_equ_tvalid
+
 check-views-bad: views
 	mkdir -p $(VIEW_CHECK_DIR)
 	awk '/^  PIN s_ana_tdata\[0\]$$/ { pin = 1 } pin && /^ +RECT / { $$0 = "        RECT  258 0 258.024 0.192 ;"; pin = 0 } { print }' \
@@ -111,7 +114,24 @@ check-views-bad: views
 	done
 	grep -q "the south edge does not follow the pin plan's order" $(VIEW_CHECK_DIR)/moved_pin.log
 	grep -q "the pin plan names s_equ_tvalid, which the LEF lacks" $(VIEW_CHECK_DIR)/renamed_pin.log
-	echo "check_views.py rejects the moved and the renamed pin"
+	awk -v pin='pin("$(SHORT_HOLD_PIN)")' ' \
+	  index($$0, pin) { inside = 1 } \
+	  inside && /timing\(\)/ { hold = 0 } \
+	  inside && /timing_type : hold_rising/ { hold = 1 } \
+	  hold && /^ *(values\()?"/ { \
+	    start = index($$0, "\""); stop = start + index(substr($$0, start + 1), "\""); \
+	    count = split(substr($$0, start + 1, stop - start - 1), values, ","); \
+	    text = values[1] - 3; \
+	    for (i = 2; i <= count; i++) text = text "," values[i] - 3; \
+	    $$0 = substr($$0, 1, start) text substr($$0, stop) } \
+	  inside && /^    }$$/ { inside = 0; hold = 0 } \
+	  { print }' $(VIEWS)/$(TOP)_ff.lib > $(VIEW_CHECK_DIR)/short_hold_ff.lib
+	test "$$(diff $(VIEWS)/$(TOP)_ff.lib $(VIEW_CHECK_DIR)/short_hold_ff.lib | grep -c '^>')" -eq 16
+	if $(CHECK_VIEWS) --work $(VIEW_CHECK_DIR)/short_hold --liberty FF=$(VIEW_CHECK_DIR)/short_hold_ff.lib \
+	  > $(VIEW_CHECK_DIR)/short_hold.log; then \
+	  echo "check_views.py passed short_hold_ff.lib"; exit 1; fi
+	grep -q "Liberty FF func: $(SHORT_HOLD_PIN) hold: .* optimistic by" $(VIEW_CHECK_DIR)/short_hold.log
+	echo "check_views.py rejects the moved and the renamed pin, and the short hold arcs at $(SHORT_HOLD_PIN)"
 
 # ---------------------------------------------------------------------------
 # Worst paths of the final layout: hold at FF in each mode, setup at SS in func, and the hold buffers by class

@@ -38,16 +38,44 @@ RESET_GROUP = "reset"
 SETUP_ONLY = {"rst_n"}
 
 # Resolved inputs must time as the mode SDC does, to the rounding of the
-# written delays. The model is held to the netlist within its table error.
-# Release 1.0 agreed within 0.7 ps. With the input registers on taps of
-# their own the FF model read the s_ana hold 2.3 ps higher than the netlist
-# (run 13), so the bound is 2.5 ps and the integration notes say so.
+# written delays.
 RESOLVED_TOLERANCE = 0.5
-MODEL_TOLERANCE = 2.5
 
-# The only warning that a session may give: the timer links from Liberty
-# alone, with no LEF.
-ALLOWED_WARNINGS = {"LPN-0068"}
+# The model is held to the netlist port by port, and one-sided. It may read
+# at most 0.5 ps more slack than the netlist at any port, which covers the
+# interpolation of its tables between their slew points. Below the netlist
+# it may read up to 4 ps. The views take the input nets' wire delay out of
+# early paths and count it twice on late ones, which on the layout of
+# release 1.1 costs up to 2.4 ps at s_ana_tlast, whose first cell is 55 um
+# from its pin.
+MODEL_OPTIMISM = 0.5
+MODEL_PESSIMISM = 4.0
+
+# Warnings that a session may give are listed, with their reasons, in the
+# file of --allowed-warnings: a code, the sessions (all, or liberty for
+# those that read the models) and a pattern of the message.
+def read_allowed_warnings(path):
+    rules = []
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        code, sessions, pattern = line.split(None, 2)
+        if sessions not in ("all", "liberty"):
+            sys.exit(f"check_views: {path}: unknown sessions '{sessions}'")
+        rules.append((code, sessions, re.compile(pattern)))
+    if not rules:
+        sys.exit(f"check_views: {path} allows no warning")
+    return rules
+
+
+def warning_allowed(rules, session, line):
+    code_match = re.search(r"\[(?:WARNING|ERROR) ([A-Z]+-\d+)\]", line)
+    if not code_match:
+        return False
+    for code, sessions, pattern in rules:
+        if code == code_match.group(1) and (sessions == "all" or session.endswith("_liberty")) and pattern.search(line):
+            return True
+    return False
 
 # Unclocked registers are allowed only where every one listed is a spare
 # flop, whose clock pin is tied low until a metal fix takes it into use.
@@ -605,7 +633,7 @@ def run_session(timer, script, work, name, liberty, netlist, top, spef, sdc, gro
     return name, result.returncode, log, folder
 
 
-def read_session(name, code, log, folder, failures):
+def read_session(name, code, log, folder, failures, allowed):
     if not failures.check(code == 0, f"session {name} stopped: {log.strip().splitlines()[-1:]}"):
         return None
     lines = log.splitlines()
@@ -616,8 +644,7 @@ def read_session(name, code, log, folder, failures):
             failures.check(len(pins) == int(unclocked.group(1)) and all(SPARE_CLOCK.match(pin) for pin in pins),
                            f"session {name}: {line.strip()}, not all of them spare flops")
         elif re.search(r"warning|error", line, re.I):
-            code_match = re.search(r"\[(?:WARNING|ERROR) ([A-Z]+-\d+)\]", line)
-            failures.check(code_match and code_match.group(1) in ALLOWED_WARNINGS, f"session {name}: {line.strip()}")
+            failures.check(warning_allowed(allowed, name, line.strip()), f"session {name}: {line.strip()}")
     results = {}
     for key, _, direction, _ in GROUPS:
         for bound in ("max", "min"):
@@ -650,6 +677,11 @@ def read_session(name, code, log, folder, failures):
         failures.check(partial == 0 and loaded == 0,
                        f"session {name}: SPEF leaves {loaded} loaded nets and {partial} in part without parasitics")
         results["spef"] = (unannotated, partial, loaded)
+    ports = {}
+    for line in (folder / "ports.txt").read_text().splitlines():
+        port, *slacks = line.split("\t")
+        ports[port] = tuple(None if slack.strip().upper() in ("INF", "-INF") else float(slack) for slack in slacks)
+    results["ports"] = ports
     latency = folder / "clock_latency.rpt"
     if latency.exists():
         match = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency", latency.read_text(), re.M)
@@ -673,9 +705,12 @@ def main():
     parser.add_argument("--fast-libs", nargs="+", required=True)
     parser.add_argument("--timer", required=True, help="timer executable that runs Tcl scripts")
     parser.add_argument("--timer-script", required=True, type=Path)
+    parser.add_argument("--allowed-warnings", required=True, type=Path, help="timer messages the sessions may give")
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--table", type=Path)
     parser.add_argument("--lef", type=Path, help="LEF to read instead of the view")
+    parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=LIB",
+                        help="Liberty model of corner SS or FF to read instead of the view")
     args = parser.parse_args()
 
     top = args.top
@@ -691,6 +726,11 @@ def main():
     }
     for mode in modes:
         files[f"sdc {mode}"] = views / f"{top}_{mode}.sdc"
+    for entry in args.liberty:
+        corner, path = entry.split("=", 1)
+        if corner not in ("SS", "FF"):
+            parser.error(f"--liberty {entry}: the corner is SS or FF")
+        files[f"liberty {corner}"] = Path(path)
 
     failures = Failures()
     print("files")
@@ -772,16 +812,19 @@ def main():
         for corner in ("SS", "FF"):
             for kind, path in (("mode", sdc), ("view", files[f"sdc {mode}"])):
                 jobs.append((f"{mode}_{corner}_{kind}", libraries[corner], files["netlist"], top, files["spef"], path))
+    # The models are written in mode func and serve the top in both modes.
     func = next(iter(modes))
-    for corner in ("SS", "FF"):
-        jobs.append((f"{func}_{corner}_liberty", libraries[corner] + [files[f"liberty {corner}"]], wrapper,
-                     f"{top}_wrapper", None, files[f"sdc {func}"]))
+    for mode in modes:
+        for corner in ("SS", "FF"):
+            jobs.append((f"{mode}_{corner}_liberty", libraries[corner] + [files[f"liberty {corner}"]], wrapper,
+                         f"{top}_wrapper", None, files[f"sdc {mode}"]))
     with ThreadPoolExecutor(max_workers=4) as pool:
         finished = list(pool.map(lambda job: run_session(args.timer, args.timer_script, args.work, *job, GROUPS),
                                  jobs))
     results = {}
     for name, code, log, folder in finished:
-        results[name] = section(f"session {name}", read_session, name, code, log, folder, failures)
+        results[name] = section(f"session {name}", read_session, name, code, log, folder, failures,
+                                read_allowed_warnings(args.allowed_warnings))
     if not all(results.values()):
         return finish(failures)
 
@@ -811,48 +854,89 @@ def main():
                                    f"mode SDC, outside the reference's spread of {spread[corner]:.1f}")
         print(f"  SDC {mode}: port slacks held to those of {modes[mode]} at SS setup and FF hold")
 
-    for corner, bound in binding:
-        model = results[f"{func}_{corner}_liberty"]
-        netlist = results[f"{func}_{corner}_view"]
-        for key, _, _, _ in GROUPS:
-            first, second = netlist[(key, bound)], model[(key, bound)]
-            where = f"Liberty {corner}: {key} {bound}"
-            if not failures.check((first is None) == (second is None), f"{where}: timed in only one of netlist and model"):
-                continue
-            if first is None:
-                continue
-            failures.check(first["slack"] >= 0 and second["slack"] >= 0,
-                           f"{where}: misses its budget ({second['slack']:.2f} model, {first['slack']:.2f} netlist)")
-            if key != RESET_GROUP:
-                failures.check(abs(second["slack"] - first["slack"]) <= MODEL_TOLERANCE,
-                               f"{where}: slack {second['slack']:.2f} in the model, {first['slack']:.2f} in the netlist")
+    # Each group must meet its budget at the binding corner of each bound.
+    # Port by port, the model must time as the netlist does at both corners
+    # and for both bounds, since the top may time it at either.
+    check_name = {"max": "setup", "min": "hold"}
+    for mode in modes:
+        for corner, bound in binding:
+            model = results[f"{mode}_{corner}_liberty"]
+            netlist = results[f"{mode}_{corner}_view"]
+            for key, _, _, _ in GROUPS:
+                first, second = netlist[(key, bound)], model[(key, bound)]
+                where = f"Liberty {corner} {mode}: {key} {bound}"
+                if not failures.check((first is None) == (second is None),
+                                      f"{where}: timed in only one of netlist and model"):
+                    continue
+                if first is not None:
+                    failures.check(first["slack"] >= 0 and second["slack"] >= 0,
+                                   f"{where}: misses its budget ({second['slack']:.2f} model, "
+                                   f"{first['slack']:.2f} netlist)")
+        for corner in ("SS", "FF"):
+            model = results[f"{mode}_{corner}_liberty"]["ports"]
+            netlist = results[f"{mode}_{corner}_view"]["ports"]
+            for key, _, _, patterns in GROUPS:
+                if key == RESET_GROUP:
+                    continue
+                for port in sorted(port for port in netlist if pattern_regex(patterns).match(port)):
+                    for index, bound in enumerate(("max", "min")):
+                        seen, wanted = model.get(port, (None, None))[index], netlist[port][index]
+                        where = f"Liberty {corner} {mode}: {port} {check_name[bound]}"
+                        if not failures.check((seen is None) == (wanted is None),
+                                              f"{where}: timed in only one of netlist and model"):
+                            continue
+                        if seen is None:
+                            continue
+                        failures.check(seen - wanted <= MODEL_OPTIMISM,
+                                       f"{where}: slack {seen:.2f} in the model, {wanted:.2f} in the netlist, "
+                                       f"optimistic by {seen - wanted:.2f} ps")
+                        failures.check(wanted - seen <= MODEL_PESSIMISM,
+                                       f"{where}: slack {seen:.2f} in the model, {wanted:.2f} in the netlist, "
+                                       f"pessimistic by {wanted - seen:.2f} ps")
+        print(f"  Liberty {mode}: every port's setup and hold slack at SS and FF held to the netlist's, at most "
+              f"{MODEL_OPTIMISM} ps above it and {MODEL_PESSIMISM} ps below")
     spef = results[f"{func}_SS_view"]["spef"]
     print(f"  SPEF: {spef[0]} drivers without parasitics, all on nets without loads")
 
     if args.table:
-        write_table(args.table, top, func, files, counts, results, references[func])
+        sections = [table_lines(top, mode, files, counts, results, references[mode], mode == func) for mode in modes]
+        args.table.write_text("\n\n".join("\n".join(lines) for lines in sections) + "\n")
         print(f"  port table in {args.table}")
     return finish(failures)
 
 
-def write_table(path, top, mode, files, counts, results, reference):
+def port_spread(model, netlist, patterns, bound):
+    """Lowest and highest model slack less the netlist's among a group's ports"""
+    index = 0 if bound == "max" else 1
+    differences = [model["ports"][port][index] - slack for port, slacks in netlist["ports"].items()
+                   if pattern_regex(patterns).match(port) and (slack := slacks[index]) is not None
+                   and model["ports"].get(port, (None, None))[index] is not None]
+    return f"{min(differences):+.1f}/{max(differences):+.1f}" if differences else "-"
+
+
+def table_lines(top, mode, files, counts, results, reference, first):
     model = {corner: results[f"{mode}_{corner}_liberty"] for corner in ("SS", "FF")}
     netlist = {corner: results[f"{mode}_{corner}_view"] for corner in ("SS", "FF")}
     own = {corner: results[f"{mode}_{corner}_mode"] for corner in ("SS", "FF")}
     slow_latency, fast_latency = model["SS"]["latency"], model["FF"]["latency"]
-    lines = [
-        f"Port timing of {top} in mode {mode}, from its Liberty views",
-        "",
-        f"Written by flow/check_views.py. {files['liberty SS'].name} and {files['liberty FF'].name} are timed as one",
-        f"cell with {files[f'sdc {mode}'].name}: its driving cell on every input, clk included, its load on",
-        "every output, and its 5% derates on the cell, as a top applies them (without them the clock-to-output",
-        "reads about 5% short). Setup is timed at SS against the -max budgets and hold at FF against the -min",
-        "budgets. The arc columns give the model's setup or hold constraint at the block's pin, or its",
-        "clock-to-output, on the worst path of the group. The netlist columns time the netlist and SPEF views",
-        f"with the same SDC, the mode columns with constraints/{mode}.sdc itself. Outputs read stricter there by",
-        "the clock reconvergence credit that the mode SDC's reference register earns and a number cannot.",
-        "Times in ps.",
-        "",
+    lines = [f"Port timing of {top} in mode {mode}, from its Liberty views", ""]
+    if first:
+        lines += [
+            f"Written by flow/check_views.py. {files['liberty SS'].name} and {files['liberty FF'].name} are timed as one",
+            "cell with the resolved SDC of each mode: its driving cell on every input, clk included, its load on",
+            "every output, and its 5% derates on the cell, as a top applies them (without them the clock-to-output",
+            "reads about 5% short). Setup is timed at SS against the -max budgets and hold at FF against the -min",
+            "budgets. The arc columns give the model's setup or hold constraint at the block's pin, or its",
+            "clock-to-output, on the worst path of the group. The netlist columns time the netlist and SPEF views",
+            "with the same SDC, the mode columns with the mode's own SDC in constraints/. Outputs read stricter there",
+            "by the clock reconvergence credit that the mode SDC's reference register earns and a number cannot.",
+            "The by-port columns give the lowest and highest model slack less the netlist's among the group's",
+            f"ports. The check holds every port's model slack, setup and hold at both corners, between "
+            f"{MODEL_PESSIMISM} ps below",
+            f"and {MODEL_OPTIMISM} ps above the netlist's. Times in ps.",
+            "",
+        ]
+    lines += [
         f"clk insertion at the registers: {slow_latency[0]:.1f} to {slow_latency[1]:.1f} at SS, "
         f"{fast_latency[0]:.1f} to {fast_latency[1]:.1f} at FF",
         "Budgets count from the clock at a register near the mean arrival, early and late:",
@@ -860,11 +944,12 @@ def write_table(path, top, mode, files, counts, results, reference):
         f"  FF {reference['fast'][0]:.2f} and {reference['fast'][1]:.2f} at {reference['fast'][2]}",
         "",
     ]
-    for direction, title, first, second in (("input", "Inputs", "setup", "hold"),
-                                            ("output", "Outputs", "clk-q", "clk-q")):
-        lines.append(f"{title:<20}{'ports':>6}{'budget':>9}   {'SS ' + first:>9}{'slack':>8}{'netlist':>9}{'mode':>8}"
-                     f"   {'FF ' + second:>9}{'slack':>8}{'netlist':>9}{'mode':>8}")
-        for key, label, group_direction, _ in GROUPS:
+    for direction, title, first_check, second_check in (("input", "Inputs", "setup", "hold"),
+                                                        ("output", "Outputs", "clk-q", "clk-q")):
+        lines.append(f"{title:<20}{'ports':>6}{'budget':>9}   {'SS ' + first_check:>9}{'slack':>8}{'netlist':>9}"
+                     f"{'mode':>8}{'by port':>12}   {'FF ' + second_check:>9}{'slack':>8}{'netlist':>9}{'mode':>8}"
+                     f"{'by port':>12}")
+        for key, label, group_direction, patterns in GROUPS:
             if group_direction != direction:
                 continue
             late, early = own["SS"][(key, "max")], own["FF"][(key, "min")]
@@ -877,18 +962,22 @@ def write_table(path, top, mode, files, counts, results, reference):
             for corner, bound in (("SS", "max"), ("FF", "min")):
                 entry = model[corner][(key, bound)]
                 if entry is None:
-                    cells.append(f"{'-':>9}{'none':>8}{'':>9}{'':>8}   ")
+                    cells.append(f"{'-':>9}{'none':>8}{'':>9}{'':>8}{'':>12}   ")
                     continue
                 arc = f"{entry['arc']:.1f}" if "arc" in entry else "-"
+                spread = "-" if key == RESET_GROUP else port_spread(model[corner], netlist[corner], patterns, bound)
                 cells.append(f"{arc:>9}{entry['slack']:>8.1f}{slack_text(netlist[corner][(key, bound)]):>9}"
-                             f"{slack_text(own[corner][(key, bound)]):>8}   ")
+                             f"{slack_text(own[corner][(key, bound)]):>8}{spread:>12}   ")
             lines.append("".join(cells).rstrip())
         lines.append("")
-    lines += [
-        "rst_n is bounded by set_max_delay -ignore_clock_latency 1000 from the port and has no hold check. Its",
-        "setup arc in the model counts the clock latency, which that bound leaves out, so read its netlist slack.",
-    ]
-    path.write_text("\n".join(lines) + "\n")
+    if model["SS"][(RESET_GROUP, "max")] is not None:
+        lines += [
+            "rst_n is bounded by set_max_delay -ignore_clock_latency 1000 from the port and has no hold check. Its",
+            "setup arc in the model counts the clock latency, which that bound leaves out, so read its netlist slack.",
+        ]
+    while lines[-1] == "":
+        lines.pop()
+    return lines
 
 
 def finish(failures):

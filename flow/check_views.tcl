@@ -57,3 +57,12 @@ foreach {name direction patterns} $::env(VIEW_GROUPS) {
   }
 }
 report_clock_latency -include_internal_latency -digits 3 > $folder/clock_latency.rpt
+
+# worst setup and hold slack at every port of the groups
+set handle [open $folder/ports.txt w]
+foreach {name direction patterns} $::env(VIEW_GROUPS) {
+  foreach port [get_ports $patterns] {
+    puts $handle [join [list [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]] \t]
+  }
+}
+close $handle

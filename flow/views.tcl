@@ -4,8 +4,8 @@
 # equals it but for the rst_n arc, which shift holds at 1, and for under
 # 0.5 ps on the clock's fall: scan_en is held in both modes, and the scan
 # flops' chain checks do not depend on it. The top times shift with these.
-# Their delay arcs leave out the SDC's derates, which the top puts on the
-# cell as the hand-off SDC does.
+# Their check arcs hold the SDC's derates. Their delay arcs leave them out,
+# and the top puts them on the cell as the hand-off SDC does.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -15,6 +15,20 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The model lumps each input's net into its pin capacitance. The top then
+# times its driver into the whole net, and the arcs count the net's wire
+# delay once more. Data and clock arrive late in the model, so the FF model
+# read 2.3 ps more hold than the netlist at s_ana_tlast, whose first cell is
+# 55 um from its pin, and 0.1 ps more at outputs through the clock's 16 um
+# net. The early wire delay of every input net is set to zero, so that hold
+# arcs, and the early clock of setup arcs and clock-to-output, err short.
+foreach port [all_inputs] {
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==input"]
+  if {[llength $loads]} {
+    set_assigned_delay -net -min -from $port -to $loads 0
+  }
+}
 
 set corner [lindex $::env(CORNERS) 0]
 set names {slow ss fast ff}
