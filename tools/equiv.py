@@ -26,6 +26,19 @@ def without_output(text, top, port):
     return text
 
 
+def renamed(text, pairs, names):
+    """The netlist with each listed instance named as the register of the names netlist that it stands for."""
+    for instance, register in pairs:
+        found = set(re.findall(r"\\" + re.escape(register) + r"\$\S+", names))
+        if len(found) != 1:
+            sys.exit(f"equiv: the names netlist has {len(found)} instances of register {register}")
+        new = found.pop()
+        text, count = re.subn(r"(?<=\s)\\?" + re.escape(instance) + r"(?=\s)", lambda _: new, text)
+        if count != 1:
+            sys.exit(f"equiv: instance {instance} found {count} times in the netlist")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--eqcheck", default="eqcheck", help="the eqcheck executable")
@@ -34,6 +47,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages", required=True, help="the synthesis stages, as hints")
     parser.add_argument("--remove-port", action="append", default=[], help="an output left out of the reference")
+    parser.add_argument("--rename", help="file of lines 'instance register': instances named as the register's flop")
+    parser.add_argument("--names", help="netlist of synthesis that gives the registers' flop names, for --rename")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--work", required=True, help="folder of the run; emptied first")
     parser.add_argument("--threads", type=int, default=4)
@@ -55,6 +70,9 @@ def main():
     netlist = Path(args.netlist).read_text()
     for port in args.remove_port:
         netlist = without_output(netlist, args.top, port)
+    if args.rename:
+        pairs = [line.split() for line in Path(args.rename).read_text().splitlines() if line.strip()]
+        netlist = renamed(netlist, pairs, Path(args.names).read_text())
     (inputs / "netlist.v").write_text(netlist)
 
     template = string.Template((Path(__file__).parent / "equiv.yaml").read_text())
