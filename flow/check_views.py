@@ -658,7 +658,12 @@ def read_session(name, code, log, folder, failures, allowed):
                 results[(key, bound)] = None
                 continue
             path = checks[0]
-            entry = {"slack": path["slack"] * 1e12}
+            # The JSON gives four digits, which is 1 ps at the shift mode's
+            # slacks of 5 ns, so the slack is read from the text report.
+            slack = re.search(r"^\s*(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)", text, re.M)
+            if not slack:
+                raise Unreadable(f"session {name}: no slack in {folder / f'{key}.{bound}.rpt'}")
+            entry = {"slack": float(slack.group(1))}
             # The timer gives a setup check's constraint as its margin, and a
             # hold check's with the sign turned.
             if path["type"] == "check":
