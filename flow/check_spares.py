@@ -2,6 +2,7 @@
 """Lists the spare cells of a placed or routed DEF by type and region, and holds them to the spare plan."""
 
 import argparse
+import csv
 import re
 import sys
 from pathlib import Path
@@ -11,6 +12,8 @@ from check_floorplan import Failures, core_box, read_config, read_def, read_lefs
 SPARE = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
 TIE_USES = ("gates", "flop")
 NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+TIE_LOW = re.compile(r"^TIELO")
+TAKEN_COLUMNS = ["instance", "master", "island", "role", "distance_um"]
 
 # regions of the core for the report, west to east and south to north
 COLUMNS = ("west", "middle", "east")
@@ -69,6 +72,147 @@ def drop_one_spare(path):
         print(line)
 
 
+def read_taken(path, failures):
+    """Spares that a metal fix took into use, by instance, from its tab-separated list."""
+    taken = {}
+    try:
+        with open(path, newline="") as table:
+            rows = list(csv.reader(table, delimiter="\t"))
+    except OSError as error:
+        failures.check(False, f"taken list: {error}")
+        return taken
+    header = " ".join(TAKEN_COLUMNS)
+    if not failures.check(rows and rows[0] == TAKEN_COLUMNS, f"taken list {path}: header is not {header}"):
+        return taken
+    for number, row in enumerate(rows[1:], start=2):
+        if not failures.check(len(row) == len(TAKEN_COLUMNS), f"taken list line {number}: {len(row)} fields"):
+            continue
+        entry = dict(zip(TAKEN_COLUMNS, row))
+        try:
+            distance = float(entry["distance_um"])
+        except ValueError:
+            distance = -1.0
+        failures.check(distance >= 0.0, f"taken list line {number}: distance {entry['distance_um']!r}")
+        failures.check(entry["instance"] not in taken, f"taken list line {number}: {entry['instance']} listed twice")
+        taken[entry["instance"]] = entry
+    return taken
+
+
+def take_one_spare(path, masters, taken_path, idle_path):
+    """The DEF with one island's NAND2 put into a functional net, as a metal fix would, and its taken list."""
+    design = read_def(path)
+    components = design["components"]
+    islands = islands_of(design)
+    key = next(k for k in sorted(islands) if "nand2x1_1" in islands[k])
+    spare = islands[key]["nand2x1_1"]
+    idle = islands[key]["nor2x1_1"]
+    x, y, _ = components[spare]["place"]
+
+    def unescaped(word):
+        return word.replace("\\[", "[").replace("\\]", "]")
+
+    def without(words, inst, pin):
+        for i in range(len(words) - 3):
+            if words[i] == "(" and unescaped(words[i + 1]) == inst and words[i + 2] == pin and words[i + 3] == ")":
+                return words[:i] + words[i + 4:], words[i + 1]
+        raise ValueError(f"{inst} {pin} not found")
+
+    lines = Path(path).read_text().splitlines()
+    start = next(i for i, line in enumerate(lines) if line.startswith("NETS "))
+    end = next(i for i, line in enumerate(lines) if line.startswith("END NETS"))
+    statements = []
+    text = []
+    for line in lines[start + 1:end]:
+        text.append(line)
+        if line.rstrip().endswith(";"):
+            statements.append((" ".join(text).split(), text))
+            text = []
+
+    # the signal net nearest the spare with one driver and two loads, all of them gates
+    best = None
+    for words, _ in statements:
+        net = unescaped(words[1])
+        pins = design["nets"][net]["connections"]
+        if "USE" in words and words[words.index("USE") + 1] != "SIGNAL":
+            continue
+        if len(pins) < 3 or any(inst == "PIN" or SPARE.match(inst) or inst not in components for inst, _ in pins):
+            continue
+        if any(components[inst]["master"].startswith(("TIE", "SDF", "DFF", "ICG")) for inst, _ in pins):
+            continue
+        drivers = [(inst, pin) for inst, pin in pins
+                   if pin in masters.get(components[inst]["master"], {}).get("outputs", ())]
+        if len(drivers) != 1 or components[drivers[0][0]]["place"] is None:
+            continue
+        dx, dy, _ = components[drivers[0][0]]["place"]
+        distance = abs(dx - x) + abs(dy - y)
+        if best is None or distance < best[0]:
+            load = next(p for p in reversed(pins) if p != drivers[0])
+            best = (distance, net, load)
+    distance, net, load = best
+
+    tie_net = f"spare_{key[0]:02d}_{key[1]:02d}_low_gates"
+    edited = []
+    load_word = None
+    for words, text in statements:
+        name = unescaped(words[1])
+        if name == tie_net:
+            words, _ = without(words, spare, "A")
+            words, _ = without(words, spare, "B")
+        elif name == net:
+            words, load_word = without(words, *load)
+            words = words[:2] + ["(", spare, "A", ")", "(", spare, "B", ")"] + words[2:]
+        else:
+            edited.extend(text)
+            continue
+        edited.append("    " + " ".join(words))
+    edited.append(f"    - {spare}_eco_out ( {spare} Y ) ( {load_word} {load[1]} ) + USE SIGNAL ;")
+
+    print("\n".join(lines[:start]))
+    print(f"NETS {len(statements) + 1} ;")
+    print("\n".join(edited))
+    print("\n".join(lines[end:]))
+
+    island = f"{key[0]:02d}_{key[1]:02d}"
+    row = [spare, components[spare]["master"], island, f"inverts {net}", f"{distance:.2f}"]
+    Path(taken_path).write_text("\t".join(TAKEN_COLUMNS) + "\n" + "\t".join(row) + "\n")
+    if idle_path:
+        extra = [idle, components[idle]["master"], island, "left idle", "0.00"]
+        Path(idle_path).write_text(Path(taken_path).read_text() + "\t".join(extra) + "\n")
+
+
+def check_taken(name, entry, key, comp, master, design, net_of, low_nets, failures):
+    """A spare that a metal fix took must drive a load, and at least one input must be off the tie nets."""
+    failures.check(entry["master"] == comp["master"],
+                   f"taken spare {name} is {comp['master']}, the list says {entry['master']}")
+    island = tuple(int(part) if part.isdigit() else -1 for part in entry["island"].split("_"))
+    failures.check(island == key,
+                   f"taken spare {name} is in island {key[0]:02d}_{key[1]:02d}, the list says {entry['island']}")
+    for pin in sorted(master["outputs"]):
+        net = net_of.get((name, pin))
+        loads = [c for c in design["nets"].get(net, {}).get("connections", []) if c != (name, pin)]
+        failures.check(loads, f"taken spare {name} output {pin} drives nothing")
+    inputs = sorted(master["inputs"])
+    floating = [pin for pin in inputs if (name, pin) not in net_of]
+    failures.check(not floating, f"taken spare {name} inputs {' '.join(floating)} are not connected")
+    failures.check(not inputs or any(net_of.get((name, pin)) not in low_nets for pin in inputs),
+                   f"taken spare {name} has every input still tied low")
+
+
+def report_taken(taken, taken_seen, spares):
+    print(f"taken: {len(taken_seen)} of {spares} spares")
+    if taken_seen:
+        print(f"{'instance':28s} {'type':10s} {'island':7s} {'distance':>9s}  role")
+        for name in sorted(taken_seen, key=lambda n: (taken[n]["island"], n)):
+            entry = taken[name]
+            print(f"{name:28s} {taken_seen[name]:10s} {entry['island']:7s} {entry['distance_um']:>7s}um  "
+                  f"{entry['role']}")
+        counts = {}
+        for kind in taken_seen.values():
+            counts[kind] = counts.get(kind, 0) + 1
+        print("by type: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
+    print()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file")
@@ -76,10 +220,17 @@ def main():
     parser.add_argument("--config")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--drop-one-spare", metavar="DEF")
+    parser.add_argument("--taken", help="spares that a metal fix took into use")
+    parser.add_argument("--take-one-spare", metavar="DEF")
+    parser.add_argument("--taken-out", help="taken list of --take-one-spare")
+    parser.add_argument("--idle-out", help="that list with an idle spare added")
     args = parser.parse_args()
 
     if args.drop_one_spare:
         drop_one_spare(args.drop_one_spare)
+        return 0
+    if args.take_one_spare:
+        take_one_spare(args.take_one_spare, read_lefs(args.lef), args.taken_out, args.idle_out)
         return 0
 
     failures = Failures()
@@ -95,6 +246,10 @@ def main():
     mix = [name + cells_match.group(2) for name in cells_match.group(1).split()]
     tie_master = settings.get("SPARE_TIE_CELL")
 
+    if not Path(args.def_file or "").is_file():
+        print(f"FAIL no DEF {args.def_file}")
+        print("check_spares: FAIL")
+        return 1
     design = read_def(args.def_file)
     components = design["components"]
     core = core_box(design)
@@ -104,6 +259,13 @@ def main():
     for net, info in design["nets"].items():
         for inst, pin in info["connections"]:
             net_of[(inst, pin)] = net
+
+    taken = read_taken(args.taken, failures) if args.taken else {}
+    low_nets = set()
+    for net, info in design["nets"].items():
+        if any(inst in components and TIE_LOW.match(components[inst]["master"]) for inst, _ in info["connections"]):
+            low_nets.add(net)
+    taken_seen = {}
 
     wanted = {}
     for master in mix:
@@ -133,6 +295,11 @@ def main():
             failures.check(comp["place"] is not None and comp["status"] == "FIXED",
                            f"spare {name} is not fixed in place")
             if comp["place"] is None or master is None:
+                continue
+            if name in taken:
+                check_taken(name, taken[name], key, comp, master, design, net_of, low_nets, failures)
+                taken_seen[name] = kind_type
+                spares += 1
                 continue
             x, y = comp["place"][0], comp["place"][1]
             by_type.setdefault(kind_type, []).append((x, y))
@@ -177,6 +344,11 @@ def main():
     print(f"spares: {spares} in {len(islands)} islands, {share:.2f}% of {len(logic)} logic cells, "
           f"{2 * len(islands)} tie cells")
     print()
+    if args.taken:
+        for name in sorted(set(taken) - set(taken_seen)):
+            failures.check(False, f"taken spare {name} is not a spare of the layout")
+        report_taken(taken, taken_seen, spares)
+        print("spares left")
     types = sorted(wanted)
     regions = [f"{row}-{column}" for row in ROWS for column in COLUMNS]
     print(f"{'type':10s} {'count':>6s} {'farthest':>9s}  " + " ".join(f"{r:>13s}" for r in regions))
