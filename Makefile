@@ -278,3 +278,4 @@ clean-flow:
 	  $(BUILD)/paths $(VIEWS)
 
 include ci.mk
+include eco/cfg_ignored/fix.mk

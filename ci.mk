@@ -71,6 +71,7 @@ signoff: views
 	$(MAKE) --no-print-directory check-views check-views-bad || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory fourstate fourstate-netlist || status=1; \
+	$(MAKE) --no-print-directory fix-signoff || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

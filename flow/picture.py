@@ -2,7 +2,8 @@
 
 Draws every placed cell of a DEF as a box coloured by the top-level unit that owns it, the output stage's
 registers in a colour of their own, the SRAMs as grey blocks and each spare island as a black square, so that
-the floorplan can be read at a glance; the power mesh and wires are left out. Cell sizes come from the kit's
+the floorplan can be read at a glance; the power mesh and wires are left out. Given a list of the spares that a
+metal fix took, it marks each of those in magenta. Cell sizes come from the kit's
 LEF views. KLayout renders the PNG.
 """
 
@@ -27,10 +28,12 @@ OUTPUT_STAGE = ("u_equalizer.u_out_tx.", "#17becf")
 OTHER_COLOUR = "#c7c7c7"
 MACRO_COLOUR = "#555555"
 SPARE_COLOUR = "#111111"
+FIX_COLOUR = "#e7298a"
 
 # A spare cell is a pixel or two wide at this scale, so each island is drawn
 # as a square of this half-width around its cells.
 ISLAND_HALF_WIDTH = 1.6
+FIX_HALF_WIDTH = 2.0
 
 
 def master_sizes(lef_paths):
@@ -70,29 +73,43 @@ def components(def_path):
     return die, placed
 
 
-def main(def_path, png_path):
+def taken_spares(path):
+    if path is None:
+        return set()
+    lines = open(path).read().splitlines()
+    if not lines or not lines[0].startswith("instance\t"):
+        sys.exit(f"picture: {path} is not a list of taken spares")
+    return {line.split("\t")[0] for line in lines[1:] if line}
+
+
+def main(def_path, png_path, taken_path=None):
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
     lefs += [os.path.join(platform, f"{sram}.lef")
              for sram in ("fakeram_256x64", "fakeram_256x128", "fakeram7_128x64", "fakeregfile_128x64")]
     sizes = master_sizes(lefs)
     die, placed = components(def_path)
+    taken = taken_spares(taken_path)
 
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("tauranga_dre")
     colours = list(dict.fromkeys(list(UNITS.values()) + [OUTPUT_STAGE[1], OTHER_COLOUR, MACRO_COLOUR,
-                                                          SPARE_COLOUR, "#000000"]))
+                                                          SPARE_COLOUR, FIX_COLOUR, "#000000"]))
     layers = {colour: layout.layer(index + 1, 0) for index, colour in enumerate(colours)}
 
     top.shapes(layers["#000000"]).insert(db.DBox(die[0], die[1], die[2], die[3]))
     islands = {}
+    fixed = []
     for name, master, x, y, orient in placed:
         if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
+        if name in taken:
+            fixed.append((x + width / 2, y + height / 2))
+            continue
         if name.startswith("spare_"):
             island = "_".join(name.split("_")[:3])
             islands.setdefault(island, []).append((x + width / 2, y + height / 2))
@@ -109,6 +126,12 @@ def main(def_path, png_path):
         y = sum(c[1] for c in centres) / len(centres)
         top.shapes(layers[SPARE_COLOUR]).insert(
             db.DBox(x - ISLAND_HALF_WIDTH, y - ISLAND_HALF_WIDTH, x + ISLAND_HALF_WIDTH, y + ISLAND_HALF_WIDTH))
+    missing = taken - {name for name, *rest in placed}
+    if missing:
+        sys.exit(f"picture: the layout lacks the taken spares {sorted(missing)}")
+    for x, y in fixed:
+        top.shapes(layers[FIX_COLOUR]).insert(
+            db.DBox(x - FIX_HALF_WIDTH, y - FIX_HALF_WIDTH, x + FIX_HALF_WIDTH, y + FIX_HALF_WIDTH))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -130,4 +153,4 @@ def main(def_path, png_path):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(*sys.argv[1:4])
