@@ -1,12 +1,13 @@
 # Continuous integration: model tests, generated cases, sign-off's function groups, the flow through placement,
-# equivalence of the placed netlist, the early sign-off run and the floorplan check.
+# equivalence of the placed netlist, the early sign-off run and the floorplan check, and the function checks of
+# release 1.2 on its patched RTL and tests.
 
 SIGNOFF_CONFIG := signoff/tauranga_dre.toml
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-model ci-cases ci-function ci-early
 
-ci: ci-model ci-cases ci-function ci-flow equiv ci-early scan-shift check-vt fourstate fourstate-netlist
+ci: ci-model ci-cases ci-function ci-flow equiv ci-early scan-shift check-vt fourstate fourstate-netlist fix-ci
 	@echo "ci: every step passed"
 
 ci-model:

@@ -49,18 +49,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=workload",
-      "+case=bins",
-      "+case=streams",
-      "+case=stalls +ready=toggle",
-      "+case=stalls +ready=random +seed=3",
-      "+case=stalls +ready=hold",
-      "+case=reset +reset=mid",
-      "+case=errors",
-      "+case=geometry",
-      "+case=config",
-      "+case=reset +reset=mid +ready=random +seed=7",
-      "+case=errors +ready=random +seed=5"
+      "+case=workload +case_dir=build/cfg_ignored/src/tests/cases",
+      "+case=bins +case_dir=build/cfg_ignored/src/tests/cases",
+      "+case=streams +case_dir=build/cfg_ignored/src/tests/cases",
+      "+case=stalls +ready=toggle +case_dir=build/cfg_ignored/src/tests/cases",
+      "+case=stalls +ready=random +seed=3 +case_dir=build/cfg_ignored/src/tests/cases",
+      "+case=stalls +ready=hold +case_dir=build/cfg_ignored/src/tests/cases",
+      "+case=ignored +reset=mid +case_dir=build/cfg_ignored/src/tests/cases",
+      "+case=errors +case_dir=build/cfg_ignored/src/tests/cases",
+      "+case=geometry +case_dir=build/cfg_ignored/src/tests/cases",
+      "+case=config +case_dir=build/cfg_ignored/src/tests/cases",
+      "+case=reset +reset=mid +ready=random +seed=7 +case_dir=build/cfg_ignored/src/tests/cases",
+      "+case=errors +ready=random +seed=5 +case_dir=build/cfg_ignored/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

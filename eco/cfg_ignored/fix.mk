@@ -9,7 +9,7 @@ FIX := cfg_ignored
 FIX_HOME := eco/$(FIX)
 FIX_DIR := $(BUILD)/$(FIX)
 FIX_SOURCE := $(FIX_DIR)/src
-FIX_PATCHES := $(FIX_HOME)/rtl.patch
+FIX_PATCHES := $(FIX_HOME)/rtl.patch $(FIX_HOME)/tests.patch
 FIX_RESULTS := $(ORFS_WORK)/results/asap7/tauranga_dre/$(FIX)
 FIX_REPORTS := $(ORFS_WORK)/reports/asap7/tauranga_dre/$(FIX)
 FIX_SYNTH_DIR := $(FIX_DIR)/synth
@@ -172,5 +172,16 @@ fix-signoff: fix-views fix-synth
 	$(MAKE) --no-print-directory fourstate RTL_FILES="$(addprefix $(FIX_SOURCE)/,$(shell git ls-files rtl))" || status=1; \
 	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$(FIX_NETLIST) || status=1; \
 	exit $$status
+
+# CI of release 1.2: the patched model's tests, its generated cases against
+# the patched ones, and sign-off's function groups on the patched RTL, bench
+# and cases, with the fault that plants the 1.1 RTL
+.PHONY: fix-ci
+fix-ci: $(FIX_DIR)/source.done
+	$(PYTHON) -m pytest -q $(FIX_SOURCE)/model/test_model.py
+	rm -rf $(FIX_DIR)/ci/cases
+	$(PYTHON) $(FIX_SOURCE)/model/gen_cases.py --output $(FIX_DIR)/ci/cases
+	diff -r -q $(FIX_SOURCE)/tests/cases $(FIX_DIR)/ci/cases
+	signoff run $(FIX_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(FIX_DIR)/ci/function
 
 include tools/fix.mk
