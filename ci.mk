@@ -25,10 +25,11 @@ ci-function:
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/tauranga_dre.def --out $(CI_DIR)/early
 
-# layout picture of the README (a generated file, committed)
+# layout picture of the README (a generated file, committed): the layout of
+# release 1.2, with the spares that its metal fix took
 .PHONY: picture
-picture: finish
-	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_final.def doc/images/layout.png
+picture: fix
+	$(PYTHON_EXE) flow/picture.py $(FIX_RESULTS)/6_final.def doc/images/layout.png $(FIX_DIR)/spares_taken.tsv
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation and Vt mix of a layout

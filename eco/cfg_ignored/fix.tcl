@@ -608,7 +608,7 @@ for {set round 1} {$round <= 4} {incr round} {
     reconnect [$buffer findITerm A] $source
     reconnect [$buffer findITerm Y] $net
     dict set taken $best hold
-    lappend taken_rows [list $best [dict get $idle $best] "hold buffer at [join $pin /]" [um $best_distance]]
+    lappend taken_rows [list $best [dict get $idle $best] "hold buffer at [string map {\\ {}} [join $pin /]]" [um $best_distance]]
     dict set padding $best [list $pin $slack]
     puts [format "FIX: round %d, %s ahead of %s at %.1f ps of hold slack" $round $best [join $pin /] $slack]
   }
@@ -699,7 +699,7 @@ foreach row $clock_rows {
 puts $file ""
 puts $file "Scan (register, spare, flop ahead of it, flop behind it, distance to the flop behind)"
 foreach row $scan_rows {
-  puts $file [format "  %-32s %-26s %s -> %s %8.1f" {*}$row]
+  puts $file [string map {\\ {}} [format "  %-32s %-26s %s -> %s %8.1f" {*}$row]]
 }
 puts $file ""
 puts $file "Nets of the fix, routed length"
@@ -719,7 +719,7 @@ puts $file ""
 puts $file "Endpoints of the fix, func mode, extracted: setup at SS, hold at FF (before padding, after)"
 foreach row $results {
   lassign $row pin setup hold
-  puts $file [format "  %-58s %8.1f %8.1f %8.1f ps" [join $pin /] $setup [dict get $before_hold $pin] $hold]
+  puts $file [format "  %-58s %8.1f %8.1f %8.1f ps" [string map {\\ {}} [join $pin /]] $setup [dict get $before_hold $pin] $hold]
 }
 puts $file ""
 puts $file [format "Worst slack of the layout: setup %.1f ps before, %.1f after; hold %.1f before, %.1f after" \

@@ -53,16 +53,17 @@ dict for {name role} $taken {
   }
 }
 
-# clock arrival at a register, as the first point of a path that it launches
+# clock arrival at a register's clock pin, late at SS and early at FF
 proc clock_arrival {inst_name} {
-  set paths [find_timing_paths -from [sta_pin $inst_name CLK] -path_delay $::kind -group_path_count 1]
-  if {[llength $paths] == 0} {
+  set pin [sta_pin $inst_name CLK]
+  if {[llength $pin] != 1} {
     return ""
   }
-  get_property [lindex [get_property [lindex $paths 0] points] 0] arrival
+  get_property $pin arrival_${::kind}_rise
 }
 
 set out [open $::env(FIX_PATHS_OUT) w]
+puts $out "Clock arrival at the launching and the capturing register's clock pin, [expr {$kind eq "min" ? "early" : "late"}]"
 puts $out [format "%-56s %-52s %8s %8s %8s" endpoint startpoint slack launch capture]
 set worst Inf
 foreach key [lsort [dict keys $endpoints]] {
@@ -82,7 +83,7 @@ foreach key [lsort [dict keys $endpoints]] {
   set capture [clock_arrival $inst_name]
   set launch [expr {$launch eq "" ? "-" : [format %.1f $launch]}]
   set capture [expr {$capture eq "" ? "-" : [format %.1f $capture]}]
-  puts $out [format "%-56s %-52s %8.1f %8s %8s" $inst_name/$pin_name $start $slack $launch $capture]
+  puts $out [format "%-56s %-52s %8.1f %8s %8s" [string map {\\ {}} $inst_name/$pin_name] $start $slack $launch $capture]
 }
 puts $out [format "worst %s slack %.1f ps over %d endpoints" [expr {$kind eq "min" ? "hold" : "setup"}] $worst [dict size $endpoints]]
 close $out
