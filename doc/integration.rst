@@ -6,10 +6,12 @@ Tauranga-DRE is delivered as one hard macro, ``tauranga_dre``, of
 ``func`` and 100 MHz in scan shift, one asynchronous reset, three AXI4-Stream
 ports on the south edge that abut the stream switch, eight scan chains on the
 west edge, and its supply pins on M9. The figures on this page are those of
-run 13, the whole sign-off of the layout of commit e4d09c8, which is the
-layout of release 1.1. What
-the block does at its ports is in the interface description, and its
-floorplan, power grid and clock tree are derived in the specification.
+run 15, the whole sign-off of release 1.2: the layout of release 1.1 (run 13,
+commit e4d09c8) with the metal fix that adds ``CFG_IGNORED`` to the trailer.
+The views of release 1.2 are in ``build/cfg_ignored/views/``, and those of
+the 1.1 base in ``build/views/``. What the block does at its ports is in the
+interface description, and its floorplan, power grid and clock tree are
+derived in the specification.
 
 Views
 -----
@@ -65,23 +67,33 @@ Views
 ``make check-views`` reads every view back in sessions of its own. It holds
 the abstract to the die and the pin plan, the GDS to its top cell, layers and
 pin labels, the netlist to the abstract's pins, and the timing models to the
-netlist with its parasitics, port group by port group. It also times each
-resolved SDC against the mode's own constraints, and writes the port table
-``tauranga_dre_ports.txt`` beside the views. ``make check-views-bad`` shows
-that the check rejects an abstract with one pin moved and one renamed.
+netlist with its parasitics, port by port at SS and FF in both modes. A
+model may read at most 0.5 ps more slack than the netlist at any port, and at
+most 4 ps less. It also times each resolved SDC against the mode's own
+constraints, and writes the port table ``tauranga_dre_ports.txt`` beside the
+views. ``make check-views-bad`` shows that the check rejects an abstract with
+one pin moved and one renamed, and a FF model whose hold arcs at
+``s_equ_tvalid`` are 3 ps short.
 
 The timing models contain the clock tree and the wires to the pins. Their
 arcs leave out the derates of the constraints, so the top must apply its 5%
-to the block's cell, as the resolved SDC does. The input driver is left out too,
-since it would count into every arc, and the top adds its own. The models
+to the block's cell, as the resolved SDC does. The input driver is left out
+as well, since the arcs take an ideal ramp at each pin and the top brings its
+own drivers. The models
 cover mode ``func``, in which ``scan_en`` is held at 0 and has no arc. A model
 of mode ``shift`` would differ only in the ``rst_n`` arc and by under 0.5 ps,
 so the top times scan shift with these. The models' area attribute
 (18,037.6 um2) is not the footprint, which is the abstract's
-259.20 x 131.76 um. The FF model reads the hold of the ``s_ana`` inputs
-2.3 ps higher than the netlist with its parasitics (17.6 against 15.3 ps),
-where release 1.0 agreed within 0.7 ps, and ``make check-views`` holds the
-models to the netlist within 2.5 ps.
+259.20 x 131.76 um.
+
+A model lumps the net behind each input pin into the pin's capacitance, and
+its arcs count the net's wire delay once more, so data and clock arrive late
+in it. That is safe for setup, but in release 1.1 the FF model read the hold
+of ``s_ana_tlast``, whose first cell is 55 um from its pin, 2.3 ps higher than
+the netlist. From release 1.2 the views are written with the early wire delay
+of every input net set to zero. Hold arcs, and the early clock of setup arcs
+and clock-to-output, then err short, and the models read 0.1 to 2.4 ps less
+slack than the netlist at every port, the most at ``s_ana_tlast``.
 
 Pins and the stream switch
 --------------------------
@@ -159,15 +171,15 @@ header of each resolved SDC gives the register and its arrivals.
      - Reference register
      - Early, late arrival (ps)
    * - SS
-     - ``u_equalizer.u_interp.top_left[9]``
-     - 258.37, 302.07
+     - ``u_equalizer.u_interp.top_slope[16]``
+     - 258.39, 302.10
    * - FF
-     - ``u_config.g_pending[7].slope_register[10]``
-     - 150.27, 174.75
+     - ``u_config.g_pending[9].slope_register[11]``
+     - 150.30, 174.76
 
-For example, the ``s_ana`` inputs get ``-max`` 450 + 302.07 = 752.07 ps and
-``-min`` 0 + 150.27 = 150.27 ps, and the ``m_out`` outputs get ``-max``
-500 - 258.37 = 241.63 ps and ``-min`` 0 - 174.75 = -174.75 ps.
+For example, the ``s_ana`` inputs get ``-max`` 450 + 302.10 = 752.10 ps and
+``-min`` 0 + 150.30 = 150.30 ps, and the ``m_out`` outputs get ``-max``
+500 - 258.39 = 241.61 ps and ``-min`` 0 - 174.76 = -174.76 ps.
 
 The stream switch therefore meets the budgets as written when its own flops
 are clocked with the block's registers. The chip's tree must reach the
@@ -236,59 +248,59 @@ worst path of the group, counted from the edge at ``clk``.
    * - 38 ``s_ana`` inputs
      - 450
      - up to 9.2
-     - setup -68.3
-     - 273.8
-     - hold 128.5
-     - 17.6
+     - setup -68.0
+     - 273.5
+     - hold 136.1
+     - 13.7
    * - 37 ``s_equ`` inputs
      - 450
      - up to 2.3
-     - setup 118.3
-     - 101.2
+     - setup 118.5
+     - 100.9
      - hold 115.6
      - 23.4
    * - ``m_out_tready``
      - 550
      - 4.7
-     - setup 42.1
-     - 68.2
-     - hold 117.5
-     - 27.3
+     - setup 42.3
+     - 68.0
+     - hold 118.5
+     - 26.4
    * - 8 ``scan_in``
      - 450
      - up to 0.8
-     - setup -69.8
-     - 292.5
+     - setup -69.5
+     - 292.2
      - hold 118.1
      - 20.8
    * - ``s_ana_tready``
      - 550
      -
-     - out 495.2
-     - 174.0
-     - out 234.7
-     - 55.4
+     - out 495.4
+     - 173.9
+     - out 234.4
+     - 55.2
    * - ``s_equ_tready``
      - 550
      -
-     - out 508.9
-     - 160.4
-     - out 237.5
-     - 58.2
+     - out 509.0
+     - 160.3
+     - out 237.2
+     - 57.9
    * - 30 ``m_out`` outputs
      - 500
      -
-     - out 563.3
+     - out 563.4
      - 155.9
-     - out 217.8
-     - 38.6
+     - out 217.5
+     - 38.3
    * - 8 ``scan_out``
      - 500
      -
-     - out 490.4
+     - out 490.5
      - 228.8
-     - out 216.5
-     - 37.3
+     - out 216.2
+     - 36.9
 
 An input meets setup when its ``-max`` delay, the setup arc and the 30 ps
 uncertainty fit in the period, and it holds when its ``-min`` delay exceeds
@@ -296,20 +308,25 @@ the hold arc and the 8 ps uncertainty. The table's slacks come from timing
 the models with the switch's driver and the derates, so they are not that
 sum of the columns.
 
-The netlist with its parasitics gives the same slacks within 0.7 ps, but for
-the ``s_ana`` hold, which it reads 2.3 ps lower (15.3 ps). With the block's
+The netlist with its parasitics reads every group 0.2 to 2.0 ps more slack
+than the models, the most at the long ``s_ana`` nets (hold 15.4 against
+13.7 ps), since the models count the input nets' wire delay late. With the block's
 own constraints, the outputs read 6 to 28 ps better, since the timer credits
 the clock path that the launch register shares with the reference register,
 and a number cannot carry that. Sign-off's timer reads hold +12.9 ps on an
 internal path, and no port path below it. We budget with the table.
 
-Against release 1.0, ``m_out_tready`` gained 11.5 ps of setup slack at SS
-(68.2 against 56.7 ps) and the ``m_out`` outputs 22.2 ps (155.9 against
-133.7 ps), since the output stage now sits over their pins. The ``s_equ``
-inputs lost 24.2 ps of setup slack (101.2 against 125.4 ps) and the ``s_ana``
-inputs 27.2 ps: their registers are clocked up to 18 ps ahead of the mean at
-SS (see the specification, section Input port registers). At FF every input
-group holds by 17.6 ps or more, 2.4 ps more than in release 1.0.
+The metal fix of release 1.2 touched no port path: the netlist's port
+slacks are those of release 1.1 within 0.1 ps. The models' figures moved by
+up to 3.9 ps against 1.1 (the ``s_ana`` hold, 13.7 against 17.6 ps), since
+they are now written so as never to read more than the netlist.
+
+Release 1.1 against release 1.0: ``m_out_tready`` gained 11.5 ps of setup
+slack at SS (68.2 against 56.7 ps) and the ``m_out`` outputs 22.2 ps (155.9
+against 133.7 ps), since the output stage sits over their pins. The
+``s_equ`` inputs lost 24.2 ps of setup slack (101.2 against 125.4 ps) and the
+``s_ana`` inputs 27.2 ps: their registers are clocked up to 18 ps ahead of
+the mean at SS (see the specification, section Input port registers).
 
 Reset
 -----
@@ -335,8 +352,9 @@ Scan
 ----
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge.
-Every flop but the two synchronizer stages and the spare flops is on one of
-them. The flops have
+Every flop but the two synchronizer stages and the idle spare flops is on
+one of them, 13,398 in release 1.2, whose metal fix put its three new
+registers on chains 1, 3 and 4. The flops have
 only an inverting scan output, so a chain of odd length delivers the data of
 ``scan_in`` inverted at ``scan_out``.
 
@@ -356,8 +374,8 @@ only an inverting scan output, so a chain of odd length delivers the data of
    * - 1
      - 13.932
      - 16.332
-     - 1,674
-     - true
+     - 1,675
+     - inverted
    * - 2
      - 18.732
      - 21.132
@@ -366,13 +384,13 @@ only an inverting scan output, so a chain of odd length delivers the data of
    * - 3
      - 23.532
      - 25.932
-     - 1,674
-     - true
+     - 1,675
+     - inverted
    * - 4
      - 66.252
      - 68.652
-     - 1,674
-     - true
+     - 1,675
+     - inverted
    * - 5
      - 71.052
      - 73.452
@@ -502,6 +520,22 @@ The ECO stage of our own flow (``flow/eco.tcl``) repairs timing with new
 and resized cells, which changes the base layers, and serves layout closure
 only, not a metal fix.
 
+Release 1.2 is the first such fix, scripted in eco/cfg_ignored/fix.tcl
+(specification, section Metal fix of release 1.2). It sets T0 bit 22,
+``CFG_IGNORED``, in the trailer of every frame whose settings an accepted
+write to an unlisted configuration address would have reached. With
+``NUM_SEGMENTS`` = 31 that includes ``SEG_START[31]``, ``SEG_SLOPE[31]`` and
+``SEG_OFFSET[31]`` (0x5F, 0x9F and 0xDF), so firmware written for 32 segments
+can now see that the last one was lost. Software that read bit 22 as 0 must
+take it as a status flag from release 1.2 on. It took 27 of the 675
+spares: 23 gates, three ``SDFHx1`` for the new registers and one ``BUFx4``
+for hold, from 11 islands in the south of the core between the analysis
+receiver and the trailer register. The list of spares taken is
+``build/cfg_ignored/spares_taken.tsv``. The idle spares keep their ties, and
+each type still has 71 to 74 idle cells (142 ``INVx2``). Logic now lies up
+to 28.5 um from an idle spare of each type, since the fix used some of the
+islands near it.
+
 Known weaknesses
 ----------------
 
@@ -519,9 +553,11 @@ No chip-level timing or drop analysis has been run with these views.
 * The timing models' arcs leave out the derates. The top must apply 5% on
   the block's cell, or the clock-to-output times read about 5% short, and
   the SRAMs' further 5% is in no view.
-* The FF model reads the ``s_ana`` hold 2.3 ps higher than the netlist
-  (17.6 against 15.3 ps). A top that times the block with the model should
-  keep that much in hand on these inputs.
+* The timing models read up to 2.4 ps less setup and 1.7 ps less hold than
+  the netlist at the long ``s_ana`` input nets, which is the cost of keeping
+  them from reading more. With input drivers slower than the switch's
+  ``BUFx2`` (a ``HB1xp67`` with 150 ps slews was tried) the SS model read up
+  to 0.5 ps more, from the interpolation of its tables.
 * The ``rst_n`` arc of the models is optimistic by about the clock latency,
   since the bound on ``rst_n`` leaves the latency out and the arc counts it
   (881.3 ps of slack in the model, 632.3 ps in the netlist at SS). The netlist
@@ -531,7 +567,8 @@ No chip-level timing or drop analysis has been run with these views.
 * The clock tree of release 1.1 is about 40 ps later and has 26.6 ps of skew
   at SS, against 15.9 ps in release 1.0 (specification, section Clock tree).
   The input port registers are clocked up to 18 ps ahead of the mean at SS.
-* The scan flops end mostly RVT after repair (12,930 of the 13,395; 349
+* The scan flops end mostly RVT after repair (12,930 of the 13,395 of the
+  1.1 base, whose three new LVT registers the fix adds; 349
   LVT, 116 SLVT), though synthesis maps them to LVT to match the LVT clock
   tree, and the 120 clock gates are RVT cells inside that tree. Their delays
   track the tree's buffers less closely across corners.

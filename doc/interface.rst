@@ -124,7 +124,23 @@ Requests that meet
        in force until written again.
    * - A configuration write to a segment at or above ``NUM_SEGMENTS``, or to
        an unlisted address
-     - Ignored.
+     - No register changes. From release 1.2 the trailer of the frame that
+       the write would have reached has ``CFG_IGNORED``: frame ``n`` when the
+       beat is accepted after the start beat of ``n - 1`` and before that of
+       ``n``. One such beat among listed ones sets the flag, and a frame whose
+       window holds none has it clear.
+   * - An unlisted write that queues behind a start beat which waits on
+       ``s_ana``
+     - It counts for the frame after that start, as its write would, not for
+       the frame that the waiting start opens.
+   * - An unlisted write, then a start that closes the open frame early
+     - The closing start is the start beat of the next frame, which gets
+       ``CFG_IGNORED``. The short frame's own flag covers only the beats
+       before its own start.
+   * - An unlisted write, then a reset before the next start
+     - The reset clears the flag with every frame in progress, and frame 0
+       after the reset has ``CFG_IGNORED`` only for beats accepted after the
+       reset.
    * - Two pixels of one beat in the same bin
      - They go to different memories (even and odd pixel), so both count.
    * - Two consecutive pixels of one memory in the same word (the same bin, or
@@ -181,4 +197,5 @@ Status
 There is no register read path. Status leaves as the four-beat trailer after
 each equalization frame (specification, section Output and trailer). The
 trailer names the analysis frame by its number, reports the window that was
-used, and flags every framing fault that this page lists.
+used, flags every framing fault that this page lists, and from release 1.2
+flags configuration writes to unlisted addresses.

@@ -174,8 +174,10 @@ writes its register when it is accepted. ``s_ana_tuser[0]`` and
 into the frame slot when the next analysis frame of any stream starts, and
 stays in force for every later frame until it is written again. A stream that
 needs settings of its own must have them sent before each of its frames.
-Writes to unlisted addresses are ignored. Configuration beats are accepted
-in the middle of a frame, and they then apply from the next frame.
+A write to an address that the table below does not list changes no
+register. From release 1.2 the trailer reports it in ``CFG_IGNORED`` (see
+`Output and trailer`_). Configuration beats are accepted in the middle of a
+frame, and they then apply from the next frame.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +228,9 @@ in the middle of a frame, and they then apply from the next frame.
 
 ``i`` runs from 0 to ``NUM_SEGMENTS - 1``. ``NUM_SEGMENTS`` is a parameter of
 the top, planned at 32 and accepted from 16 to 48. Its value is set in
-`Sizing`_. The reset curve has every start, slope and offset at 0, which
+`Sizing`_, at 31, so ``SEG_START[31]``, ``SEG_SLOPE[31]`` and
+``SEG_OFFSET[31]`` (0x5F, 0x9F and 0xDF) are unlisted. Firmware written for
+32 segments loses the last one, and ``CFG_IGNORED`` shows it. The reset curve has every start, slope and offset at 0, which
 adds nothing to the pixel.
 
 The coarse grid of a frame is ``cw = W / 32`` samples across (2 to 64) and
@@ -508,6 +512,20 @@ first beat, ``m_out_tlast`` on each line's last counted beat, and
    * - 21
      - ``ANA_LINE``
      - ``s_ana_tlast`` disagreed with the counted line end
+   * - 22
+     - ``CFG_IGNORED``
+     - a configuration beat with an unlisted address was accepted on
+       ``s_ana`` after the start beat of analysis frame ``m - 1`` (after the
+       end of reset, for frame 0) and before the start beat of frame ``m``
+       (from release 1.2)
+
+Bit 23 is 0. ``CFG_IGNORED`` covers exactly the beats whose writes frame
+``m``'s settings would have taken, in the order of ``s_ana``, so it travels
+with the frame like ``ANA_DROPPED`` and follows from the order of ``s_ana``
+alone. A beat that queues behind a start beat which waits counts for the next
+frame, as its write would. A start that closes a frame early is still a start
+beat. A reset clears the flag, so only beats after the reset count for frame
+0.
 
 The dropped counts saturate at 255. ``ANA_DROPPED`` counts the analysis pixel
 beats dropped between the previous analysis frame's end and this frame's
@@ -614,6 +632,19 @@ The RTL is frozen at commit 2ef4fc2, its last change, which set
 outline is the one above, and the floorplan script now uses it as a fixed
 number. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test.
+
+Release 1.2 has one RTL change, made as a metal fix on the layout of release
+1.1 (see `Metal fix of release 1.2`_). Writes to unlisted configuration
+addresses were dropped without a trace, and since ``NUM_SEGMENTS`` is 31,
+firmware written for the plan's 32 segments lost the curve's last segment
+and could not tell. The change adds ``CFG_IGNORED`` to T0 (bit 22): a flag in
+the configuration unit that an unlisted write sets and each analysis start
+clears, a copy of it in each frame slot, and bit 22 of the trailer word. Its
+failing test is the bench case ``ignored``, which fails on the 1.1 RTL and
+passes on the 1.2 RTL (run 15). rtl/ stays as frozen, so that the 1.1 layout
+is rebuilt unchanged. The change is the patch eco/cfg_ignored/rtl.patch, which
+make applies to a copy of the RTL, and the tests' change is a patch beside
+it.
 
 The floorplan inside this outline is derived in `Floorplan`_.
 
@@ -1387,7 +1418,9 @@ every scan flop but the spares.
 
 Repair may size the scan flops and swap their Vt once they are made (see
 `Setup margin`_). The spare flops (``SDFHx1``) have their scan pins tied low
-and are on no chain.
+and are on no chain until a metal fix takes one. The fix of release 1.2 put
+its three new registers on chains 1, 3 and 4 (see `Metal fix of release
+1.2`_), 13,398 scan flops in all.
 
 ``SDFH`` has only a ``QN`` output, so the data is inverted at every flop. A
 chain of even length delivers the data of ``scan_in`` true at ``scan_out``,
@@ -1411,9 +1444,12 @@ repair covers both modes (see `Hold margin`_).
    * - Figure
      - Run 13 (commit e4d09c8)
    * - Chain lengths
-     - 1,674 (chains 0, 1, 3, 4, 6), 1,675 (chains 2, 5, 7)
+     - 1,674 (chains 0, 1, 3, 4, 6), 1,675 (chains 2, 5, 7); with the
+       metal fix of release 1.2 (run 15) 1,674 (chains 0, 6) and 1,675
+       (the rest)
    * - Data at ``scan_out``
-     - true on chains 0, 1, 3, 4, 6, inverted on chains 2, 5, 7
+     - true on chains 0, 1, 3, 4, 6, inverted on chains 2, 5, 7; with the
+       fix true on chains 0 and 6 only
    * - Scan-enable tree
      - 1,093 ``BUFx4`` in four levels (1,024, 64, 4, 1), 4 to 16 loads a net
    * - Hold buffers on scan hops
@@ -1597,3 +1633,114 @@ outputs, and fails otherwise. It runs in CI, together with
 ``make check-spares-bad``, which shows that a placed design with one spare
 missing fails. ``make signoff`` runs it on the final layout as well, against
 the places that the spares had after placement.
+
+Metal fix of release 1.2
+------------------------
+
+Release 1.2 adds ``CFG_IGNORED`` (see `RTL freeze`_) to the routed layout of
+release 1.1 in the metal layers alone. ``make signoff`` first rebuilds the
+1.1 layout from rtl/ and the flow scripts, both as frozen, and its routed DEF
+equals that of run 13. eco/cfg_ignored/fix.tcl then runs on that database: it
+takes spares into use, cuts and joins nets, and routes the touched nets
+again. No cell is added, removed, moved, resized or given another Vt, and no
+repair runs on the fix.
+
+The fix's logic
+^^^^^^^^^^^^^^^
+
+The new logic is written between nets of the base in
+eco/cfg_ignored/fix_logic.sv and synthesized with the spare gate types alone
+(``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AO22x1``, ``AOI21x1``, ``OAI21x1`` and
+``BUFx4``), which gives 23 gates: 8 ``INVx2``, 3 ``NAND2x1``, 4 ``NOR2x1``,
+2 ``AO22x1``, 3 ``AOI21x1`` and 3 ``OAI21x1``. Its inputs are found in the base
+by name and by structure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input
+     - Net in the base
+   * - configuration address, inverted
+     - ``QN`` of ``u_ana_rx.beat_data[23:16]``
+   * - configuration valid and analysis start, inverted
+     - ``QN`` of ``u_ana_rx.config_valid`` and ``u_ana_rx.frame_start``
+   * - reset, inverted
+     - ``QN`` of ``u_reset_sync.second_stage``
+   * - copy into slot ``k``
+     - the enable of ``u_config.g_slot[k].u_header_gate``
+   * - equalization slot, inverted
+     - ``QN`` of ``u_equalizer.u_equ_rx.frame_slot``
+   * - trailer build, and bit 22 held
+     - the two inputs of the ``NOR2`` that drives ``D`` of
+       ``u_equalizer.u_equ_rx.trailer_word[22]``
+
+A gate may take a signal from any net of the same polarity in the buffer and
+inverter tree that the named net drives, and takes the one nearest to it.
+The three new registers (``u_config.ignored_pending`` and
+``u_config.g_slot[k].cfg_ignored``) are spare ``SDFHx1`` cells, which have
+``QN`` only, so the logic takes their outputs inverted. T0 bit 22 already has
+a register in the base, since synthesis keeps registers that are constant
+from reset: the fix rewires its ``D``.
+
+Each gate and register first goes to the mean of the base pins and the other
+gates that it joins, and then, nearest first, takes the nearest idle spare of
+its type. In run 15 the 26 spares lie 4.0 to 25.5 um (mean 10.1 um) from
+those places, in 11 islands between the analysis receiver and the trailer
+register. The three
+``NOR2x1`` and ``NAND2x1`` gates of the address decode lie farthest, since
+the islands next to the beat register have only one of each.
+
+Clocks and scan
+^^^^^^^^^^^^^^^
+
+A new register hangs on the nearest ungated leaf net of the clock tree,
+found from ``clk`` through buffers and inverters alone, and counted to the
+leaf's nearest register clock pin. It takes the scan enable of the nearest
+functional scan flop and goes into that flop's chain just ahead of it, so
+that full scan holds and three chains grow by one flop.
+
+Hold and routing
+^^^^^^^^^^^^^^^^
+
+The fix's endpoints are the new registers' ``D`` and ``SI``, the ``SI`` of
+the flops behind them in the chains, and ``D`` of T0 bit 22. After the first
+route the fix times them on the extracted layout, and every endpoint under
+14 ps of hold at FF, the margin of the post-route ECO, gets the nearest idle
+spare ``BUFx4`` ahead of it. Then the touched nets are routed again, up to four
+rounds. In run 15 one endpoint needed it: the ``SI`` of the flop behind
+``ignored_pending`` in its chain went from 3.6 to 18.6 ps. Every path of the
+fix then has at least 387.9 ps of setup slack at SS and 17.8 ps of hold at
+FF, and the layout keeps the +55.3 ps and +12.9 ps of release 1.1. Only the nets whose pins changed lose their wires: the global router
+follows the edits incrementally, and the detailed router routes those nets
+and clears what they meet.
+
+Checks of the fix
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What it holds
+   * - sign-off's configuration signoff/tauranga_dre_cfg_ignored.toml
+     - the locked limits, the base layers, placement, clock tree (spare
+       flops apart), ports, pins and outline frozen against the 1.1 layout,
+       no cell added, removed, resized or moved, equivalence with the
+       patched RTL, and a fault that plants the 1.1 RTL, on which the bench
+       must fail
+   * - ``make check-base``
+     - every component's master, placement status, place and orientation
+       equal to the base, and an empty XOR of every GDS layer below M1;
+       ``make check-base-bad`` shows that a moved cell, a resized cell and a
+       moved GDS instance fail
+   * - ``make check-spares-taken``
+     - the spares that the fix's list names are wired, the rest held to the
+       plan; ``make check-spares-taken-bad`` shows that an idle spare on
+       the list fails
+   * - ``make fix-paths``
+     - setup at SS and hold at FF of every path that ends at the fix, in
+       both modes, each in a session of its own
+   * - ``make fix-equiv``
+     - the equivalence check of the fixed netlist against the patched RTL

@@ -226,3 +226,15 @@ not give.
      - 8,887.5
      - 51,275
      - 2.9%
+   * - 15 `metal fix <15-metal-fix.rst>`__
+     - 6644f09
+     - 31
+     - metal fix on run 13's layout, GDS, SIGNOFF PASS (base and fix)
+     - +55.3
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 8,887.5
+     - 51,275
+     - 2.9%
