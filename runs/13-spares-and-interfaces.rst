@@ -45,7 +45,7 @@ in trial layouts the tree builder reached 268.6 to 278.8 ps without the
 fence and 298.4 to 315.5 ps with it but without the spares (attempts 3
 and 4), against 302.7 to 313.2 ps in run 13.
 
-The issue behind the input register change read the 1.0 records as saying
+The request for the input register change read the 1.0 records as saying
 that the ``s_ana`` registers were clocked 22.7 ps after the budgets'
 reference at FF. Measured as the budgets count (midway between early and
 late arrival), they were -3.4 to -1.6 ps from the mean, and sign-off's port
