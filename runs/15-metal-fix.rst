@@ -287,8 +287,8 @@ failed: ``scan_out`` comes there from chain flops that no reset reaches, so
 it is unknown in mode ``func`` by design (1,599 cycles), while every other
 control output was known. The base runs that bench on the RTL and on the
 synthesized netlist only, and the fix's rule now does the same with the
-patched RTL and its synthesis, which passed in a separate run. Release 1.2's
-clean-clone run checks the rule as changed.
+patched RTL and its synthesis, which passed in a separate run and in the
+clean-clone run of release 1.2 (run 16).
 
 What failed or went unchecked
 -----------------------------

@@ -238,3 +238,15 @@ not give.
      - 8,887.5
      - 51,275
      - 2.9%
+   * - 16 `release 1.2 <16-release.rst>`__
+     - 38a1478, clean clone
+     - 31
+     - GDS, SIGNOFF PASS and ``--release`` PASS, base and fix
+     - +55.3
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 8,887.5
+     - 51,275
+     - 2.9%
