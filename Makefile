@@ -19,6 +19,10 @@ SYNTH_SDC ?= constraints/func.sdc
 FLOW_SDC ?= constraints/flow.sdc
 export FUNC_SDC := $(abspath constraints/func.sdc)
 
+# The layout is built and closed at the 1.1 GHz grade's period, and the same
+# layout is signed off at both grades.
+export FUNC_PERIOD_PS := 909
+
 STAMPS := $(BUILD)/stamps
 FLOORPLAN_DIR := $(abspath $(BUILD))/floorplan
 ORFS_WORK := $(abspath $(BUILD))/flow
@@ -74,13 +78,13 @@ settings_from = sed -n '/^\# $(1)/,$$p' flow/config.mk
 
 define hash_inputs
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); $(2) | sha256sum; echo "$(NUM_CORES) $(DONT_USE) $(FLOW_HOME)"; \
+	@{ sha256sum $(1); $(2) | sha256sum; echo "$(NUM_CORES) $(DONT_USE) $(FLOW_HOME) $(FUNC_PERIOD_PS)"; \
 	  $(OPENROAD_EXE) -version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 .PHONY: all synth floorplan place cts grt route finish views ci-flow check-floorplan check-floorplan-bad check-spares \
-	check-spares-bad check-spares-final early clean-flow FORCE
+	check-spares-bad check-spares-final check-spares-taken-bad check-base-bad early clean-flow FORCE
 
 all: place
 
@@ -188,7 +192,7 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
 finish: $(STAMPS)/finish.done
 
 # hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF, and the SDC of
-# each mode
+# each grade and mode
 # Each Liberty model is written in a session with only its own corner
 # loaded, from the functional SDC without its driving cells. The model's
 # arcs take an ideal ramp at every pin whatever the SDC says, and the top
@@ -201,6 +205,11 @@ finish: $(STAMPS)/finish.done
 VIEWS := $(BUILD)/views
 VIEW_MODES := func shift
 TCLSH ?= tclsh
+
+# Speed grades, each a name and the functional period in ps. Only the period
+# differs between them, so the clock arrivals that the port budgets count
+# from serve both, and one pair of models serves both.
+GRADES := 1000:1000 1100:909
 
 $(STAMPS)/views.inputs: $(STAMPS)/finish.done FORCE
 	$(call hash_inputs,$(VIEWS_INPUTS),true)
@@ -220,10 +229,12 @@ define write_views
 	      RUN_LOG_NAME_STEM=7_reference_$${mode}_$$corner; \
 	  done; \
 	done
-	for mode in $(VIEW_MODES); do \
-	  $(TCLSH) flow/resolve_sdc.tcl constraints/$$mode.sdc $(1)/7_reference_$${mode}_slow.txt \
-	    $(1)/7_reference_$${mode}_fast.txt $(2)/$(TOP)_$$mode.sdc; \
+	for grade in $(GRADES); do \
+	  FUNC_PERIOD_PS=$${grade#*:} $(TCLSH) flow/resolve_sdc.tcl constraints/func.sdc $(1)/7_reference_func_slow.txt \
+	    $(1)/7_reference_func_fast.txt $(2)/$(TOP)_func_$${grade%:*}.sdc; \
 	done
+	$(TCLSH) flow/resolve_sdc.tcl constraints/shift.sdc $(1)/7_reference_shift_slow.txt \
+	  $(1)/7_reference_shift_fast.txt $(2)/$(TOP)_shift.sdc
 	cp $(1)/6_final.gds $(2)/$(TOP).gds
 	cp $(1)/6_final.v $(2)/$(TOP).v
 	cp $(1)/6_final.spef $(2)/$(TOP).spef
@@ -264,6 +275,43 @@ check-spares-bad: place
 	grep -q "^FAIL island" $(BUILD)/place/spare_missing.log
 	echo "check_spares.py rejects the missing spare"
 
+# A metal fix on this layout names the spares it takes. A placed design with
+# one NAND2 wired into a net passes with that spare listed as taken, and must
+# fail once the list also names a spare still idle.
+check-spares-taken-bad: place
+	$(CHECK_SPARES) --take-one-spare $(BUILD)/place/tauranga_dre.def --taken-out $(BUILD)/place/spare_taken.tsv \
+	  --idle-out $(BUILD)/place/spare_idle.tsv > $(BUILD)/place/spare_taken.def
+	$(CHECK_SPARES) --def $(BUILD)/place/spare_taken.def --reference $(BUILD)/place/tauranga_dre.def \
+	  --taken $(BUILD)/place/spare_taken.tsv > $(BUILD)/place/spare_taken.log
+	if $(CHECK_SPARES) --def $(BUILD)/place/spare_taken.def --reference $(BUILD)/place/tauranga_dre.def \
+	  --taken $(BUILD)/place/spare_idle.tsv > $(BUILD)/place/spare_idle.log; then \
+		echo "check_spares.py passed an idle spare listed as taken"; exit 1; fi
+	grep -q "^FAIL taken spare .* drives nothing" $(BUILD)/place/spare_idle.log
+	echo "check_spares.py rejects the idle spare listed as taken"
+
+# A metal fix keeps the base layers: the same cells in the same places, and no
+# change in the GDS below M1. The check must reject a DEF with one cell moved
+# by a site and another resized, and a GDS with one cell instance moved.
+CHECK_BASE = $(PYTHON_EXE) flow/check_base_layers.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --threads 4
+BASE_BAD := $(BUILD)/finish/base_bad
+
+check-base-bad: finish
+	mkdir -p $(BASE_BAD)
+	$(CHECK_BASE) --write-bad-def $(RESULTS)/6_final.def $(BASE_BAD)/6_final.def \
+	  --write-bad-gds $(RESULTS)/6_final.gds $(BASE_BAD)/6_final.gds
+	$(CHECK_BASE) --base-def $(RESULTS)/6_final.def --def $(RESULTS)/6_final.def --base-gds $(RESULTS)/6_final.gds \
+	  --gds $(RESULTS)/6_final.gds > $(BASE_BAD)/same.log
+	if $(CHECK_BASE) --base-def $(RESULTS)/6_final.def --def $(BASE_BAD)/6_final.def --base-gds $(RESULTS)/6_final.gds \
+	  --gds $(RESULTS)/6_final.gds > $(BASE_BAD)/def.log; then \
+	  echo "check_base_layers.py passed a moved and a resized cell"; exit 1; fi
+	grep -q "^FAIL DEF: 1 components moved" $(BASE_BAD)/def.log
+	grep -q "^FAIL DEF: 1 components with another master" $(BASE_BAD)/def.log
+	if $(CHECK_BASE) --base-def $(RESULTS)/6_final.def --def $(RESULTS)/6_final.def --base-gds $(RESULTS)/6_final.gds \
+	  --gds $(BASE_BAD)/6_final.gds > $(BASE_BAD)/gds.log; then \
+	  echo "check_base_layers.py passed a moved cell instance"; exit 1; fi
+	grep -q "^FAIL GDS: .* XOR holds" $(BASE_BAD)/gds.log
+	echo "check_base_layers.py passes the layout against itself and rejects the moved and resized cells"
+
 check-spares-final: finish
 	mkdir -p $(BUILD)/finish
 	$(CHECK_SPARES) --def $(RESULTS)/6_final.def --reference $(BUILD)/place/tauranga_dre.def | tee $(BUILD)/finish/spares.txt
@@ -278,4 +326,3 @@ clean-flow:
 	  $(BUILD)/paths $(VIEWS)
 
 include ci.mk
-include eco/cfg_ignored/fix.mk

@@ -1,13 +1,13 @@
 # Continuous integration: model tests, generated cases, sign-off's function groups, the flow through placement,
-# equivalence of the placed netlist, the early sign-off run and the floorplan check, and the function checks of
-# release 1.2 on its patched RTL and tests.
+# equivalence of the placed netlist, the early sign-off run of both grades and the floorplan check.
 
 SIGNOFF_CONFIG := signoff/tauranga_dre.toml
+SIGNOFF_CONFIG_1100 := signoff/tauranga_dre_1100.toml
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-model ci-cases ci-function ci-early
 
-ci: ci-model ci-cases ci-function ci-flow equiv ci-early scan-shift check-vt fourstate fourstate-netlist fix-ci
+ci: ci-model ci-cases ci-function ci-flow check-spares-taken-bad equiv ci-early scan-shift check-vt fourstate fourstate-netlist
 	@echo "ci: every step passed"
 
 ci-model:
@@ -24,12 +24,12 @@ ci-function:
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/tauranga_dre.def --out $(CI_DIR)/early
+	signoff run $(SIGNOFF_CONFIG_1100) --early $(BUILD)/place/tauranga_dre.def --out $(CI_DIR)/early_1100
 
-# layout picture of the README (a generated file, committed): the layout of
-# release 1.2, with the spares that its metal fix took
+# layout picture of the README (a generated file, committed)
 .PHONY: picture
-picture: fix
-	$(PYTHON_EXE) flow/picture.py $(FIX_RESULTS)/6_final.def doc/images/layout.png $(FIX_DIR)/spares_taken.tsv
+picture: finish
+	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_final.def doc/images/layout.png
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation and Vt mix of a layout
@@ -57,6 +57,7 @@ check-vt: place
 # Whole sign-off: every stage from the RTL to the views, sign-off's command, and the project's own checks
 
 SIGNOFF_DIR := $(BUILD)/signoff/tauranga_dre
+SIGNOFF_DIR_1100 := $(BUILD)/signoff/tauranga_dre_1100
 FINAL_NETLIST := $(BUILD)/views/tauranga_dre.v
 
 .PHONY: check-clock signoff
@@ -68,12 +69,13 @@ check-clock: finish
 signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_1100) --out $(SIGNOFF_DIR_1100) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-vt check-clock || status=1; \
-	$(MAKE) --no-print-directory check-spares check-spares-bad check-spares-final || status=1; \
+	$(MAKE) --no-print-directory check-spares check-spares-bad check-spares-final check-spares-taken-bad || status=1; \
+	$(MAKE) --no-print-directory check-base-bad || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-bad || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory fourstate fourstate-netlist || status=1; \
-	$(MAKE) --no-print-directory fix-signoff || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -88,14 +90,25 @@ VIEW_CHECK_DIR := $(BUILD)/views_check
 PYTHON_EXE ?= $(PYTHON)
 CHECK_VIEWS = $(PYTHON_EXE) flow/check_views.py --views $(VIEWS) --top $(TOP) --def $(RESULTS)/6_final.def \
 	--pin-plan flow/pin_plan.txt --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	$(foreach mode,$(VIEW_MODES),--mode $(mode)=constraints/$(mode).sdc) \
+	$(foreach grade,$(GRADES),--mode func_$(firstword $(subst :, ,$(grade)))=$(VIEW_CHECK_DIR)/func_$(firstword $(subst :, ,$(grade))).sdc) \
+	--mode shift=constraints/shift.sdc \
 	--slow-libs $(call VIEW_CELL_LIBS,SS) --fast-libs $(call VIEW_CELL_LIBS,FF) \
 	--timer $(OPENROAD_EXE) --timer-script flow/check_views.tcl --allowed-warnings tools/timer_warnings.txt
 
 .PHONY: check-views check-views-bad
 
+# The functional SDC of each grade as the read-back times it: the grade's
+# period, then the project's SDC
+.PHONY: view-grade-sdcs
+view-grade-sdcs:
+	mkdir -p $(VIEW_CHECK_DIR)
+	for grade in $(GRADES); do \
+	  printf 'set ::env(FUNC_PERIOD_PS) %s\nsource %s\n' $${grade#*:} $(CURDIR)/constraints/func.sdc \
+	    > $(VIEW_CHECK_DIR)/func_$${grade%:*}.sdc; \
+	done
+
 # The port table goes beside the views, for the integration notes.
-check-views: views
+check-views: views view-grade-sdcs
 	$(CHECK_VIEWS) --work $(VIEW_CHECK_DIR)/views --table $(VIEWS)/$(TOP)_ports.txt
 
 # The read-back must reject a LEF with one south pin moved out of the pin
@@ -103,7 +116,7 @@ check-views: views
 # input are 3 ps short, which makes it optimistic there.
 SHORT_HOLD_PIN := s_equ_tvalid
 
-check-views-bad: views
+check-views-bad: views view-grade-sdcs
 	mkdir -p $(VIEW_CHECK_DIR)
 	awk '/^  PIN s_ana_tdata\[0\]$$/ { pin = 1 } pin && /^ +RECT / { $$0 = "        RECT  258 0 258.024 0.192 ;"; pin = 0 } { print }' \
 	  $(VIEWS)/$(TOP).lef > $(VIEW_CHECK_DIR)/moved_pin.lef
@@ -133,8 +146,26 @@ check-views-bad: views
 	if $(CHECK_VIEWS) --work $(VIEW_CHECK_DIR)/short_hold --liberty FF=$(VIEW_CHECK_DIR)/short_hold_ff.lib \
 	  > $(VIEW_CHECK_DIR)/short_hold.log; then \
 	  echo "check_views.py passed short_hold_ff.lib"; exit 1; fi
-	grep -q "Liberty FF func: $(SHORT_HOLD_PIN) hold: .* optimistic by" $(VIEW_CHECK_DIR)/short_hold.log
+	grep -q "Liberty FF func_[0-9]*: $(SHORT_HOLD_PIN) hold: .* optimistic by" $(VIEW_CHECK_DIR)/short_hold.log
 	echo "check_views.py rejects the moved and the renamed pin, and the short hold arcs at $(SHORT_HOLD_PIN)"
+
+# ---------------------------------------------------------------------------
+# Setup slack by group on the placed design and after the tree, against the
+# flow's repair margin
+
+GAP_STAGES := place:3_place.odb:0 cts:4_cts.odb:1 grt:5_1_grt.odb:1
+
+.PHONY: gap-report
+gap-report: grt
+	mkdir -p $(PATHS_DIR)
+	for stage in $(GAP_STAGES); do \
+	  IFS=: read name db tree <<< "$$stage"; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/gap_report.tcl CORNERS=slow GAP_REPORT_DB=$(RESULTS)/$$db \
+	    GAP_REPORT_SDC=$(CURDIR)/constraints/func.sdc GAP_REPORT_TREE=$$tree \
+	    GAP_REPORT_MARGIN=$$(sed -n 's/^export REPAIR_SETUP_MARGIN = //p' flow/config.mk) \
+	    GAP_REPORT_OUT=$(abspath $(PATHS_DIR))/gap_$$name.txt RUN_LOG_NAME_STEM=8_gap_$$name > $(PATHS_DIR)/gap_$$name.log; \
+	done
+	cat $(PATHS_DIR)/gap_*.txt
 
 # ---------------------------------------------------------------------------
 # Worst paths of the final layout: hold at FF in each mode, setup at SS in func, and the hold buffers by class

@@ -1,7 +1,10 @@
-# Functional mode, 1.0 GHz (times in ps, loads in fF)
+# Functional mode of both speed grades (times in ps, loads in fF)
 
 # clock
-create_clock -name clk -period 1000 [get_ports clk]
+# The grade's period comes from the environment: 1000 for the 1.0 GHz grade
+# and 909 for 1.1 GHz. Only the period differs between the grades.
+set period $::env(FUNC_PERIOD_PS)
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -58,5 +61,5 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # rst_n is asynchronous and passes a two-flop synchronizer, so its path to the first stage is bounded to one period and has
 # no hold check. The input delay only gives the port a clock for the timer.
 set_input_delay {*}$outside 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

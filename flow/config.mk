@@ -42,6 +42,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 
 # The output stage (FIFO and output register) is fenced over the m_out pins
 # for global placement, at a density below the placer's.
+export OUTPUT_STAGE_FENCE = 1
 export OUTPUT_STAGE = u_equalizer.u_out_tx.*
 export OUTPUT_STAGE_DENSITY = 0.45
 
@@ -70,6 +71,10 @@ export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
 # read again with the tree built. The tree is LVT, as the flops are.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+
+# The s_ana and s_equ input registers are clocked from taps of their own,
+# aimed at the registers' mean arrival.
+export INPUT_REGISTER_TAPS = 1
 export CTS_BUF_LIST = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 

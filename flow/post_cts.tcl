@@ -229,26 +229,28 @@ proc split_group {members size span} {
     [split_group [lrange $sorted $half end] $size $span]]
 }
 
-set members [lmap iterm $::port_register_pins {
-  lassign [[$iterm getInst] getLocation] x y
-  list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
-}]
-set port_target [expr {$target + $sram_offset}]
-set group_index 0
-set worst_error 0.0
-foreach group [split_group $members $port_group_size $port_group_span] {
-  set iterms [lmap member $group {lindex $member 0}]
-  set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
-  lassign [clock_from_tap $iterms [list $x $y] $port_buffers "" port_$group_index \
-    $port_target $port_tolerance $port_reach] arrival error tap length buffer
-  utl::info FLW 933 [format "Port register group %d (%d registers at %.0f, %.0f um) clocked from %s through %s at %.1f ps, %.1f ps from the mean." \
-    $group_index [llength $group] $x $y [$tap getName] $buffer $arrival $error]
-  set worst_error [expr {max($worst_error, abs($error))}]
-  incr group_index
+if {[llength $::port_register_pins] > 0} {
+  set members [lmap iterm $::port_register_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+  }]
+  set port_target [expr {$target + $sram_offset}]
+  set group_index 0
+  set worst_error 0.0
+  foreach group [split_group $members $port_group_size $port_group_span] {
+    set iterms [lmap member $group {lindex $member 0}]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+    lassign [clock_from_tap $iterms [list $x $y] $port_buffers "" port_$group_index \
+      $port_target $port_tolerance $port_reach] arrival error tap length buffer
+    utl::info FLW 933 [format "Port register group %d (%d registers at %.0f, %.0f um) clocked from %s through %s at %.1f ps, %.1f ps from the mean." \
+      $group_index [llength $group] $x $y [$tap getName] $buffer $arrival $error]
+    set worst_error [expr {max($worst_error, abs($error))}]
+    incr group_index
+  }
+  utl::info FLW 934 [format "%d input port registers in %d groups, at most %.1f ps from the registers' mean arrival at SS." \
+    [llength $members] $group_index $worst_error]
 }
-utl::info FLW 934 [format "%d input port registers in %d groups, at most %.1f ps from the registers' mean arrival at SS." \
-  [llength $members] $group_index $worst_error]
 
 # scan chains along the built tree, ahead of hold repair
 source $::env(FLOW_DIR)/scan_order.tcl

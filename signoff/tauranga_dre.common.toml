@@ -1,25 +1,4 @@
-# Tauranga-DRE release 1.2: the CFG_IGNORED metal fix on the 1.1 layout, at the same locked limits
-include = "signoff/tauranga_dre.limits.toml"
-design = "designs/tauranga_dre_cfg_ignored.json"
-
-[vars]
-layout = "build/flow/results/asap7/tauranga_dre/cfg_ignored"
-base = "build/flow/results/asap7/tauranga_dre/base"
-
-# the patched RTL, synthesized for the equivalence checks only
-[files]
-synth = "build/cfg_ignored/synth/tauranga_dre.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
-
-# functional mode first: it is the main mode
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Tauranga-DRE sign-off settings shared by both speed grades (they follow the implementation)
 
 # SRAM models of our own: the kit ships none with the right ports for fakeregfile and fakeram7
 [[macro]]
@@ -37,38 +16,6 @@ model = ["tb/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
-
-# The fix changes metal only. Its new registers are spare flops, which join
-# the tree's leaf nets as sinks.
-[frozen]
-start = "$base/6_final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "M9"]
-except = ["spare_*"]
-reason = "a metal-only fix: spare cells are taken into use by their wiring, and spare flops are clocked from leaf nets"
-
-# the fix's own targets: no cell added, removed, resized or moved
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The new trailer case fails on the 1.1 RTL.
-[[fault]]
-name = "rtl_1_1"
-build = "cp rtl/*.sv build/cfg_ignored/src/rtl/"
-fails = "bench"
 
 # scan chains are stitched after placement
 [[inserted]]
