@@ -49,7 +49,7 @@ SYNTH_AREA_REPORT := $(SYNTH_DIR)/summary.txt
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,sha256sum $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) /opt/signoff/sdc.tcl; \
-	  echo NUM_SEGMENTS=$(NUM_SEGMENTS) SYNTH_EFFORT=$(SYNTH_EFFORT); $(GATESYN) --version)
+	  echo NUM_SEGMENTS=$(NUM_SEGMENTS) SYNTH_EFFORT=$(SYNTH_EFFORT) FUNC_PERIOD_PS=$(FUNC_PERIOD_PS); $(GATESYN) --version)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
