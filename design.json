@@ -55,7 +55,7 @@
       "+case=stalls +ready=toggle",
       "+case=stalls +ready=random +seed=3",
       "+case=stalls +ready=hold",
-      "+case=reset +reset=mid",
+      "+case=reset_ignored +reset=mid",
       "+case=errors",
       "+case=geometry",
       "+case=config",

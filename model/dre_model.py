@@ -33,6 +33,7 @@ EQU_TID = 1 << 18
 EQU_START = 1 << 19
 EQU_LINE = 1 << 20
 ANA_LINE = 1 << 21
+CFG_IGNORED = 1 << 22
 
 # full-range window of a stream before its first fold
 RESET_LOW = 0
@@ -133,11 +134,14 @@ class Configuration:
                 self.registers[base + index] = 0
 
     def write(self, word):
+        """Write one register; False when the address is unlisted and nothing was written."""
         address = (word >> 16) & 0xFF
         value = word & MAX16
         # unlisted addresses and segments past NUM_SEGMENTS are absent from the map
-        if address in self.registers:
-            self.registers[address] = value
+        if address not in self.registers:
+            return False
+        self.registers[address] = value
+        return True
 
     def snapshot(self):
         registers = self.registers
@@ -322,14 +326,14 @@ class FrameSlot:
 
 
 class AnalysisFrame:
-    def __init__(self, number, stream, settings, low, gain, dropped):
+    def __init__(self, number, stream, settings, low, gain, dropped, ignored):
         self.number = number
         self.stream = stream
         self.settings = settings
         self.low = low
         self.gain = gain
         self.dropped = dropped
-        self.flags = 0
+        self.flags = CFG_IGNORED if ignored else 0
         self.line = 0
         self.column = 0
         self.row = []
@@ -374,12 +378,14 @@ class AnalysisPass:
         self.slots = []
         self.frame = None
         self.dropped = 0
+        self.ignored = False
         self.accepted = 0
 
     def accept(self, beat):
         self.accepted += 1
         if beat.config:
-            self.pending.write(beat.data)
+            if not self.pending.write(beat.data):
+                self.ignored = True
             return
 
         if beat.start:
@@ -397,8 +403,9 @@ class AnalysisPass:
     def open(self, beat):
         stream = self.streams[beat.tid & 3]
         self.frame = AnalysisFrame(len(self.slots), beat.tid & 3, self.pending.snapshot(),
-                                   stream.low, stream.gain, min(DROPPED_MAX, self.dropped))
+                                   stream.low, stream.gain, min(DROPPED_MAX, self.dropped), self.ignored)
         self.dropped = 0
+        self.ignored = False
 
     def finish(self, short):
         frame = self.frame

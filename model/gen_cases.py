@@ -12,7 +12,7 @@ import math
 import random
 import re
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -221,10 +221,13 @@ class AnalysisStream:
             self.beats.append(AnalysisBeat(word, tid=tid, last=index == len(registers) - 1, config=True,
                                            start=start_bits, idle=idle))
 
-    def frame(self, rows, stream, count=None, tlast_flips=(), idle=None):
-        """Offer a frame; count cuts it short and tlast_flips lists beats whose tlast is inverted."""
+    def frame(self, rows, stream, count=None, tlast_flips=(), idle=None, packets=None):
+        """Offer a frame; count cuts it short, tlast_flips lists beats whose tlast is inverted, and packets maps a
+        beat index to the registers sent just ahead of that beat."""
         beats = frame_beats(rows)[:count]
         for index, (word, line_end) in enumerate(beats):
+            if packets and index in packets:
+                self.config(packets[index])
             self.beats.append(AnalysisBeat(word, tid=stream, last=line_end != (index in tlast_flips),
                                            start=index == 0, idle=idle(index) if idle else 0))
 
@@ -312,17 +315,21 @@ def case_bins(rng, num_segments):
     ana.frame(rows, 0, idle=lambda index: 2 if index % 7 == 0 else 0)
     frames.append((rows, 0))
 
-    # A 2048x128 frame puts 2**17 counts into bin 2 (even pixels) and bin 1 (odd
-    # pixels) of a new stream. The next fold of that stream then filters against
-    # recursive-histogram values of 2**17 in both lanes of the fold, the even and
-    # the odd bin, which sit in lanes 2 and 1 of the histogram SRAM word. Only
-    # the first line is returned, and the third frame shows the window. The
-    # first fold puts both percentiles into bin 1, so its gain saturates.
-    ana.config(frame_registers(2048, 128, hist_shift=2, pct_shift=1, pct_low=655, pct_high=32768))
-    rows = [[0x02A7, 0x01A7] * 1024 for _ in range(128)]
+    # A 2048x256 frame puts 2**17 counts into each of bins 1 to 4 of a new
+    # stream: the even pixels into bins 2 and 4, the odd ones into bins 1 and 3.
+    # The next fold of that stream then filters against recursive-histogram
+    # values of 2**17 in both lanes of the fold and in all four lanes of the
+    # histogram SRAM word (bin 4 is lane 0 of word 1). Only the first line is
+    # returned, and the third frame shows the window. The first fold puts both
+    # percentiles into bin 1, so its gain saturates. The second fold takes its
+    # high percentile at 99.9%, about 100 counts into the scene's bins above
+    # bin 4. A prior lost in any of bins 1 to 4 moves that point about 100
+    # counts further up, and the window with it.
+    ana.config(frame_registers(2048, 256, hist_shift=2, pct_shift=1, pct_low=655, pct_high=16384))
+    rows = [[0x02A7, 0x01A7] * 1024 for _ in range(128)] + [[0x04A7, 0x03A7] * 1024 for _ in range(128)]
     ana.frame(rows, 2)
     frames.append((rows, 2))
-    ana.config([(model.WIDTH_ADDRESS, 64), (model.HEIGHT_ADDRESS, 32), (model.PCT_HIGH_ADDRESS, 65535)])
+    ana.config([(model.WIDTH_ADDRESS, 64), (model.HEIGHT_ADDRESS, 32), (model.PCT_HIGH_ADDRESS, 65470)])
     for _ in range(2):
         rows = scene_frame(rng, 64, 32, random_scene(rng))
         ana.frame(rows, 2)
@@ -532,6 +539,91 @@ def case_config(rng, num_segments):
     return ana, equ
 
 
+def case_ignored(rng, num_segments):
+    ana = AnalysisStream()
+    last = num_segments - 1
+    curve = compression_curve(num_segments, pivot=24000, amplitude=8000, scale=12000)
+    listed = dict(curve + frame_registers(64, 32, hist_shift=2, pct_shift=1))
+
+    def keep(address):
+        # a listed register written again with its own value
+        return address, listed[address]
+
+    past_last = [model.SEG_START_BASE + num_segments, model.SEG_SLOPE_BASE + num_segments,
+                 model.SEG_OFFSET_BASE + num_segments]
+    unlisted = [0x06, 0x3F, *past_last, 0xFF]
+
+    # Each frame comes with the packets sent ahead of some of its beats. A
+    # packet ahead of beat 0 lies between frames, and one ahead of beat 1
+    # queues behind the start beat, which waits for the fold of the frame
+    # before. An unlisted write flags the next frame to start, so the flag is
+    # set in frames 1, 3, 4, 6, 8, 10 and 11, and frame 2 has listed writes
+    # only, among them the last register and the last segment of each bank.
+    plan = [
+        (0, {300: [(0x06, 0x5555), keep(model.PCT_HIGH_ADDRESS)]}),
+        (1, {1: [0x06000000 | model.config_word(*keep(model.PCT_HIGH_ADDRESS)),
+                 keep(model.SEG_START_BASE + last)],
+             512: [keep(model.SEG_SLOPE_BASE + last), keep(model.SEG_OFFSET_BASE + last)]}),
+        (2, {1: [(0x3F, 0xFFFF)]}),
+        (3, {1023: [(past_last[0], 0x1234)]}),
+        (0, {}),
+        (1, {}),
+        (2, {0: [(past_last[1], 0x0101)]}),
+        (3, {1: [(past_last[2], 0x8000), keep(model.PCT_LOW_ADDRESS)]}),
+        (0, {640: [keep(model.PCT_HIGH_ADDRESS)]}),
+    ]
+
+    frames = []
+    ana.config(frame_registers(64, 32, hist_shift=2, pct_shift=1) + curve)
+    for stream, packets in plan:
+        rows = scene_frame(rng, 64, 32, random_scene(rng, exposure=12000 + 6000 * stream))
+        ana.frame(rows, stream, packets=packets)
+        frames.append((rows, stream))
+
+    # a frame closed early by the next start, with a write inside it
+    rows = scene_frame(rng, 64, 32, random_scene(rng))
+    ana.frame(rows, 1, count=10 * 32 + 7, packets={200: [(0xFF, 0x00FF)]})
+    frames.append((rows, 1))
+
+    # every unlisted address, mixed with listed ones, behind the start and inside the frame
+    rows = scene_frame(rng, 64, 32, random_scene(rng))
+    mixed = [(address, rng.randrange(0x10000)) for address in unlisted]
+    ana.frame(rows, 2, packets={1: mixed[:3] + [keep(model.PCT_LOW_ADDRESS)],
+                                 400: [keep(model.SEG_START_BASE + last)] + mixed[3:]})
+    frames.append((rows, 2))
+
+    for stream in (3, 0):
+        rows = scene_frame(rng, 64, 32, random_scene(rng))
+        ana.frame(rows, stream)
+        frames.append((rows, stream))
+    return ana, returned_frames(ana, frames, num_segments)
+
+
+def case_rng(name):
+    return random.Random(f"{SEED}-{name}")
+
+
+def in_sequence(num_segments, *parts):
+    """Cases one after another in one case. Each part draws its frames from its own seed, as when it is written
+    alone, and its equalization gates move past the analysis beats of the parts ahead of it."""
+    ana = AnalysisStream()
+    equ = EqualizationStream()
+    for name, case in parts:
+        part_ana, part_equ = case(case_rng(name), num_segments)
+        offset = len(ana.beats)
+        ana.beats += part_ana.beats
+        equ.beats += [replace(beat, gate=beat.gate + offset) if beat.gate else beat for beat in part_equ.beats]
+    return ana, equ
+
+
+def case_reset_ignored(rng, num_segments):
+    # The bench allows 12 runs, so the ignored frames share the seed-1 reset
+    # run. They come second, so that the reset frames still see every stream
+    # fresh after the last mid-run reset, and the first trailer still shows
+    # the unlisted write that this reset cut off.
+    return in_sequence(num_segments, ("reset", case_reset), ("ignored", case_ignored))
+
+
 CASES = {
     "workload": case_workload,
     "bins": case_bins,
@@ -541,6 +633,7 @@ CASES = {
     "errors": case_errors,
     "geometry": case_geometry,
     "config": case_config,
+    "reset_ignored": case_reset_ignored,
 }
 
 
@@ -614,8 +707,7 @@ def main():
     if not 16 <= num_segments <= 48:
         raise SystemExit(f"NUM_SEGMENTS {num_segments} is outside 16 to 48")
     for name in arguments.cases or CASES:
-        rng = random.Random(f"{SEED}-{name}")
-        ana, equ = CASES[name](rng, num_segments)
+        ana, equ = CASES[name](case_rng(name), num_segments)
         output, columns = equalize(ana.beats, equ.beats, num_segments)
 
         folder = arguments.output / name
@@ -624,7 +716,7 @@ def main():
         write_hex(folder / "equ.hex", [equ_line(beat, columns.get(index, 0)) for index, beat in enumerate(equ.beats)],
                   24)
         write_hex(folder / "exp.hex", [exp_line(beat) for beat in output], 8)
-        print(f"{name:10s} ana {len(ana.beats):7d}  equ {len(equ.beats):7d}  out {len(output):7d}"
+        print(f"{name:13s} ana {len(ana.beats):7d}  equ {len(equ.beats):7d}  out {len(output):7d}"
               f"  (NUM_SEGMENTS {num_segments})")
 
 

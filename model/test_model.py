@@ -4,8 +4,6 @@ Each test is small: one rounding, clamp, priority or framing rule, with inputs c
 can be followed on paper.
 """
 
-import random
-
 import pytest
 
 import dre_model as model
@@ -177,6 +175,58 @@ def test_unlisted_addresses_and_segments_past_the_last_are_ignored():
     assert configuration.snapshot().pct_low == 777
 
 
+# unlisted writes in the trailer
+
+def analysis_flags(beats, num_segments=31):
+    analysis = model.AnalysisPass(num_segments)
+    for beat in beats:
+        analysis.accept(beat)
+    return [slot.flags for slot in analysis.slots]
+
+
+def config_beat(address, value=0x1234):
+    return AnalysisBeat(model.config_word(address, value), config=True, last=True)
+
+
+@pytest.mark.parametrize("address, ignored", [
+    (0x05, False), (0x06, True), (0x3F, True), (0x5E, False), (0x5F, True), (0x9E, False), (0x9F, True),
+    (0xDE, False), (0xDF, True), (0xFF, True)])
+def test_unlisted_address_flags_the_next_frame(address, ignored):
+    beats = small_frame_config() + [config_beat(address)] + flat_frame_beats(64, 32, 0)
+    assert analysis_flags(beats) == [model.CFG_IGNORED if ignored else 0]
+
+
+def test_ignored_flag_covers_one_frame():
+    beats = small_frame_config() + [config_beat(0x5F)] + flat_frame_beats(64, 32, 0)
+    beats += flat_frame_beats(64, 32, 0, stream=1)
+    assert analysis_flags(beats) == [model.CFG_IGNORED, 0]
+
+
+def test_write_inside_a_frame_or_behind_its_start_flags_the_frame_after():
+    first = flat_frame_beats(64, 32, 0)
+    inside = first[:1] + [config_beat(0xDF)] + first[1:]
+    assert analysis_flags(small_frame_config() + inside + flat_frame_beats(64, 32, 0)) == [0, model.CFG_IGNORED]
+    inside = first[:700] + [config_beat(0x06)] + first[700:]
+    assert analysis_flags(small_frame_config() + inside + flat_frame_beats(64, 32, 0)) == [0, model.CFG_IGNORED]
+
+
+def test_write_inside_a_frame_closed_early_flags_the_frame_that_closes_it():
+    short = flat_frame_beats(64, 32, 0)[:100]
+    beats = small_frame_config() + short[:50] + [config_beat(0xFF)] + short[50:] + flat_frame_beats(64, 32, 0)
+    assert analysis_flags(beats) == [model.ANA_SHORT, model.CFG_IGNORED]
+
+
+def test_address_is_taken_from_bits_23_to_16():
+    beats = small_frame_config() + [AnalysisBeat(0x06050000 | 64881, config=True)] + flat_frame_beats(64, 32, 0)
+    assert analysis_flags(beats) == [0]
+
+
+def test_ignored_flag_is_trailer_bit_22():
+    ana_beats = small_frame_config() + [config_beat(0x9F)] + flat_frame_beats(64, 32, 0x1000 * 0x10001)
+    output = model.run(ana_beats, equ_frame_beats(64, 32, 0), 31)
+    assert trailers(output)[0][0] == 1 << 22
+
+
 # background
 
 @pytest.mark.parametrize("value", [0, 1, 12345, 65535])
@@ -302,23 +352,66 @@ def test_frame_number_wraps_at_16_bits():
 
 # generated cases
 
-def test_bins_case_filters_both_fold_lanes_past_two_to_the_17(monkeypatch):
-    # The fold takes an even and an odd bin per cycle, so a prior with bit 17
-    # set must reach a filtering fold in an even bin and in an odd bin.
+def bins_case_folds(monkeypatch, lost_lane=None):
+    """Priors of the bins case's filtering folds and the windows of its frames, with bit 17 of the prior
+    optionally cleared in every bin of one lane of the histogram SRAM word."""
     priors = []
     fold = model.fold
 
     def recording_fold(stream, even_counts, odd_counts, frame_settings):
         if stream.valid:
             priors.append(list(stream.histogram))
+            if lost_lane is not None:
+                stream.histogram = [value & ~(1 << 17) if index & 3 == lost_lane else value
+                                    for index, value in enumerate(stream.histogram)]
         fold(stream, even_counts, odd_counts, frame_settings)
 
-    monkeypatch.setattr(model, "fold", recording_fold)
     num_segments = gen_cases.rtl_num_segments()
-    ana, _ = gen_cases.case_bins(random.Random(f"{gen_cases.SEED}-bins"), num_segments)
-    priors.clear()
+    ana, _ = gen_cases.case_bins(gen_cases.case_rng("bins"), num_segments)
     analysis = model.AnalysisPass(num_segments)
-    for beat in ana.beats:
-        analysis.accept(beat)
-    lanes = {index & 1 for histogram in priors for index, value in enumerate(histogram) if value >> 17 & 1}
-    assert lanes == {0, 1}
+    with monkeypatch.context() as patch:
+        patch.setattr(model, "fold", recording_fold)
+        for beat in ana.beats:
+            analysis.accept(beat)
+    return priors, [(slot.low, slot.gain) for slot in analysis.slots]
+
+
+def test_bins_case_filters_every_lane_past_two_to_the_17(monkeypatch):
+    # The fold takes an even and an odd bin per cycle from a histogram word of
+    # four bins, so a prior with bit 17 set must reach a filtering fold in all
+    # four lanes of the word.
+    priors, _ = bins_case_folds(monkeypatch)
+    lanes = {index & 3 for histogram in priors for index, value in enumerate(histogram) if value >> 17 & 1}
+    assert lanes == {0, 1, 2, 3}
+
+
+@pytest.mark.parametrize("lane", range(4))
+def test_bins_case_shows_a_lost_prior_bit_17_in_the_window(monkeypatch, lane):
+    _, windows = bins_case_folds(monkeypatch)
+    _, faulty = bins_case_folds(monkeypatch, lost_lane=lane)
+    assert faulty != windows
+
+
+def case_run(case, name):
+    num_segments = gen_cases.rtl_num_segments()
+    ana, equ = case(gen_cases.case_rng(name), num_segments)
+    return ana, equ, model.run(ana.beats, equ.beats, num_segments)
+
+
+def test_reset_ignored_case_is_the_reset_case_then_the_ignored_case():
+    reset_ana, reset_equ, reset_output = case_run(gen_cases.case_reset, "reset")
+    ignored_ana, ignored_equ, ignored_output = case_run(gen_cases.case_ignored, "ignored")
+    ana, equ, output = case_run(gen_cases.case_reset_ignored, "reset_ignored")
+
+    assert ana.beats == reset_ana.beats + ignored_ana.beats
+    moved = [beat.gate + len(reset_ana.beats) if beat.gate else 0 for beat in ignored_equ.beats]
+    assert [beat.gate for beat in equ.beats] == [beat.gate for beat in reset_equ.beats] + moved
+    assert [beat.data for beat in equ.beats] == [beat.data for beat in reset_equ.beats + ignored_equ.beats]
+
+    # The reset frames give the reset case's output beat for beat, and the
+    # ignored frames keep their flags behind them.
+    assert output[:len(reset_output)] == reset_output
+    flags = [words[0] & model.CFG_IGNORED for words in trailers(output)]
+    assert flags[:6] == [0] * 6
+    assert flags[6:] == [words[0] & model.CFG_IGNORED for words in trailers(ignored_output)]
+    assert [index for index, flag in enumerate(flags[6:]) if flag] == [1, 3, 4, 6, 8, 10, 11]

@@ -50,6 +50,7 @@ module dre_config #(
   output logic [1:0]                          slot_ana_short,
   output logic [1:0]                          slot_ana_line,
   output logic [1:0][7:0]                     slot_ana_dropped,
+  output logic [1:0]                          slot_cfg_ignored,
   output logic [1:0][3:0]                     slot_hist_shift,
   output logic [1:0][3:0]                     slot_pct_shift,
   output logic [1:0][15:0]                    slot_pct_low,
@@ -123,6 +124,24 @@ module dre_config #(
         ADDR_PCT_HIGH:   pending_pct_high      <= config_value;
         default:         ;
       endcase
+    end
+  end
+
+  // Writes to addresses that the register table does not list are dropped,
+  // and the flag tells the next frame's trailer that one was seen.
+  logic config_unlisted;
+  logic ignored_pending;
+
+  assign config_unlisted = (config_addr[7:6] == 2'b00) ? (config_addr[5:0] > ADDR_PCT_HIGH[5:0])
+                                                       : (config_addr[5:0] >= 6'(NUM_SEGMENTS));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ignored_pending <= 1'b0;
+    end else if (start_valid) begin
+      ignored_pending <= 1'b0;
+    end else if (config_valid && config_unlisted) begin
+      ignored_pending <= 1'b1;
     end
   end
 
@@ -241,6 +260,7 @@ module dre_config #(
     logic [1:0]                    stream;
     logic [15:0]                   frame;
     logic [7:0]                    ana_dropped;
+    logic                          cfg_ignored;
     logic [15:0]                   low;
     logic [15:0]                   gain;
     logic [NUM_SEGMENTS-1:0][15:0] seg_start;
@@ -257,6 +277,7 @@ module dre_config #(
       stream        <= start_stream;
       frame         <= start_frame;
       ana_dropped   <= start_dropped;
+      cfg_ignored   <= ignored_pending;
       low           <= window_low;
       gain          <= window_gain;
     end
@@ -314,6 +335,7 @@ module dre_config #(
     assign slot_stream[k]        = stream;
     assign slot_frame[k]         = frame;
     assign slot_ana_dropped[k]   = ana_dropped;
+    assign slot_cfg_ignored[k]   = cfg_ignored;
     assign slot_low[k]           = low;
     assign slot_gain[k]          = gain;
     assign slot_seg_start[k]     = seg_start;

@@ -24,6 +24,7 @@ module dre_equ_rx #(
   input  logic [1:0]            slot_ana_short,
   input  logic [1:0]            slot_ana_line,
   input  logic [1:0][7:0]       slot_ana_dropped,
+  input  logic [1:0]            slot_cfg_ignored,
   input  logic [1:0][15:0]      slot_low,
   input  logic [1:0][15:0]      slot_gain,
   input  logic [1:0]            slot_final,
@@ -268,7 +269,7 @@ module dre_equ_rx #(
   // trailer words
   always_ff @(posedge clk) begin
     if (trailer_build) begin
-      trailer_word[0] <= {2'b00, slot_ana_line[frame_slot], equ_line, equ_start, equ_tid,
+      trailer_word[0] <= {1'b0, slot_cfg_ignored[frame_slot], slot_ana_line[frame_slot], equ_line, equ_start, equ_tid,
                           slot_ana_short[frame_slot], equ_short, slot_frame[frame_slot]};
       trailer_word[1] <= {8'd0, slot_ana_dropped[frame_slot], dropped};
       trailer_word[2] <= {8'd0, slot_low[frame_slot]};

@@ -87,6 +87,7 @@ module tauranga_dre #(
   logic [1:0]                         slot_ana_short;
   logic [1:0]                         slot_ana_line;
   logic [1:0][7:0]                    slot_ana_dropped;
+  logic [1:0]                         slot_cfg_ignored;
   logic [1:0][3:0]                    slot_hist_shift;
   logic [1:0][3:0]                    slot_pct_shift;
   logic [1:0][15:0]                   slot_pct_low;
@@ -187,6 +188,7 @@ module tauranga_dre #(
     .slot_ana_short        (slot_ana_short),
     .slot_ana_line         (slot_ana_line),
     .slot_ana_dropped      (slot_ana_dropped),
+    .slot_cfg_ignored      (slot_cfg_ignored),
     .slot_hist_shift       (slot_hist_shift),
     .slot_pct_shift        (slot_pct_shift),
     .slot_pct_low          (slot_pct_low),
@@ -339,6 +341,7 @@ module tauranga_dre #(
     .slot_ana_short     (slot_ana_short),
     .slot_ana_line      (slot_ana_line),
     .slot_ana_dropped   (slot_ana_dropped),
+    .slot_cfg_ignored   (slot_cfg_ignored),
     .slot_seg_start     (slot_seg_start),
     .slot_seg_slope     (slot_seg_slope),
     .slot_seg_offset    (slot_seg_offset),

@@ -13,7 +13,8 @@ module tauranga_dre_tb;
   // from the cycle after that edge until the bin memories are cleared.
   localparam int RESET_CYCLES     = 4;
   localparam int RESET_EDGE       = 3;
-  localparam int MID_RESETS       = 4;
+  localparam int MID_RESETS       = 5;
+  localparam int UNLISTED_GAP     = 64;
   localparam int CLEAR_CYCLES     = 128;
   localparam int LATENCY_LIMIT    = 18;
   localparam int THROUGHPUT_FLOOR = 1950;
@@ -284,11 +285,14 @@ module tauranga_dre_tb;
   endtask
 
   // Unchecked traffic ahead of each mid-run reset: a 128x64 frame of two
-  // bands and a 64x32 frame on both inputs. The transfer counts at which a
-  // band, an analysis frame and an equalization frame end are kept, so that
-  // a reset can be aimed just behind them.
+  // bands and a 64x32 frame on both inputs. The second frame's packet ends
+  // with a write to an unlisted address, and its start beat comes
+  // UNLISTED_GAP cycles later. The transfer counts at which a band, an
+  // analysis frame, an equalization frame and that write end are kept, so
+  // that a reset can be aimed just behind them.
   int pre_band_end [$];
   int pre_equ_end [$];
+  int pre_unlisted_end;
 
   task automatic build_reset_traffic();
     logic [7:0]  addresses [7];
@@ -326,8 +330,11 @@ module tauranga_dre_tb;
       end else begin
         ana_beats[count] = {16'h0, 10'h0, 2'b00, 1'b0, 2'b10, 1'b0, 8'h00, 8'h00, 16'(widths[frame])};
         count++;
-        ana_beats[count] = {16'h0, 10'h0, 2'b00, 1'b1, 2'b10, 1'b0, 8'h00, 8'h01, 16'(heights[frame])};
+        ana_beats[count] = {16'h0, 10'h0, 2'b00, 1'b0, 2'b10, 1'b0, 8'h00, 8'h01, 16'(heights[frame])};
         count++;
+        ana_beats[count] = {16'h0, 10'h0, 2'b00, 1'b1, 2'b10, 1'b0, 8'h00, 8'h3f, 16'h5555};
+        count++;
+        pre_unlisted_end = count;
       end
 
       streams[frame]  = 2'(random_below(4));
@@ -336,6 +343,9 @@ module tauranga_dre_tb;
       for (int beat = 0; beat < frame_beats; beat++) begin
         idle = random_below(16) == 0 ? 16'(random_below(4)) : 16'h0;
         data = next_random();
+        if (frame == 1 && beat == 0) begin
+          idle = 16'(UNLISTED_GAP);
+        end
         ana_beats[count] = {idle, 10'h0, streams[frame], beat % beats_per_line == beats_per_line - 1, 1'b0, beat == 0, 1'b0,
                             data};
         count++;
@@ -522,12 +532,14 @@ module tauranga_dre_tb;
   // beat, behind the last beat of a band, and behind the last beat of an
   // equalization frame while its trailer is on its way out. The band kind
   // comes twice, once while the pyramid sends the coarse row and the box
-  // filter runs, and once anywhere up to the end of the fold.
+  // filter runs, and once anywhere up to the end of the fold. The last reset
+  // falls between the unlisted write and the start beat behind it, so the
+  // checked case begins with that write pending in the block.
   task automatic plan_resets();
     bit band_early;
     band_early = 1'b1;
     for (int r = 0; r < MID_RESETS; r++) begin
-      reset_kind[r] = r == 3 ? 1 : (seed + r) % 3;
+      reset_kind[r] = r == 4 ? 3 : (r == 3 ? 1 : (seed + r) % 3);
       case (reset_kind[r])
         0: begin
           reset_mark[r]  = random_below(pre_ana_count + pre_equ_count);
@@ -538,9 +550,13 @@ module tauranga_dre_tb;
           reset_delay[r] = band_early ? 16 + random_below(64) : random_below(400);
           band_early     = 1'b0;
         end
-        default: begin
+        2: begin
           reset_mark[r]  = pre_equ_end[random_below(pre_equ_end.size())];
           reset_delay[r] = random_below(40);
+        end
+        default: begin
+          reset_mark[r]  = pre_unlisted_end;
+          reset_delay[r] = 8 + random_below(32);
         end
       endcase
     end
@@ -566,7 +582,7 @@ module tauranga_dre_tb;
       repeat (2) @(posedge clk);
       case (reset_kind[r])
         0: wait (ana_transfers + equ_transfers >= reset_mark[r]);
-        1: wait (ana_transfers >= reset_mark[r]);
+        1, 3: wait (ana_transfers >= reset_mark[r]);
         default: wait (equ_transfers >= reset_mark[r]);
       endcase
       repeat (reset_delay[r]) @(posedge clk);
@@ -574,7 +590,13 @@ module tauranga_dre_tb;
       rst_n = 1'b0;
       $display("reset %0d in mid-traffic from cycle %0d, %0d cycles after %s, after %0d of %0d s_ana beats and %0d of %0d s_equ beats",
                r + 1, cycle, reset_delay[r], reset_kind[r] == 0 ? "a random beat" : (reset_kind[r] == 1 ? "the end of a band" :
-               "the end of an equalization frame"), ana_transfers, pre_ana_count, equ_transfers, pre_equ_count);
+               (reset_kind[r] == 2 ? "the end of an equalization frame" : "an unlisted configuration write")), ana_transfers,
+               pre_ana_count, equ_transfers, pre_equ_count);
+      if (reset_kind[r] == 3 && ana_transfers != reset_mark[r]) begin
+        run_errors++;
+        $display("ERROR: reset %0d was aimed between the unlisted write and the next start beat, but s_ana took %0d beats after the write",
+                 r + 1, ana_transfers - reset_mark[r]);
+      end
       repeat (RESET_CYCLES) @(posedge clk);
       @(negedge clk);
       rst_n = 1'b1;
