@@ -35,8 +35,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # swap has made them, while synthesis keeps them out by its own list.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-# options of the router's own tree builder
+# options of the router's own tree builder and of its timing repair
 CTS_OPTIONS_TCL := tools/cts_options.tcl
+REPAIR_OPTIONS_TCL := tools/repair_options.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -48,7 +49,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(OPENROAD_EXE) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)' \
-	CTS_OPTIONS_TCL=$(abspath $(CTS_OPTIONS_TCL))
+	CTS_OPTIONS_TCL=$(abspath $(CTS_OPTIONS_TCL)) \
+	REPAIR_OPTIONS_TCL=$(abspath $(REPAIR_OPTIONS_TCL))
 
 LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach sram,fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(sram).lef)
@@ -59,10 +61,10 @@ LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) $(FUNC_SDC) flow/floorplan.py \
 	flow/pin_plan.txt flow/pre_floorplan.tcl flow/dont_use.tcl flow/scan_swap.tcl \
 	flow/macro_place.tcl flow/post_macro_place.tcl flow/place_pins.tcl flow/output_region.tcl flow/pdn.tcl flow/check_grid.tcl flow/check_supplies.tcl
-PLACE_INPUTS := $(STAMPS)/floorplan.inputs flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+PLACE_INPUTS := $(STAMPS)/floorplan.inputs flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl \
 	flow/post_detail_place.tcl flow/place_report.tcl flow/check_constraints.tcl
 CTS_INPUTS := $(STAMPS)/place.inputs flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/clock_report.tcl \
-	flow/stage_report.tcl $(CTS_OPTIONS_TCL)
+	flow/stage_report.tcl $(CTS_OPTIONS_TCL) $(REPAIR_OPTIONS_TCL)
 GRT_INPUTS := $(STAMPS)/cts.inputs flow/pre_global_route.tcl flow/post_global_route.tcl
 ROUTE_INPUTS := $(STAMPS)/grt.inputs
 FINISH_INPUTS := $(STAMPS)/eco.inputs flow/layer_rc.tcl flow/post_final_report.tcl

@@ -150,22 +150,35 @@ check-views-bad: views view-grade-sdcs
 	echo "check_views.py rejects the moved and the renamed pin, and the short hold arcs at $(SHORT_HOLD_PIN)"
 
 # ---------------------------------------------------------------------------
-# Setup slack by group on the placed design and after the tree, against the
-# flow's repair margin
+# Setup slack by group on the placed design, after the tree, at global route
+# and on the extracted final layout, against the flow's repair margin
 
-GAP_STAGES := place:3_place.odb:0 cts:4_cts.odb:1 grt:5_1_grt.odb:1
+GAP_STAGES := place:3_place.odb:0 cts:4_cts.odb:1 grt:5_1_grt.odb:1 final:6_final.odb:1
 
 .PHONY: gap-report
-gap-report: grt
+gap-report: finish
 	mkdir -p $(PATHS_DIR)
 	for stage in $(GAP_STAGES); do \
 	  IFS=: read name db tree <<< "$$stage"; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/gap_report.tcl CORNERS=slow GAP_REPORT_DB=$(RESULTS)/$$db \
 	    GAP_REPORT_SDC=$(CURDIR)/constraints/func.sdc GAP_REPORT_TREE=$$tree \
+	    GAP_REPORT_SPEF=$$([ $$name = final ] && echo $(RESULTS)/6_final.spef) \
 	    GAP_REPORT_MARGIN=$$(sed -n 's/^export REPAIR_SETUP_MARGIN = //p' flow/config.mk) \
 	    GAP_REPORT_OUT=$(abspath $(PATHS_DIR))/gap_$$name.txt RUN_LOG_NAME_STEM=8_gap_$$name > $(PATHS_DIR)/gap_$$name.log; \
 	done
 	cat $(PATHS_DIR)/gap_*.txt
+
+# ---------------------------------------------------------------------------
+# Functional hold buffers of the final layout traced to their launch and
+# capture registers and the clock branches between them, at FF in func
+
+.PHONY: hold-trace
+hold-trace: finish
+	mkdir -p $(PATHS_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_trace.tcl CORNERS=fast HOLD_TRACE_DB=$(RESULTS)/6_final.odb \
+	  HOLD_TRACE_SDC=$(CURDIR)/constraints/func.sdc HOLD_TRACE_SPEF=$(RESULTS)/6_final.spef \
+	  HOLD_TRACE_OUT=$(abspath $(PATHS_DIR))/hold_trace.txt RUN_LOG_NAME_STEM=8_hold_trace > $(PATHS_DIR)/hold_trace.log
+	sed -n '/^by cause/,/^$$/p' $(PATHS_DIR)/hold_trace.txt
 
 # ---------------------------------------------------------------------------
 # Worst paths of the final layout: hold at FF in each mode, setup at SS in func, and the hold buffers by class

@@ -2,15 +2,16 @@
 """Clock tree targets of the plan: insertion delay and skew at the registers, read from the flow's clock report.
 
 The report (build/finish/6_clock.txt) gives each corner's register latencies. The slow corner is held to at most
-300 ps of insertion and 40 ps of skew; the fast corner is printed. A missing corner or an unread report fails.
+272 ps of insertion and 36 ps of skew, the 1.0 GHz plan's 30% and 4% of the period taken at the 909 ps that the
+layout is closed at; the fast corner is printed. A missing corner or an unread report fails.
 """
 
 import argparse
 import re
 import sys
 
-LATENCY_MAX_PS = 300.0
-SKEW_MAX_PS = 40.0
+LATENCY_MAX_PS = 272.0
+SKEW_MAX_PS = 36.0
 LINE = re.compile(r"^(\w+)\s+registers\s+(\d+)\s+latency mean ([\d.]+) ps\s+min ([\d.]+)\s+max ([\d.]+)\s+skew ([\d.]+) ps")
 
 

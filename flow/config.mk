@@ -42,7 +42,6 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 
 # The output stage (FIFO and output register) is fenced over the m_out pins
 # for global placement, at a density below the placer's.
-export OUTPUT_STAGE_FENCE = 1
 export OUTPUT_STAGE = u_equalizer.u_out_tx.*
 export OUTPUT_STAGE_DENSITY = 0.45
 
@@ -55,7 +54,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export TNS_END_PERCENT = 100
 
@@ -71,21 +70,18 @@ export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
 # read again with the tree built. The tree is LVT, as the flops are.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-
-# The s_ana and s_equ input registers are clocked from taps of their own,
-# aimed at the registers' mean arrival.
-export INPUT_REGISTER_TAPS = 1
 export CTS_BUF_LIST = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
-# Setup is repaired 30 ps past the SDC's uncertainty after the tree and at
+# Setup is repaired 75 ps past the SDC's uncertainty after the tree and at
 # global route (post_cts.tcl and pre_global_route.tcl set the flow's margin
-# from this), so that a metal fix on the worst paths has room. With no
-# margin repair stopped at the first slack above zero. The floorplan's
-# repair on wire-load estimates keeps no margin: there a margin left the
-# cells it would have moved to RVT on LVT, and hold repair then took
-# 2,531 buffers against 1,776.
-export REPAIR_SETUP_MARGIN = 30
+# from this), so that a metal fix on one of the worst paths has room for one
+# spare gate and its detour at SS: an AO22x1 at an island 14 um away costs
+# up to 74 ps (specification, Setup margin). The floorplan's repair on
+# wire-load estimates keeps no margin: there a margin left the cells it
+# would have moved to RVT on LVT, and hold repair then took 2,531 buffers
+# against 1,776.
+export REPAIR_SETUP_MARGIN = 75
 
 # Hold is repaired 12 ps past the SDC's uncertainty at the fast corner, at
 # the tree and again at global route, and the ECO stage repairs what falls

@@ -6,14 +6,19 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(GAP_REPORT_DB)
 
 # Before the tree the clocks are ideal and the port budgets count from the
-# clock edge. Wires are estimated from placement.
+# clock edge. Wires are estimated from placement until they are extracted.
 set built $::env(GAP_REPORT_TREE)
 set ::clock_tree_built $built
 read_sdc $::env(GAP_REPORT_SDC)
 if {$built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+set spef [expr {[info exists ::env(GAP_REPORT_SPEF)] ? $::env(GAP_REPORT_SPEF) : ""}]
+if {$spef eq ""} {
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 
 set margin $::env(GAP_REPORT_MARGIN)
 set limit 300
@@ -96,8 +101,8 @@ foreach {name from to} {
 }
 
 set report [open $::env(GAP_REPORT_OUT) w]
-puts $report [format "setup at SS, clocks %s, wires estimated from placement; endpoints within %d ps" \
-  [expr {$built ? "propagated" : "ideal"}] $limit]
+puts $report [format "setup at SS, clocks %s, wires %s; endpoints within %d ps" \
+  [expr {$built ? "propagated" : "ideal"}] [expr {$spef eq "" ? "estimated from placement" : "extracted"}] $limit]
 puts $report [format "%-40s %9s %8s %10s  %s" group "WNS (ps)" failing "< $margin ps" "worst path"]
 dict for {name figures} $groups {
   lassign $figures worst failing below start end

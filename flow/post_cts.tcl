@@ -1,5 +1,5 @@
-# SRAM and input register clock pins on the register tree, then timing
-# repair with the port budgets taken from the built tree
+# SRAM clock pins on the register tree, then timing repair with the port
+# budgets taken from the built tree
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,11 +14,9 @@ set offset_tolerance 10
 
 # Each SRAM gets two buffers of its own: one at the tap, so that the
 # register tree sees one small pin load, and a strong one beside the SRAM
-# for a sharp edge at its 25 fF clock pin. A group of input port registers
-# gets one buffer beside it, of the size that brings it closer to its aim.
+# for a sharp edge at its 25 fF clock pin.
 set ::tap_buffer BUFx8_ASAP7_75t_L
 set sram_buffer BUFx12f_ASAP7_75t_L
-set port_buffers {BUFx8_ASAP7_75t_L 25 BUFx4_ASAP7_75t_L 33}
 
 # Taps are the nets of the tree ahead of every clock gate, found from the
 # clock port through buffers alone.
@@ -202,56 +200,6 @@ dict for {inst iterms} $sram_pins {
     [$inst getName] [$tap getName] $arrival $error $length]
 }
 
-# Input port registers
-# They are split along the longer side of their spread until a group holds
-# at most port_group_size registers within port_group_span um, and each
-# group gets a buffer of its own on a tap of the tree, aimed at the
-# registers' mean arrival. Taps are taken from within port_reach um, since
-# global routing priced a long tap wire higher than the extracted layout
-# did, and hold repair then padded the port paths behind it with buffers
-# that the layout did not need.
-set port_group_size 16
-set port_group_span 40.0
-set port_tolerance 2.0
-set port_reach 30.0
-
-proc split_group {members size span} {
-  set xs [lmap member $members {lindex $member 1}]
-  set ys [lmap member $members {lindex $member 2}]
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $members] <= $size && $dx + $dy <= $span} {
-    return [list $members]
-  }
-  set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $members]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-    [split_group [lrange $sorted $half end] $size $span]]
-}
-
-if {[llength $::port_register_pins] > 0} {
-  set members [lmap iterm $::port_register_pins {
-    lassign [[$iterm getInst] getLocation] x y
-    list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
-  }]
-  set port_target [expr {$target + $sram_offset}]
-  set group_index 0
-  set worst_error 0.0
-  foreach group [split_group $members $port_group_size $port_group_span] {
-    set iterms [lmap member $group {lindex $member 0}]
-    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
-    lassign [clock_from_tap $iterms [list $x $y] $port_buffers "" port_$group_index \
-      $port_target $port_tolerance $port_reach] arrival error tap length buffer
-    utl::info FLW 933 [format "Port register group %d (%d registers at %.0f, %.0f um) clocked from %s through %s at %.1f ps, %.1f ps from the mean." \
-      $group_index [llength $group] $x $y [$tap getName] $buffer $arrival $error]
-    set worst_error [expr {max($worst_error, abs($error))}]
-    incr group_index
-  }
-  utl::info FLW 934 [format "%d input port registers in %d groups, at most %.1f ps from the registers' mean arrival at SS." \
-    [llength $members] $group_index $worst_error]
-}
-
 # scan chains along the built tree, ahead of hold repair
 source $::env(FLOW_DIR)/scan_order.tcl
 
@@ -262,7 +210,8 @@ read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_timing_helper
+source $::env(REPAIR_OPTIONS_TCL)
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement
 

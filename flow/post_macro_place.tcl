@@ -1,5 +1,3 @@
 # Pins from the pin plan, then the output stage's fence over its pins
 source $::env(FLOW_DIR)/place_pins.tcl
-if {$::env(OUTPUT_STAGE_FENCE)} {
-  source $::env(FLOW_DIR)/output_region.tcl
-}
+source $::env(FLOW_DIR)/output_region.tcl

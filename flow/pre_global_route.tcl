@@ -1,6 +1,16 @@
-# Global routing capacity by layer, and the setup margin of the repair after it
+# Global routing capacity by layer, and the margin and options of the repair after it
 
 set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
+
+# The stock script's repair after global routing takes the same hold
+# options as the repair after the tree.
+source $::env(REPAIR_OPTIONS_TCL)
+if {[info commands ::stock_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::stock_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    ::stock_repair_timing_helper {*}$args {*}$::env(HOLD_REPAIR_ARGS)
+  }
+}
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
