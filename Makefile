@@ -69,7 +69,7 @@ GRT_INPUTS := $(STAMPS)/cts.inputs flow/pre_global_route.tcl flow/post_global_ro
 ROUTE_INPUTS := $(STAMPS)/grt.inputs
 FINISH_INPUTS := $(STAMPS)/eco.inputs flow/layer_rc.tcl flow/post_final_report.tcl
 VIEWS_INPUTS := $(STAMPS)/finish.inputs $(FUNC_SDC) constraints/shift.sdc /opt/signoff/sdc.tcl flow/views.tcl \
-	flow/view_reference.tcl flow/resolve_sdc.tcl
+	flow/view_reference.tcl flow/resolve_sdc.tcl flow/merge_models.py
 
 # A stage hashes only its own section of the settings, from its heading in
 # flow/config.mk to the next stage's, so that a later stage's setting does
@@ -195,15 +195,16 @@ finish: $(STAMPS)/finish.done
 
 # hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF, and the SDC of
 # each grade and mode
-# Each Liberty model is written in a session with only its own corner
-# loaded, from the functional SDC without its driving cells. The model's
-# arcs take an ideal ramp at every pin whatever the SDC says, and the top
-# brings its own drivers. flow/views.tcl keeps the model from reading more
-# hold than the netlist through the wires between the pins and their first
-# cells. The mode SDCs count the port budgets from a register's clock
-# arrival that the sign-off helper picks with the tree built. Sessions of
-# one corner each find that register and its arrival, and the views get the
-# mode SDCs with those arrivals turned into numbers.
+# Each Liberty model is written in a session with only its own corner loaded,
+# from the functional SDC without its driving cells, and once more from the
+# shift SDC; the hand-off model keeps the larger setup and hold constraint of
+# the two at every point. The model's arcs take an ideal ramp at every pin
+# whatever the SDC says, and the top brings its own drivers. flow/views.tcl
+# keeps the model from reading more hold than the netlist through the wires
+# between the pins and their first cells. The mode SDCs count the port budgets
+# from a register's clock arrival that the sign-off helper picks with the tree
+# built. Sessions of one corner each find that register and its arrival, and
+# the views get the mode SDCs with those arrivals turned into numbers.
 VIEWS := $(BUILD)/views
 VIEW_MODES := func shift
 TCLSH ?= tclsh
@@ -219,12 +220,15 @@ $(STAMPS)/views.inputs: $(STAMPS)/finish.done FORCE
 # views of the layout in results folder $(1), written to $(2); $(3) passes
 # the flow variant
 define write_views
-	rm -rf $(2) $(1)/7_reference_*.txt
-	mkdir -p $(2)
+	rm -rf $(2) $(1)/7_reference_*.txt $(1)/7_views_shift
+	mkdir -p $(2) $(1)/7_views_shift
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(1)/7_views_undriven.sdc
+	grep -v '^set_driving_cell' constraints/shift.sdc > $(1)/7_views_undriven_shift.sdc
 	for corner in slow fast; do \
 	  $(ORFS) $(3) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$$corner VIEW_SDC=$(1)/7_views_undriven.sdc \
 	    VIEW_DIR=$(abspath $(2)) RUN_LOG_NAME_STEM=7_views_$$corner; \
+	  $(ORFS) $(3) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$$corner VIEW_SDC=$(1)/7_views_undriven_shift.sdc \
+	    VIEW_DIR=$(1)/7_views_shift RUN_LOG_NAME_STEM=7_views_shift_$$corner; \
 	  for mode in $(VIEW_MODES); do \
 	    $(ORFS) $(3) run RUN_SCRIPT=$(CURDIR)/flow/view_reference.tcl CORNERS=$$corner \
 	      VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc VIEW_REFERENCE=$(1)/7_reference_$${mode}_$$corner.txt \
@@ -237,6 +241,11 @@ define write_views
 	done
 	$(TCLSH) flow/resolve_sdc.tcl constraints/shift.sdc $(1)/7_reference_shift_slow.txt \
 	  $(1)/7_reference_shift_fast.txt $(2)/$(TOP)_shift.sdc
+	for model in ss ff; do \
+	  mv $(2)/$(TOP)_$$model.lib $(1)/7_views_func_$$model.lib; \
+	  $(PYTHON) flow/merge_models.py $(1)/7_views_func_$$model.lib $(1)/7_views_shift/$(TOP)_$$model.lib \
+	    $(2)/$(TOP)_$$model.lib; \
+	done
 	cp $(1)/6_final.gds $(2)/$(TOP).gds
 	cp $(1)/6_final.v $(2)/$(TOP).v
 	cp $(1)/6_final.spef $(2)/$(TOP).spef

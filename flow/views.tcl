@@ -1,11 +1,13 @@
 # Liberty model of one corner (the session's only one), and the abstract LEF
 
-# The models come from the functional SDC alone. One written in shift mode
-# equals it but for the rst_n arc, which shift holds at 1, and for under
-# 0.5 ps on the clock's fall: scan_en is held in both modes, and the scan
-# flops' chain checks do not depend on it. The top times shift with these.
-# Their check arcs hold the SDC's derates. Their delay arcs leave them out,
-# and the top puts them on the cell as the hand-off SDC does.
+# The model of one mode, written with that mode's SDC. The timer picks a
+# cell's state-dependent arc from the case analysis, so the model written
+# in func read 1.6 ps more hold at m_out_tready than the netlist does in
+# shift (run 20). The make rule writes a model in each mode and keeps, arc
+# by arc, the larger setup and hold constraint of the two
+# (flow/merge_models.py). Their check arcs hold the SDC's derates. Their
+# delay arcs leave them out, and the top puts them on the cell as the
+# hand-off SDC does.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
