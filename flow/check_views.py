@@ -976,8 +976,12 @@ def table_lines(top, mode, files, counts, results, reference, first):
             lines.append("".join(cells).rstrip())
         lines.append("")
     if model["SS"][(RESET_GROUP, "max")] is not None:
+        bound = re.search(r"set_max_delay -ignore_clock_latency (\S+)", files[f"sdc {mode}"].read_text())
+        if not bound:
+            raise ValueError(f"{files[f'sdc {mode}']} bounds rst_n by no set_max_delay")
         lines += [
-            "rst_n is bounded by set_max_delay -ignore_clock_latency 1000 from the port and has no hold check. Its",
+            f"rst_n is bounded by set_max_delay -ignore_clock_latency {bound.group(1)} from the port and has no hold "
+            "check. Its",
             "setup arc in the model counts the clock latency, which that bound leaves out, so read its netlist slack.",
         ]
     while lines[-1] == "":
