@@ -3,9 +3,12 @@ Tauranga-DRE design review
 
 The plan was reviewed against the requirements by reviewers who had no part
 in it and worked concrete cases through it. A second reading of the plan added
-cases S1 to S3. Each row gives the failing case, its severity, the fix that is
-now in the specification, and the bench run (``+case=...``) or flow run that
-covers it.
+cases S1 to S3. The plan of release 2.0, which adds the 1.1 GHz speed grade,
+was reviewed by one reviewer given the requirements, the plan and the
+project's records, and that review added R12 to R16. Each row gives the
+failing case, its severity, the fix that is now in place (in the
+specification unless the row names another document), and the bench run
+(``+case=...``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +113,45 @@ covers it.
      - ``tid`` is ignored on configuration beats. Settings apply from the next
        frame of any stream and persist.
      - ``config``
+   * - R12
+     - The plan let the latency grow from 16 to 18 cycles. A chip that swaps
+       release 1.2 for 2.0 with its overlay mixer set for 16 would draw every
+       overlay late, while the bench (constant, at most 18) passed.
+     - high
+     - The latency stays exactly 16 at both grades, locked as min = max = 16
+       in the 1.1 GHz limits.
+     - the locked latency goal and the bench's constant-latency check, in the
+       sign-off of both grades (run 20)
+   * - R13
+     - The bench runs at 1.0 ns, and sign-off's power check needs the
+       workload's clock within 1% of the mode's period, so power failed at
+       909 ps and its drop went unmeasured.
+     - high
+     - The 1.1 GHz configuration runs its own workload at 909 ps. The design
+       description stays at 1.0 ns.
+     - power and IR drop passing in the sign-off of both grades (run 20:
+       74.60 and 78.87 mW, 2.03% and 2.16%)
+   * - R14
+     - The lock now holds the 1.1 GHz limits and the release 1.2 bench, so an
+       older release's commit fails its lock check beside it.
+     - medium
+     - The README says how an older release is signed off again, with only
+       its own locked limits beside it.
+     - recorded rebuild of 38a1478 (run 21)
+   * - R15
+     - Port budgets as shares of 909 ps assumed a faster stream switch. With
+       its fixed delays ``m_out_tready`` stood at about -23 ps, while sign-off
+       at the shares passed.
+     - medium
+     - The budgets stay at 450, 500 and 550 ps in both grades' limits, and
+       one ``func`` SDC takes the period as a variable.
+     - sign-off's port and slack checks of ``tauranga_dre_1100``, and the
+       views' port table of each grade (run 20)
+   * - R16
+     - The starting gap left out the flow's setup margin. At 909 ps the worst
+       path needed about 66 ps, not 36, and dropping the margin left no room
+       for a spare gate.
+     - medium
+     - The margin is derived again (75 ps, specification, section Setup
+       margin), and the levers were judged against the gap plus the margin.
+     - placed and routed timing reports against the margin (runs 17 to 20)

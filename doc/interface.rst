@@ -8,6 +8,12 @@ register map and the packet and trailer formats are in the specification
 (sections Ports, Configuration, and Output and trailer). The arithmetic is in
 its sections on the two passes.
 
+The block comes in two speed grades, 1.0 GHz and 1.1 GHz, from one layout
+(specification, section Speed grades). The ports, their budgets and every
+cycle count on this page are the same at both grades, and only the clock
+period differs. At either grade a pixel beat that meets no output stall
+leaves exactly 16 cycles after it is accepted.
+
 Handshakes
 ----------
 

@@ -12,10 +12,11 @@ interpolate the background at every pixel, add a piecewise-linear compression
 curve indexed by the background, and map the sum through the display window
 to 12 bits. Both passes take two pixels per clock cycle.
 
-The block is hardened in ASAP7 as one flat macro, ``tauranga_dre``, at 1.0 GHz
-at the slow corner (SS, 0.63 V, 100 C). The reference model in ``model/`` is
-bit-exact with this document, and the RTL is bit-exact with the model.
-The interface description gives what is seen at the ports and registers,
+The block is hardened in ASAP7 as one flat macro, ``tauranga_dre``, at
+1.0 GHz and at 1.1 GHz at the slow corner (SS, 0.63 V, 100 C), two speed
+grades from one layout (see `Speed grades`_). The reference model in
+``model/`` is bit-exact with this document, and the RTL is bit-exact with the
+model. The interface description gives what is seen at the ports and registers,
 including every case where two requests meet on one resource.
 
 Ports
@@ -36,7 +37,8 @@ are both 1.
    * - ``clk``
      - in
      - 1
-     - Functional clock, 1.0 GHz; 100 MHz in scan shift.
+     - Functional clock, 1.0 GHz or 1.1 GHz by speed grade; 100 MHz in
+       scan shift.
    * - ``rst_n``
      - in
      - 1
@@ -118,10 +120,10 @@ and the odd one in bits 23 to 12. Pixels are unsigned.
 Clock, reset and modes
 ----------------------
 
-There is one clock. In mode ``func`` it runs at 1.0 GHz with ``scan_en`` at
-0. In mode ``shift`` it runs at 100 MHz with ``scan_en`` at 1, every flop but
-the reset synchronizer is on one of eight scan chains, and the clock gates are
-transparent.
+There is one clock. In mode ``func`` it runs at 1.0 GHz or 1.1 GHz, by speed
+grade, with ``scan_en`` at 0. In mode ``shift`` it runs at 100 MHz at both
+grades with ``scan_en`` at 1, every flop but the reset synchronizer is on one
+of eight scan chains, and the clock gates are transparent.
 
 ``rst_n`` passes through a two-flop synchronizer, and only its second stage
 drives the logic. The synchronized reset is applied synchronously to every
@@ -149,6 +151,124 @@ A reset does the following.
 
 The contents of the recursive-histogram SRAM and of the background SRAMs are
 not cleared. They are never read before they are written.
+
+Speed grades
+------------
+
+From release 2.0 a chip can take the block at 1.0 GHz or at 1.1 GHz, and both
+grades are one layout. We close it at a ``func`` period of 909 ps and sign the
+same GDS off twice, at the 1.0 GHz limits, which are those of releases 1.0 to
+1.2, and at the 1.1 GHz limits. The hand-off has one set of views for both
+grades and a functional SDC for each.
+
+The period of 1.1 GHz is 1 / 1.1 GHz = 909.09 ps. We round it to the
+picosecond, 909 ps, which errs towards the faster clock. Only the period
+differs between the grades, so a layout that meets 909 ps meets the 1.0 GHz
+grade with 1,000 - 909 = 91 ps more on every path that the period bounds.
+
+The functional constraints take the period from ``FUNC_PERIOD_PS`` (1000 or
+909), and the bound on ``rst_n``, one period, follows it. The port budgets
+stay at 450 ps on the inputs, 500 ps on the outputs and 550 ps on each
+``tready`` at both grades. They stand for the stream switch's clock-to-output,
+drive and wires, which are fixed delays and do not shrink with our period
+(design review, R15). Budgets taken as shares of the period would have assumed
+a faster switch. The uncertainty also stays at 30 ps for setup and 8 ps for
+hold. The 91 ps therefore come off the block's own part of every port path,
+as the table shows before the setup uncertainty is taken off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget outside the block (ps)
+     - Time inside at 1.0 GHz (ps)
+     - Time inside at 1.1 GHz (ps)
+   * - Register to register
+     -
+     - 1,000
+     - 909
+   * - ``s_ana`` and ``s_equ`` inputs
+     - 450
+     - 550
+     - 459
+   * - ``m_out`` outputs
+     - 500
+     - 500
+     - 409
+   * - ``m_out_tready``, ``s_ana_tready``, ``s_equ_tready``
+     - 550
+     - 450
+     - 359
+
+The equalization latency is exactly 16 cycles at both grades, in the stages
+of `Latency`_. A chip that replaces an earlier release keeps its overlay
+mixer's offset, so the 1.1 GHz limits lock the latency at min = max = 16
+(design review, R12). No stage was added, since the layout met 909 ps without
+an RTL change (run 17).
+
+The testbench runs at the design description's 1.0 ns for both grades, and
+its figures in cycles (latency, pixels per 1,000 cycles) do not depend on the
+period. Sign-off's power check needs the workload's clock within 1% of the
+mode's period, and 1.0 ns is 10% off 909 ps. The 1.1 GHz configuration
+therefore runs the workload again at 909 ps for its power and drop
+(``+case=workload +period_ns=0.909``, design review, R13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``func`` period
+     - Sign-off configuration
+     - Limits
+     - Power workload
+   * - 1.0 GHz
+     - 1,000 ps
+     - ``signoff/tauranga_dre.toml``
+     - ``signoff/tauranga_dre.limits.toml``
+     - the bench's workload at 1.0 ns
+   * - 1.1 GHz
+     - 909 ps
+     - ``signoff/tauranga_dre_1100.toml``
+     - ``signoff/tauranga_dre_1100.limits.toml``
+     - the workload again at 909 ps
+
+Both configurations take their shared settings from
+``signoff/tauranga_dre.common.toml``, and ``make signoff`` runs both on the one
+layout. The layout of release 2.0 is commit e77dd77, and run 20 signed it off
+at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 2.0 (run 20)
+     - 1.0 GHz
+     - 1.1 GHz
+   * - Setup slack at SS, ``func``
+     - +173.3 ps
+     - +82.3 ps
+   * - Hold slack at FF, ``func`` and ``shift``
+     - +12.5 ps
+     - +12.5 ps
+   * - Port registers' spread at SS (limit 5% of the period)
+     - 10.5 ps (50 ps)
+     - 10.5 ps (45.45 ps)
+   * - Power on the workload at TT, and in the SRAMs
+     - 74.60 mW, 63.65 mW
+     - 78.87 mW, 66.85 mW
+   * - Static IR drop (limit 3%)
+     - 2.03%
+     - 2.16%
+   * - Latency (cycles)
+     - 16
+     - 16
+   * - Pixels per 1,000 cycles, analysis and equalization
+     - 1,992 and 1,989
+     - 1,992 and 1,989 (the bench at 1.0 ns)
+
+Against release 1.2 at 1.0 GHz the layout has +173.3 ps of setup slack
+instead of +55.3 ps, and draws 74.60 mW instead of 74.57 mW, with 1.349 mW of
+leakage instead of 1.32 mW. Repair swapped more cells to SLVT, about 7.6% of
+them against 2.9% in release 1.2 (run 20), well inside the 28% ceiling.
 
 Configuration
 -------------
@@ -455,8 +575,9 @@ latency is the same for every beat that meets no output stall.
      - output register
      - 1
 
-The limit is 18 cycles, so two stages are left for timing fixes that
-placement may call for. The background samples are fetched from the slot
+The requirements allow 18 cycles. We keep exactly 16 at both speed grades,
+so the two stages that the limit leaves are not used (see `Speed grades`_).
+The background samples are fetched from the slot
 SRAMs by position, ahead of the pixel that needs them, so no SRAM read lies
 on the pixel path.
 
@@ -633,31 +754,43 @@ outline is the one above, and the floorplan script now uses it as a fixed
 number. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test.
 
-Release 1.2 has one RTL change, made as a metal fix on the layout of release
-1.1 (see `Metal fix of release 1.2`_). Writes to unlisted configuration
-addresses were dropped without a trace, and since ``NUM_SEGMENTS`` is 31,
-firmware written for the plan's 32 segments lost the curve's last segment
-and could not tell. The change adds ``CFG_IGNORED`` to T0 (bit 22): a flag in
-the configuration unit that an unlisted write sets and each analysis start
-clears, a copy of it in each frame slot, and bit 22 of the trailer word. Its
-failing test is the bench case ``ignored``, which fails on the 1.1 RTL and
-passes on the 1.2 RTL (run 15). rtl/ stays as frozen, so that the 1.1 layout
-is rebuilt unchanged. The change is the patch eco/cfg_ignored/rtl.patch, which
-make applies to a copy of the RTL, and the tests' change is a patch beside
-it.
+Release 2.0 has one RTL change since the freeze, in commit 50a65db. Writes
+to unlisted configuration addresses were dropped without a trace, and since
+``NUM_SEGMENTS`` is 31, firmware written for the plan's 32 segments lost the
+curve's last segment and could not tell. The change adds ``CFG_IGNORED`` to
+T0 (bit 22). A flag in the configuration unit is set by an unlisted write and
+cleared by each analysis start. Its copy for the frame sits in the header bank
+of each frame slot, which is clock-gated and loaded at the same copy as the
+rest of the frame's header, and the trailer takes the copy of the frame's
+slot into bit 22. Release 1.2 made the same change as a metal fix on the
+layout of release 1.1 (see `Metal fixes`_). There the copy was a flop on the
+free-running clock with an enable, because the fix built it from spare flops,
+which hang on leaf nets of the tree. In a layout synthesized from the RTL that
+reason is gone.
+
+The change's failing test is the bench run ``reset_ignored``, which takes the
+reset case and then the ignored case, each with its own frames. The 1.1 RTL
+fails it with 7 mismatches, the T0 beats of the flagged frames, and the 2.0
+RTL passes it. Release 2.0 has no other RTL change, since the layout met
+909 ps without one (run 17). The patches and the fix's scripts of release 1.2
+are no longer in the tree, and release 1.2 is rebuilt from its commit,
+38a1478.
 
 The floorplan inside this outline is derived in `Floorplan`_.
 
 Floorplan
 ---------
 
-The core holds ten SRAMs and the standard cells, 51,275 of them after the
-clock tree, repair and the ECO stage in run 13 (commit e4d09c8), at 56.6%
-utilization. 825 of them are spare and tie cells (see `Spare cells`_). The
-south edge holds 110 pins. The floorplan script places the SRAMs and the pins
-from the data flow, and the router's timing-driven placer places every
-standard cell. Positions below are die coordinates in um. The core runs from
-2.16 to 257.04 across and from 2.16 to 129.60 up.
+The core holds ten SRAMs and the standard cells, 51,338 of them after the
+clock tree, repair and the ECO stage in the layout of release 2.0 (run 20;
+51,275 in release 1.1, run 13), with 8,903.1 um2 of cell area at 56.6%
+utilization. 825 of the cells are spare and tie cells (see `Spare cells`_).
+The outline, SRAM places, pin plan, grid and spare islands of release 2.0 are
+those of release 1.1. The south edge holds 110 pins. The floorplan script
+places the SRAMs and the pins from the data flow, and the router's
+timing-driven placer places every standard cell. Positions below are die
+coordinates in um. The core runs from 2.16 to 257.04 across and from 2.16 to
+129.60 up.
 
 SRAM placement
 ^^^^^^^^^^^^^^
@@ -1034,6 +1167,10 @@ the 3 mW per SRAM that the drop target assumes, so a bin file is charged
 74.6 / 0.7 = 106.5 mA, of which 90.9 mA serves the SRAMs and 12.2 mA a single
 bin file.
 
+The layout of release 2.0 draws 74.60 mW at 1.0 GHz, 63.65 mW of it in the
+SRAMs, and 78.87 mW at 1.1 GHz, 66.85 mW of it in the SRAMs (run 20). At
+1.1 GHz each rail carries 78.87 / 0.7 = 112.7 mA.
+
 Drop budget
 ^^^^^^^^^^^
 
@@ -1064,13 +1201,14 @@ rail. We share it out as follows.
      - 3.0% (21 mV)
      - about 18 mV
 
-Sign-off measured 2.03% (14.2 mV) on VSS and 1.68% (11.7 mV) on VDD in run
-11, both at the even bin file (x 6.34, y 45.0). The analysis reports the drop
-at the cells and SRAMs, not by layer, so the split above is a budget. The
-estimates use the sheet resistances that the drop analysis takes (M1 1.268,
-M2 0.832, M5 0.463, M6 0.38, M7 to M9 0.401 ohm per square, V4 11.8 ohm a
-cut). A strap with a uniform load of i per um, fed every L um, drops
-i r L\ :sup:`2` / 8 midway, with r its resistance per um.
+Sign-off measured 2.03% (14.2 mV) on VSS and 1.68% (11.7 mV) on VDD in run 11,
+both at the even bin file (x 6.34, y 45.0). On the layout of release 2.0 it
+measured 2.03% at 1.0 GHz and 2.16% at 1.1 GHz (run 20). The analysis reports
+the drop at the cells and SRAMs, not by layer, so the split above is a budget.
+The estimates use the sheet resistances that the drop analysis takes (M1
+1.268, M2 0.832, M5 0.463, M6 0.38, M7 to M9 0.401 ohm per square, V4 11.8 ohm
+a cut). A strap with a uniform load of i per um, fed every L um, drops i r L\
+:sup:`2` / 8 midway, with r its resistance per um.
 
 * Rails. The densest logic of run 11 draws 2.25 uW/um2 (the even curve lane
   and the clock root, over a 10.8 um tile), which is 3.21 uA/um2. A rail of
@@ -1131,31 +1269,35 @@ Clock tree
 ----------
 
 The clock enters at the middle of the south edge (x 129.08 um). After
-placement the router's tree builder builds one tree from the port to the
-13,397 registers. It is bounded to 25 ps of skew and 70 ps of slew at SS,
-uses LVT buffers from ``BUFx4`` to ``BUFx24``, lets a leaf buffer drive at
-most 64 pins, and routes the upper half of the levels at double spacing. The
-clock nets are routed on M4 to M7.
+placement the router's tree builder builds one tree from the port to every
+register. It is bounded to 25 ps of skew and 70 ps of slew at SS, uses LVT
+buffers from ``BUFx4`` to ``BUFx24``, lets a leaf buffer drive at most 64
+pins, and routes the upper half of the levels at double spacing. The clock
+nets are routed on M4 to M7.
 
-The tree of run 13 has 703 buffers, 626 of them at the leaves, with
-25,792 um of wire by the tree builder's estimate. A register is 6 to 8
-cells from the port. A skew bound of 25 ps leaves 15 ps of the 40 ps target
-to routing and repair. Aiming at 70 ps of slew instead of 60 ps took one
-level out of the tree, with the insertion delay falling from 288 to 261 ps
-and the skew from 20.8 to 15.9 ps (run 8, layouts 2 and 3).
+Our own limits are 272 ps of insertion delay and 36 ps of skew at SS.
+Releases 1.0 to 1.2 were held to 300 ps and 40 ps at 1.0 ns, which are 30%
+and 4% of the period. We take the same shares of the 909 ps at which the
+layout is closed, 0.30 x 909 = 272.7 ps and 0.04 x 909 = 36.4 ps, and round
+them down. A skew
+bound of 25 ps in the builder leaves 11 ps of the 36 ps to routing and
+repair. Aiming at 70 ps of slew instead of 60 ps took one level out of the
+tree, with the insertion delay falling from 288 to 261 ps and the skew from
+20.8 to 15.9 ps (run 8, layouts 2 and 3). In run 13 the tree had 703
+buffers, 626 of them at the leaves, and a register was 6 to 8 cells from the
+port.
 
-The tree of run 13 is about 40 ps later than that of release 1.0 (302.7 to
-313.2 ps at SS by the builder's estimate, against 256.8 to 270.9 ps). The
-fence of the output stage moved most of it: in a trial layout without the
-fence the builder reached 268.6 to 278.8 ps, and in one with the fence but
-without the spares 298.4 to 315.5 ps (run 13, attempts 3 and 4). With the
-fence the builder took a ``BUFx8`` for the root and a ``BUFx10`` for the
-first level, which drives 61.6 fF of trunk with 61.7 ps of delay at SS;
-without it, a ``BUFx10`` and a ``BUFx24``. A ``BUFx24`` root given to it did
-not help (287.6 to 306.7 ps). The port budgets count from the registers'
-mean arrival, so the later tree costs no port slack. It costs about 2 ps of
-derate on each side of a path between distant branches, and more hold
-buffers.
+The fence that holds the output stage over the ``m_out`` pins (see `Logic
+against the pins`_) stays in release 2.0. In release 1.1 the tree came out
+about 40 ps later than in release 1.0, and trial layouts put most of that on
+the fence (run 13, attempts 3 and 4). At 909 ps a trial without the fence
+found the reverse (run 18, trial b). Without the fence the tree came out
+6 ps later, the ``m_out`` outputs lost 18 ps of setup, and repair swapped
+1.6 points more of the cells to SLVT. Without the fence and the
+input-register taps the builder reached 304 ps, over our 272 ps limit. The
+port budgets count from the registers' mean arrival, so a later tree costs no
+port slack. It costs about 2 ps of derate on each side of a path between
+distant branches, and more hold buffers.
 
 Clock gates
 ^^^^^^^^^^^
@@ -1208,101 +1350,269 @@ The early clock covers the 50 ps hold of the SRAM inputs at FF without delay
 chains. Paths into the SRAMs had more setup slack at placement than paths out
 of them, so they pay for it.
 
-The tap is taken from the twelve best forecasts. At the tree of run 13, on
-placement parasitics, the registers' mean arrival was 323.6 ps and the SRAMs
-came within -3.4 to +36.2 ps of their 248.6 ps aim: the taps near the aim
-are few in this tree, and the background SRAM at the east end took a tap
-153 um away. On the routed layout the SRAMs are clocked ahead of the
-registers' mean by 42.9 to 68.9 ps at SS and by 18.2 to 40.0 ps at FF. In
-the flow's final report, paths
-into the SRAMs keep 110.4 ps of setup slack at SS and 28.8 ps of hold slack
-at FF, and paths out of them 124.8 and 135.8 ps.
+The tap is taken from the twelve best forecasts, and the taps near the aim
+are few. In release 1.1 the SRAMs were clocked 42.9 to 68.9 ps ahead of the
+registers' mean at SS on the routed layout (run 13). In release 2.0 they are
+clocked 16 to 40 ps later than the aim at SS, 35 to 59 ps ahead of the mean
+(run 19), which leaves some hold at their inputs to the repair (see `Hold
+margin`_).
 
 Input port registers
 ^^^^^^^^^^^^^^^^^^^^
 
-The port budgets count from the registers' mean clock arrival. The 112
-registers that the ``s_ana`` and ``s_equ`` inputs reach through gates and
-buffers are taken off the clock net before the tree is built, as the SRAM
-clock pins are, and hung on it afterwards (``flow/post_cts.tcl``). None of
-them is behind a clock gate. They are split along the longer side of their
-spread into groups of at most 16 registers within 40 um, 11 groups in
-run 13. Each group gets one buffer beside it on a tap of the tree within
-30 um, a ``BUFx8`` or a ``BUFx4``, whichever of the twelve best forecasts
-brings the group's arrival at SS closest to the mean. A tap farther away is
-not used, because global routing priced its long wire higher than
-extraction did, and hold repair padded the ports behind it with buffers
-that the routed layout did not need (run 13, attempt 5).
+The port budgets count from the registers' mean clock arrival. In release
+2.0 the input registers of ``s_ana`` and ``s_equ`` hang on the tree's own
+leaves, as every other register does. Release 1.1 had taken the 112
+registers that the inputs reach off the clock net and hung them in groups on
+taps of their own, chosen to bring each group to the mean at SS (run 13).
+On the routed layout those groups came -18.4 to +1.8 ps from the mean at SS,
+so the input registers were clocked early, the inputs lost 24 to 27 ps of
+setup, and sign-off's port skew rose from 7.3 to 16.7 ps.
 
-On placement parasitics the groups came -18.5 to +0.4 ps from the mean at
-SS. On the routed layout they are clocked -6.0 to +6.2 ps from the mean at
-FF, where port hold is decided, and -18.4 to +1.8 ps at SS. Sign-off's
-port-register check reads 16.7 ps at SS and 9.2 ps at FF, within its
-50 ps limit.
-
-In release 1.0 the same registers hung on the tree's own leaves, -3.4 to
-+4.5 ps from the mean at FF, and sign-off read 7.3 ps at SS. Its records
-gave the ``s_ana`` registers 22.7 ps after the reference at FF. That figure
-is the gap between the reference register's early arrival and an input
-register's late arrival, which holds 16 to 20 ps of the 5% derates on
-160 ps of latency, and no tap can remove that part. A trial that put each
-register on the leaf of the tree closest to the mean came within +0.6 to
-+7.6 ps at both corners but took 312 port hold buffers, against 196 with
-the taps of their own (run 13, attempt 8).
-
-Clock figures
-^^^^^^^^^^^^^
-
-Our own clock check reads the flow's clock report and fails above 300 ps of
-insertion or 40 ps of skew at SS.
+We decided the taps again at 909 ps, in a trial layout without them against
+run 17, with everything else equal (run 18, trial a).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Target
-     - Run 13 (commit e4d09c8)
+     - With taps (run 17)
+     - Without taps (run 18, trial a)
+   * - Port skew at SS and FF (sign-off)
+     - 13.3 and 6.8 ps
+     - 7.6 and 6.4 ps
+   * - Insertion delay at SS, mean, and skew (sign-off)
+     - 252.4 and 26.5 ps
+     - 243.8 and 18.8 ps
+   * - Setup slack at SS, 909 ps (sign-off)
+     - +53.4 ps
+     - +61.9 ps
+   * - Setup slack of the ``s_ana`` and ``s_equ`` inputs
+     - +171.8 and +86.9 ps
+     - +196.5 and +74.6 ps
+   * - Hold buffers on port paths and on functional paths
+     - 195 and 1,025
+     - 263 and 595
+
+Without the taps the input registers came within -3.0 to +4.9 ps of the
+registers' mean at FF. The tree was earlier and tighter, and setup rose by
+8.5 ps. The ``s_ana`` inputs gained 25 ps and the ``s_equ`` inputs lost
+12 ps, both far above that trial's 30 ps margin. The ports took 68 more hold buffers, but
+the functional paths 430 fewer. The taps therefore went. On the release
+layout the port registers' spread is 10.5 ps at SS (run 20), within
+sign-off's limit of 5% of the period (45.45 ps at 1.1 GHz, 50 ps at
+1.0 GHz).
+
+Clock figures
+^^^^^^^^^^^^^
+
+Our own clock check reads the flow's clock report and fails above 272 ps of
+insertion or 36 ps of skew at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 2.0 (run 20)
+     - Release 1.1 (run 13)
      - Release 1.0 (run 11)
    * - Insertion delay at SS, mean of the registers
-     - at most 300 ps
+     - at most 272 ps
+     - 252.4 ps (sign-off)
      - 282.1 ps (sign-off), latest register 289.0 ps (own check)
      - 241.3 ps, latest 249.9 ps
    * - Skew at SS
-     - at most 40 ps
+     - at most 36 ps
+     - 23.0 ps (sign-off)
      - 26.6 ps (sign-off), 27.2 ps (own check)
      - 15.9 ps, 16.3 ps
    * - Insertion delay and skew at FF
+     -
      -
      - 163.9 ps (sign-off), 18.0 ps (own check)
      - 145.8 ps, 15.0 ps
    * - Slew at the register clock pins, TT
      - at most 60 ps (sign-off)
+     - 41.9 ps
      - 46.5 ps
      - 43.4 ps
    * - Largest slew at a register or SRAM clock pin, SS
      - 70 ps (tree builder's aim)
+     -
      - 70.1 ps
      - 65.0 ps
    * - Port registers' spread around the mean, SS and FF
-     - at most 50 ps (sign-off)
+     - at most 5% of the period (sign-off)
+     - 10.5 ps at SS
      - 16.7 and 9.2 ps
      - 7.3 and 4.8 ps
    * - SRAMs ahead of the registers' mean, SS
      - 75 ps, within 10 ps
+     - 35 to 59 ps
      - 42.9 to 68.9 ps
      - 45.9 to 76.9 ps
 
 Setup margin
 ------------
 
-Repair after the tree and after global routing aims at 30 ps of setup slack
-past the 30 ps uncertainty at SS, so that a metal fix on one of the worst
-paths has room for a spare gate and its detour (see `Spare cells`_). Without
-a margin repair stopped at the first positive slack, and release 1.0 signed
-off at +20.2 ps. The margin applies from the tree on only: in the
-floorplan's repair, which works on wire-load estimates before placement, it
-left on LVT the cells that the repair would have moved to RVT, and a trial
-layout then took 2,531 hold buffers (run 13, attempt 7).
+From release 2.0 the layout is closed at a period of 909 ps. Repair after the
+tree and after global routing aims at 75 ps of setup slack past the 30 ps
+uncertainty at SS, so that a metal fix on one of the worst paths has room for
+one spare gate and its detour (see `Spare cells`_). Releases 1.0 to 1.2, at
+1.0 GHz, kept 30 ps. Without a margin repair stopped at the first positive
+slack, and release 1.0 signed off at +20.2 ps. The margin applies from the
+tree on only. In the floorplan's repair, which works on wire-load estimates
+before placement, it left on LVT the cells that the repair would have moved to
+RVT, and a trial layout then took 2,531 hold buffers (run 13, attempt 7).
+
+The margin is what one spare costs a path at SS, and that does not depend on
+the period. A fix cuts a net of the path and puts a spare into it at an island
+a distance d away, counted along the axes. The net's driver then drives d of
+wire and the spare's input, and the spare drives d of wire back, the net's own
+wire and the original loads. We measured this on small chains of the kit's
+cells, timed once with the spare and once without, and took the difference of
+the latest arrival at the outputs of the loads.
+
+The chains use the kit's SS libraries (0.63 V, 100 C, NLDM) and the 5% late
+derate of our constraints on cells and wires. The driver is an LVT ``NAND2x2``
+(input ``A``) or an LVT ``FAx1`` (``A`` to ``CON``), as in the carry-save
+reductions, with an input slew of 20 or 60 ps. It drives 3 um of wire into two
+or four loads, each the ``B`` input of an LVT ``MAJx2`` (1.09 fF) that drives
+1.5 fF. With the spare, the driver's net is d of wire to the spare, and the
+spare's net is d back and the same 3 um to the loads. The wires are given to
+the timer as distributed RC in sections of 0.5 um, with the mean of the
+platform's M2, M3 and M4 values (34.3 ohm and 0.176 fF per um), since a detour
+runs along both axes, and with a V1 and a V2 at every pin. Each cost is the
+worst over the spare's inputs and both edges. The spare flop is left out,
+because a flop put into a path splits it into two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay added at SS (ps), over both drivers, loads and slews
+     - d = 5 um
+     - 10 um
+     - 14 um
+     - 28 um
+   * - ``INVx2``
+     - -4 to 19
+     - 14 to 32
+     - 28 to 45
+     - 57 to 96
+   * - ``BUFx4``
+     - -4 to 29
+     - 13 to 36
+     - 25 to 48
+     - 60 to 92
+   * - ``NAND2x1``
+     - 8 to 35
+     - 28 to 45
+     - 43 to 57
+     - 76 to 113
+   * - ``NOR2x1``
+     - 19 to 39
+     - 41 to 55
+     - 54 to 72
+     - 85 to 132
+   * - ``AOI21x1``
+     - 13 to 34
+     - 33 to 48
+     - 49 to 63
+     - 77 to 120
+   * - ``OAI21x1``
+     - 15 to 35
+     - 35 to 50
+     - 50 to 66
+     - 78 to 122
+   * - ``AO22x1``
+     - 22 to 55
+     - 41 to 66
+     - 56 to 74
+     - 99 to 122
+   * - ``NAND2x1`` and ``INVx2`` (AND)
+     - 1 to 30
+     - 16 to 38
+     - 29 to 48
+     - 67 to 91
+   * - ``NOR2x1`` and ``INVx2`` (OR)
+     - 11 to 35
+     - 29 to 49
+     - 43 to 63
+     - 75 to 112
+
+With no detour a spare costs 8 to 44 ps behind the ``NAND2x2``, and the
+``AO22x1`` costs the most (34 to 44 ps), since it has two stages. Each um of d
+then adds 1.3 to 2.4 ps behind the ``NAND2x2`` and 3.2 to 4.3 ps behind the
+``FAx1``, whose ``CON`` output is weak. Behind the ``FAx1`` a near spare can
+even shorten the path, because it takes the loads off that output. On M2 alone
+the costs rise by at most 3.7 ps at 14 um and 8.5 ps at 28 um.
+
+We take 75 ps. It covers any single spare gate at an island within 14 um, and
+the lattice puts an island that close to every place away from the SRAMs. It
+also covers an AND or an OR made of a two-input spare and the island's
+``INVx2``. The worst case at 14 um is the ``AO22x1`` behind the ``NAND2x2``
+into four loads, at 74.2 ps. The margin does not cover spares beyond the
+pitch. Beside the SRAMs the placed design of release 1.1 had logic 18.3 to
+20.8 um from the nearest spare of a type, the final layout 23.2 to 25.1 um
+(see `Count and distribution`_), and after the fix of release 1.2 logic lies
+up to 28.5 um from an idle one (run 15). At 28 um an ``INVx2`` or a ``BUFx4``
+needs up to 21 ps more than the margin, an ``AO22x1`` 47 ps more and a
+``NOR2x1`` 57 ps more. On M2 alone the ``AO22x1`` at 14 um into four loads
+takes 76.5 ps, 1.5 ps over. The 30 ps of release 1.1 covered a spare in place,
+the ``AO22x1`` apart, and an ``INVx2`` or a ``BUFx4`` within 5 um.
+
+We first estimated the gap from the worst register path of release 1.1 (+55.3
+ps at 1.0 ns, run 13), taken down by 91 ps to about -36 ps at 909 ps, which
+would have been 111 ps short of the margin. That slack was where repair had
+stopped once it reached its 30 ps margin, not what the logic could do.
+Synthesized and placed at 909 ps, the design met the period before any repair,
+with its worst register path at +12.2 ps at SS on ideal clocks (run 17). Every
+path with less than 166 ps of slack at 1.0 GHz is a repair target at 909 ps,
+and repair reaches the margin on all of them without an RTL change.
+
+With the margin at 75 ps the register paths came out 87 to 92 ps above the
+uncertainty in every trial layout, for 141 more cells and 0.7 points more
+SLVT than at 30 ps (run 18). On the release layout every group meets the
+margin. The table gives the worst setup slack of each group at SS at 909 ps
+on the extracted layout, with the 30 ps uncertainty (``make gap-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Run 17, margin 30 ps (ps)
+     - Release 2.0, margin 75 ps (ps, run 20)
+   * - ``m_out_tready`` into the output stage
+     - +56.3
+     - +79.1
+   * - Curve lanes
+     - +53.1
+     - +91.3
+   * - Interpolation
+     - +55.2
+     - +91.1
+   * - Window
+     - +57.7
+     - +99.3
+   * - Box filter
+     - +69.1
+     - +104.1
+   * - ``s_equ`` inputs
+     - +86.9
+     - +91.5
+   * - ``s_ana`` inputs
+     - +171.8
+     - +208.5
+   * - ``m_out`` outputs
+     - +133.1
+     - +140.0
+
+Sign-off reads +82.3 ps of setup at SS at 909 ps and +173.3 ps at 1.0 ns
+(run 20). The ``m_out_tready`` group meets the margin by 4.1 ps only, and not
+robustly. In 4 of 7 trial layouts hold padding on its trunk, a ``BUFx2``
+right behind the pin (about 38 ps at SS), held it 20 to 35 ps below the
+margin, so a small change of the flow can put it there again.
 
 Repair may also size the scan flops and swap their Vt once the scan swap has
 made them. Synthesis keeps its own list of cells it may not use and still
@@ -1350,54 +1660,86 @@ is timed inside its top, where the clock arrival and the parasitics at the
 boundary differ.
 
 The flow repairs hold at FF to 12 ps past the uncertainty after the clock
-tree and again after global routing, and a post-route ECO then repairs on
-the extracted wires to 14 ps, because sign-off reads 1 to 2 ps below the
-ECO's own timing. Release 1.0 repaired to 18 ps before routing, because
-detailed routing took up to 12 ps of the margin on the input ports. With
-the input registers on taps of their own the ports' hold reads 4 to 6 ps
-lower at global route than on the routed layout, and at 18 ps the input
-ports ended with 20 to 45 ps of slack (run 13, attempts 5 and 6). In run 13
-the ECO found 25 endpoints under 14 ps (+11.5 ps the worst in its own
-timing) and mended them with 27 buffers. Sign-off measured +12.9 ps.
+tree and again after global routing, each time only at the ends that miss
+that margin, and a post-route ECO then repairs on the extracted wires to
+14 ps, because sign-off reads 1 to 2 ps below the ECO's own timing. The
+repair after placement mends setup alone. Release 1.0 repaired to 18 ps
+before routing, because detailed routing took up to 12 ps of the margin on
+the input ports. In release 1.1, with the input registers on taps of their
+own, the ports' hold read 4 to 6 ps lower at global route than on the routed
+layout, and at 18 ps the input ports ended with 20 to 45 ps of slack (run 13,
+attempts 5 and 6). Hold does not depend on the period, so both grades have
+the same hold slack. Sign-off measured +12.5 ps in ``func`` and ``shift`` on
+the layout of release 2.0 (run 20), and +12.9 ps in release 1.1.
+
+Release 2.0 changed where the repair may pad (run 19, commit e77dd77). We
+traced every functional hold buffer of run 17 to its cause with
+``make hold-trace``. Of those 1,025, 778 had been added by the repair at global
+routing on ends that already met the 12 ps margin, since that repair ran
+without the option that restricts it to ends that miss. Another 224 had been
+added by the repair after placement, which runs on ideal clocks, on SRAM
+inputs whose early clock the tree only gives them later. The repairs after the
+tree and at global routing now mend only the ends that miss the margin, and
+the repair after placement mends setup alone. A first attempt instead gave the
+SRAM clock pins a 75 ps ideal lead in the flow's SDC before the tree. It
+failed, because at FF the lead is only 25 to 40 ps: the repair padded 3,137
+paths out of the SRAMs, and setup fell to -148 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Hold buffers in the routed netlist
-     - Run 13
-     - Release 1.0 (run 11)
+     - Release 1.1 (run 13)
+     - Run 17
+     - No taps, margin 75 ps (run 18, trial e)
+     - Release 2.0 (run 19)
    * - On paths to or from a port
      - 196
-     - 207
+     - 195
+     - 268
+     - 199
    * - On paths into the SRAMs
      - 25
-     - 17
+     - 41
+     - 46
+     - 3
    * - On paths out of the SRAMs
+     - 0
+     - 0
      - 0
      - 0
    * - On scan hops
      - 510
-     - 599
+     - 538
+     - 522
+     - 331
    * - On other functional paths
      - 937
-     - 760
+     - 1,025
+     - 655
+     - 316
    * - Total
      - 1,668
-     - 1,583
+     - 1,799
+     - 1,491
+     - 849
 
-In run 13 the repairs inserted 250 buffers after placement, 525 after the
-tree, 912 after global routing and 27 in the ECO stage, and later repair
-took some of them out again. The functional paths took 177 more than in
-release 1.0. We did not trace them; the later tree, with 26.6 ps of skew at
-SS against 15.9 ps, is the likely cause.
+Of the 316 functional hold buffers that remain, 161 sit on SRAM inputs one
+gate before the pin, which the class of SRAM inputs does not count. The
+SRAMs are clocked 16 to 40 ps later than their aim (see `SRAM clock pins`_),
+so their early clock covers less of that hold. Another 100 sit on the
+configuration copies from the pending set into a frame slot. The two
+registers of such a copy sit behind different clock gates, so their nominal
+skew is about 0 but the clock paths that they do not share carry about
+6.5 ps of derate. The rest are a few tens of ordinary pairs.
 
 Scan
 ----
 
 Every flop but the two stages of the reset synchronizer is a scan flop
-(``SDFH``, swapped in after the floorplan), 13,395 in all, on eight chains
-from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Each scan port has a
-``BUFx2`` beside it. The chains are stitched twice.
+(``SDFH``, swapped in after the floorplan), 13,395 in release 1.1, on eight
+chains from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Each scan port
+has a ``BUFx2`` beside it. The chains are stitched twice.
 
 #. After global placement the flops are sorted south to north into eight
    bands of equal count, one chain a band, taken in the order of their
@@ -1418,9 +1760,9 @@ every scan flop but the spares.
 
 Repair may size the scan flops and swap their Vt once they are made (see
 `Setup margin`_). The spare flops (``SDFHx1``) have their scan pins tied low
-and are on no chain until a metal fix takes one. The fix of release 1.2 put
-its three new registers on chains 1, 3 and 4 (see `Metal fix of release
-1.2`_), 13,398 scan flops in all.
+and are on no chain until a metal fix takes one (see `Metal fixes`_). The
+three registers of ``CFG_IGNORED``, which release 1.2 built from spare flops,
+are ordinary flops of the RTL in release 2.0 and are stitched with the rest.
 
 ``SDFH`` has only a ``QN`` output, so the data is inverted at every flop. A
 chain of even length delivers the data of ``scan_in`` true at ``scan_out``,
@@ -1442,23 +1784,27 @@ repair covers both modes (see `Hold margin`_).
    :header-rows: 1
 
    * - Figure
-     - Run 13 (commit e4d09c8)
+     - Release 1.1 (run 13, commit e4d09c8)
+     - Release 2.0
    * - Chain lengths
-     - 1,674 (chains 0, 1, 3, 4, 6), 1,675 (chains 2, 5, 7); with the
-       metal fix of release 1.2 (run 15) 1,674 (chains 0, 6) and 1,675
-       (the rest)
+     - 1,674 (chains 0, 1, 3, 4, 6), 1,675 (chains 2, 5, 7)
+     -
    * - Data at ``scan_out``
-     - true on chains 0, 1, 3, 4, 6, inverted on chains 2, 5, 7; with the
-       fix true on chains 0 and 6 only
+     - true on chains 0, 1, 3, 4, 6, inverted on chains 2, 5, 7
+     -
    * - Scan-enable tree
      - 1,093 ``BUFx4`` in four levels (1,024, 64, 4, 1), 4 to 16 loads a net
+     -
    * - Hold buffers on scan hops
      - 510 (599 in run 11, 3,609 in run 9 before the second stitch)
+     - 331 (run 19)
    * - Hold slack at FF, ``func`` and ``shift``
      - +12.9 ps (``u_config.g_pending[30].start_register[7]`` into
        ``u_config.g_slot[0].seg_start[425]``)
+     - +12.5 ps (run 20)
    * - Setup slack in ``shift`` at SS
      - +4,124.2 ps
+     -
 
 The floorplan check in CI holds the chains to eight, with lengths within one
 flop of each other, every scan flop on a chain and on the ``scan_en`` tree,
@@ -1474,8 +1820,8 @@ be made in the metal layers alone. A fix takes a spare into the design by
 new wires on V1 and above and leaves every cell where it is. The spares are
 LVT, the fastest Vt that the Vt plan leaves unrestricted, because a fix
 usually lands on a path that is already short of time. By the kit's TT
-tables an island leaks about 6 nW, so the 75 islands of run 13 add about
-0.5 uW to the block's 1.32 mW.
+tables an island leaks about 6 nW, so the 75 islands add about 0.5 uW to the
+block's 1.349 mW of leakage (run 20).
 
 .. list-table::
    :header-rows: 1
@@ -1634,89 +1980,29 @@ outputs, and fails otherwise. It runs in CI, together with
 missing fails. ``make signoff`` runs it on the final layout as well, against
 the places that the spares had after placement.
 
-Metal fix of release 1.2
-------------------------
+Metal fixes
+-----------
 
-Release 1.2 adds ``CFG_IGNORED`` (see `RTL freeze`_) to the routed layout of
-release 1.1 in the metal layers alone. ``make signoff`` first rebuilds the
-1.1 layout from rtl/ and the flow scripts, both as frozen, and its routed DEF
-equals that of run 13. eco/cfg_ignored/fix.tcl then runs on that database: it
-takes spares into use, cuts and joins nets, and routes the touched nets
-again. No cell is added, removed, moved, resized or given another Vt, and no
-repair runs on the fix.
+A late change to a released layout can be made in the metal layers alone,
+from the spare cells (see `Spare cells`_). The fix runs on the released
+routed database, which make rebuilds unchanged from the release's commit. It
+takes spares into use, cuts and joins nets, and routes again only the nets
+whose pins changed. No cell is added, removed, moved, resized or given
+another Vt, and no repair runs on the fix, since repair would change the base
+layers. The ECO stage of our flow (``flow/eco.tcl``) adds and resizes cells,
+so it serves layout closure only.
 
-The fix's logic
-^^^^^^^^^^^^^^^
-
-The new logic is written between nets of the base in
-eco/cfg_ignored/fix_logic.sv and synthesized with the spare gate types alone
-(``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AO22x1``, ``AOI21x1``, ``OAI21x1`` and
-``BUFx4``), which gives 23 gates: 8 ``INVx2``, 3 ``NAND2x1``, 4 ``NOR2x1``,
-2 ``AO22x1``, 3 ``AOI21x1`` and 3 ``OAI21x1``. Its inputs are found in the base
-by name and by structure:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Input
-     - Net in the base
-   * - configuration address, inverted
-     - ``QN`` of ``u_ana_rx.beat_data[23:16]``
-   * - configuration valid and analysis start, inverted
-     - ``QN`` of ``u_ana_rx.config_valid`` and ``u_ana_rx.frame_start``
-   * - reset, inverted
-     - ``QN`` of ``u_reset_sync.second_stage``
-   * - copy into slot ``k``
-     - the enable of ``u_config.g_slot[k].u_header_gate``
-   * - equalization slot, inverted
-     - ``QN`` of ``u_equalizer.u_equ_rx.frame_slot``
-   * - trailer build, and bit 22 held
-     - the two inputs of the ``NOR2`` that drives ``D`` of
-       ``u_equalizer.u_equ_rx.trailer_word[22]``
-
-A gate may take a signal from any net of the same polarity in the buffer and
-inverter tree that the named net drives, and takes the one nearest to it.
-The three new registers (``u_config.ignored_pending`` and
-``u_config.g_slot[k].cfg_ignored``) are spare ``SDFHx1`` cells, which have
-``QN`` only, so the logic takes their outputs inverted. T0 bit 22 already has
-a register in the base, since synthesis keeps registers that are constant
-from reset: the fix rewires its ``D``.
-
-Each gate and register first goes to the mean of the base pins and the other
-gates that it joins, and then, nearest first, takes the nearest idle spare of
-its type. In run 15 the 26 spares lie 4.0 to 25.5 um (mean 10.1 um) from
-those places, in 11 islands between the analysis receiver and the trailer
-register. The three
-``NOR2x1`` and ``NAND2x1`` gates of the address decode lie farthest, since
-the islands next to the beat register have only one of each.
-
-Clocks and scan
-^^^^^^^^^^^^^^^
-
-A new register hangs on the nearest ungated leaf net of the clock tree,
-found from ``clk`` through buffers and inverters alone, and counted to the
-leaf's nearest register clock pin. It takes the scan enable of the nearest
-functional scan flop and goes into that flop's chain just ahead of it, so
-that full scan holds and three chains grow by one flop.
-
-Hold and routing
-^^^^^^^^^^^^^^^^
-
-The fix's endpoints are the new registers' ``D`` and ``SI``, the ``SI`` of
-the flops behind them in the chains, and ``D`` of T0 bit 22. After the first
-route the fix times them on the extracted layout, and every endpoint under
-14 ps of hold at FF, the margin of the post-route ECO, gets the nearest idle
-spare ``BUFx4`` ahead of it. Then the touched nets are routed again, up to four
-rounds. In run 15 one endpoint needed it: the ``SI`` of the flop behind
-``ignored_pending`` in its chain went from 3.6 to 18.6 ps. Every path of the
-fix then has at least 387.9 ps of setup slack at SS and 17.8 ps of hold at
-FF, and the layout keeps the +55.3 ps and +12.9 ps of release 1.1. Only the nets whose pins changed lose their wires: the global router
-follows the edits incrementally, and the detailed router routes those nets
-and clears what they meet.
-
-Checks of the fix
-^^^^^^^^^^^^^^^^^
+The changed logic is written between nets of the released netlist and
+synthesized onto the spare gate types alone (``INVx2``, ``NAND2x1``,
+``NOR2x1``, ``AO22x1``, ``AOI21x1``, ``OAI21x1`` and ``BUFx4``). Each gate
+takes the nearest idle spare of its type from the place that its signals ask
+for, and the 75 ps setup margin leaves room for one spare within 14 um on the
+worst paths (see `Setup margin`_). A new register is a spare ``SDFHx1``. It
+hangs on the nearest ungated leaf net of the clock tree, and it goes into the
+chain of the nearest functional scan flop just ahead of it, so that full scan
+holds. After the first route every endpoint of the fix with less than 14 ps
+of hold at FF, the margin of the post-route ECO, gets the nearest idle spare
+``BUFx4``, and the touched nets are routed again.
 
 .. list-table::
    :header-rows: 1
@@ -1724,23 +2010,29 @@ Checks of the fix
 
    * - Check
      - What it holds
-   * - sign-off's configuration signoff/tauranga_dre_cfg_ignored.toml
-     - the locked limits, the base layers, placement, clock tree (spare
-       flops apart), ports, pins and outline frozen against the 1.1 layout,
-       no cell added, removed, resized or moved, equivalence with the
-       patched RTL, and a fault that plants the 1.1 RTL, on which the bench
-       must fail
-   * - ``make check-base``
+   * - sign-off configuration of the fix, one for each speed grade
+     - that grade's locked limits, and a ``[frozen]`` table that holds the
+       base layers, placement, clock tree (the spare flops apart), ports, pins
+       and outline to the released layout; equivalence with the changed RTL,
+       and a fault that plants the released RTL, on which the bench must fail
+   * - base layers (``flow/check_base_layers.py``)
      - every component's master, placement status, place and orientation
-       equal to the base, and an empty XOR of every GDS layer below M1;
-       ``make check-base-bad`` shows that a moved cell, a resized cell and a
-       moved GDS instance fail
-   * - ``make check-spares-taken``
-     - the spares that the fix's list names are wired, the rest held to the
-       plan; ``make check-spares-taken-bad`` shows that an idle spare on
-       the list fails
-   * - ``make fix-paths``
-     - setup at SS and hold at FF of every path that ends at the fix, in
-       both modes, each in a session of its own
-   * - ``make fix-equiv``
-     - the equivalence check of the fixed netlist against the patched RTL
+       equal to the released layout, and an empty XOR of every GDS layer
+       below M1; ``make check-base-bad`` shows that the layout against itself
+       passes and that a moved cell, a resized cell and a moved GDS instance
+       fail
+   * - spares taken (``flow/check_spares.py --taken``)
+     - the spares that the fix lists are wired, and the rest are held to the
+       plan; ``make check-spares-taken-bad`` shows that an idle spare on the
+       list fails
+   * - paths of the fix
+     - setup at SS and hold at FF of every path that ends at the fix, in both
+       modes
+
+``make signoff`` runs both rejection checks on every layout, so that the
+checks are ready when a fix is needed. Release 1.2 was made this way on the
+layout of release 1.1. It added ``CFG_IGNORED`` from 23 spare gates, three
+spare flops and one spare ``BUFx4`` for hold, and the layout kept its
++55.3 ps of setup and +12.9 ps of hold (run record "Run 15: the CFG_IGNORED
+metal fix"). Release 2.0 carries that change in its RTL instead (see `RTL
+freeze`_), so no spare of its layout is in use.

@@ -3,9 +3,10 @@ Runs
 
 Every run that decided something, with the commit it ran on. Timing is at the
 slow corner (SS, 0.63 V, 100 C) in mode ``func`` with 5% derates and 30 ps
-setup uncertainty; before the clock tree, clocks are ideal. Cells are placed
-standard cells without taps and fill. A dash is a figure that the stage does
-not give.
+setup uncertainty; before the clock tree, clocks are ideal. From run 17 on,
+the period is the 909 ps of the 1.1 GHz grade, at which the layout is
+closed. Cells are placed standard cells without taps and fill. A dash is a
+figure that the stage does not give or that the run did not read.
 
 .. list-table::
    :header-rows: 1
@@ -250,3 +251,51 @@ not give.
      - 8,887.5
      - 51,275
      - 2.9%
+   * - 17 `first layout at 909 ps <17-first-layout-909.rst>`__
+     - 50a65db
+     - 31
+     - GDS and views; sign-off's slack and clock checks
+     - +53.4
+     - 0
+     - +13.6
+     - 0
+     - \-
+     - 9,000.8
+     - 52,475
+     - 4.5%
+   * - 18 `taps, fence, margin <18-taps-fence-margin.rst>`__
+     - 50a65db, one setting changed in each of five trials
+     - 31
+     - GDS and views; sign-off's slack and clock checks
+     - +51.2 to +80.9
+     - 0
+     - +13.0 to +13.5
+     - \-
+     - \-
+     - 8,959.6 to 9,029.9
+     - 52,010 to 52,616
+     - 4.6 to 7.1%
+   * - 19 `hold buffers <19-hold-buffers.rst>`__
+     - four trials on run 18's trial e; the third is f192924
+     - 31
+     - GDS and views; sign-off's slack and clock checks
+     - -148.4 to +82.3
+     - \-
+     - +11.6 to +12.5
+     - \-
+     - \-
+     - 8,891.0 to 9,564.0
+     - 51,195 to 58,132
+     - 5.3 to 9.3%
+   * - 20 `release 2.0 layout <20-release-layout.rst>`__
+     - e77dd77 (views 5c851b0)
+     - 31
+     - GDS, whole sign-off of both grades, figures recorded
+     - +82.3 (+173.3 at 1.0 ns)
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 8,903.1
+     - 51,338
+     - 7.6%
