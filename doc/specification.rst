@@ -1353,8 +1353,8 @@ of them, so they pay for it.
 The tap is taken from the twelve best forecasts, and the taps near the aim
 are few. In release 1.1 the SRAMs were clocked 42.9 to 68.9 ps ahead of the
 registers' mean at SS on the routed layout (run 13). In release 2.0 they are
-clocked 16 to 40 ps later than the aim at SS, 35 to 59 ps ahead of the mean
-(run 19), which leaves some hold at their inputs to the repair (see `Hold
+clocked from 2.5 ps ahead of the aim to 40.4 ps behind it at SS, 35 to
+78 ps ahead of the mean on placement parasitics (run 19), which leaves some hold at their inputs to the repair (see `Hold
 margin`_).
 
 Input port registers
@@ -1419,17 +1419,17 @@ insertion or 36 ps of skew at SS.
      - Release 1.0 (run 11)
    * - Insertion delay at SS, mean of the registers
      - at most 272 ps
-     - 252.4 ps (sign-off)
+     - 252.4 ps (sign-off), latest register 260.6 ps (own check)
      - 282.1 ps (sign-off), latest register 289.0 ps (own check)
      - 241.3 ps, latest 249.9 ps
    * - Skew at SS
      - at most 36 ps
-     - 23.0 ps (sign-off)
+     - 23.0 ps (sign-off), 24.0 ps (own check)
      - 26.6 ps (sign-off), 27.2 ps (own check)
      - 15.9 ps, 16.3 ps
    * - Insertion delay and skew at FF
      -
-     -
+     - 154.8 ps (sign-off), 15.8 ps (own check)
      - 163.9 ps (sign-off), 18.0 ps (own check)
      - 145.8 ps, 15.0 ps
    * - Slew at the register clock pins, TT
@@ -1444,12 +1444,12 @@ insertion or 36 ps of skew at SS.
      - 65.0 ps
    * - Port registers' spread around the mean, SS and FF
      - at most 5% of the period (sign-off)
-     - 10.5 ps at SS
+     - 10.5 and 7.7 ps
      - 16.7 and 9.2 ps
      - 7.3 and 4.8 ps
    * - SRAMs ahead of the registers' mean, SS
      - 75 ps, within 10 ps
-     - 35 to 59 ps
+     - 35 to 78 ps on placement parasitics
      - 42.9 to 68.9 ps
      - 45.9 to 76.9 ps
 
@@ -1726,7 +1726,7 @@ paths out of the SRAMs, and setup fell to -148 ps.
 
 Of the 316 functional hold buffers that remain, 161 sit on SRAM inputs one
 gate before the pin, which the class of SRAM inputs does not count. The
-SRAMs are clocked 16 to 40 ps later than their aim (see `SRAM clock pins`_),
+SRAMs are clocked up to 40 ps later than their aim (see `SRAM clock pins`_),
 so their early clock covers less of that hold. Another 100 sit on the
 configuration copies from the pending set into a frame slot. The two
 registers of such a copy sit behind different clock gates, so their nominal

@@ -100,9 +100,10 @@ With A and C the functional buffers fell from 655 to 316 and the total from
 trace puts 161 on SRAM inputs through one gate (the path report's classes
 count only buffers that drive an SRAM pin directly), 100 on pending-to-slot
 copies and the rest on a few tens of ordinary register pairs. The SRAMs are
-clocked 16 to 40 ps later than their 75 ps aim at SS, because few early
-taps lie near them. Letting a tap serve six SRAMs took 104 more of those
-buffers away, but setup fell to +52.4 ps, 23 ps short of the margin, on
+clocked up to 40 ps later than their 75 ps aim at SS (nine of the ten by
+10 to 40 ps, on placement parasitics), because few early
+taps lie near them. Letting a tap serve six SRAMs took 104 more functional
+buffers away (56 on SRAM inputs, 52 on configuration copies), but setup fell to +52.4 ps, 23 ps short of the margin, on
 ``m_out_tready`` into the equalization receiver's state, whose path carried
 two hold buffers (38.0 and 31.9 ps at SS). That trial was not taken.
 

@@ -299,3 +299,15 @@ figure that the stage does not give or that the run did not read.
      - 8,903.1
      - 51,338
      - 7.6%
+   * - 21 `release 1.2 again <21-release-1.2-again.rst>`__
+     - 38a1478, clean clone beside its own limits
+     - 31
+     - GDS, SIGNOFF PASS (base and fix)
+     - +55.3 (at 1.0 ns)
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 8,887.5
+     - 51,275
+     - 2.9%

@@ -20,12 +20,12 @@ by `make picture` (flow/picture.py).
 
 **Status: release 2.0, both grades signed off.** The layout of commit e77dd77 meets 909 ps in mode `func`, with
 +82.3 ps of setup slack at SS, and so the 1.0 GHz grade with +173.3 ps; hold is +12.5 ps at FF in both modes. On
-that layout `make signoff` gave 28 passed checks for `signoff/tauranga_dre.toml` and for
-`signoff/tauranga_dre_1100.toml`, with the record of sign-off figures as the one failure (the file still held the
-figures of release 1.2), and every own check passed once the timing models were made to bound both modes (run 20).
-The figures were then recorded in `runs/signoff.csv`. The release 1.2 function is now in the RTL, and its metal fix
-has left the tree; release 1.2 is rebuilt from its own commit. There is no pending item. The hand-off views, how a
-chip takes either grade and how a later metal fix is made are described in doc/integration.rst.
+that layout sign-off gave `SIGNOFF PASS tauranga_dre: 28 passed` and `SIGNOFF PASS tauranga_dre_1100: 28 passed`
+(run 20, with `--record`, which wrote `runs/signoff.csv`), and every own check of `make signoff` passed once the
+timing models were made to bound both modes. The release 1.2 function is now in the RTL, and its metal fix has left
+the tree; release 1.2 is signed off again from its own commit beside its own limits (run 21). There is no pending
+item. The hand-off views, how a chip takes either grade and how a later metal fix is made are described in
+doc/integration.rst.
 
 ## Releases
 
@@ -36,7 +36,7 @@ A release is named by its commit.
 | 1.0 | 21a2742 | 11 (layout), 12 (clean clone) | `make signoff` and `--release`: SIGNOFF PASS, 29 passed | first release |
 | 1.1 | 244be4e | 13 (layout), 14 (clean clone) | `make signoff` and `--release`: SIGNOFF PASS, 29 passed | spare cells, output stage at its pins, input register taps, scan flops open to repair, setup repaired 30 ps past the uncertainty |
 | 1.2 | 38a1478 | 15 (fix), 16 (clean clone) | `make signoff` and `--release`: SIGNOFF PASS, 29 passed for the 1.1 base and 31 for the fixed layout | `CFG_IGNORED` in T0 bit 22 as a metal fix on the 1.1 layout; timing models no longer optimistic at the ports |
-| 2.0 | the commit that adds this row | 17 to 20 (layouts) | see run 20 | a 1.1 GHz grade on a new layout closed at 909 ps, signed off at both grades; the 1.2 function in the RTL; input registers back on the tree's leaves; setup repaired 75 ps past the uncertainty; hold repaired only where it misses; timing models that bound both modes |
+| 2.0 | the commit that adds this row | 17 to 19 (trials), 20 (layout) | `make signoff` and `signoff run ... --record`: SIGNOFF PASS, 28 passed at each grade | a 1.1 GHz grade on a new layout closed at 909 ps, signed off at both grades; the 1.2 function in the RTL; input registers back on the tree's leaves; setup repaired 75 ps past the uncertainty; hold repaired only where it misses; timing models that bound both modes |
 
 Releases 1.0 to 1.2 predate the 1.1 GHz limits and the release 1.2 bench that sign-off's lock now holds, so beside
 that lock their lock check fails. An older release is signed off again from a clean clone of its commit, with
@@ -58,7 +58,7 @@ Release 1.2's figures (run 15) are given for comparison.
 | Hold at FF, 8 ps uncertainty, both modes, with 10 ps kept for the chip's own timing | +12.5 ps in `func` and in `shift` at both grades (1.2: +12.9 ps) | met |
 | Trailer reports configuration writes to unlisted addresses (T0 bit 22) | bench run `reset_ignored` passes, and fails on the 1.1 RTL with 7 mismatches | met |
 | Scan shift at 100 MHz | shift simulation passes through all 8 chains of the routed netlist; sign-off's slack check passes in `shift` | met |
-| Full scan and clock gating | 13,400 scan flops on 8 chains of 1,674 or 1,675 (the two synchronizer flops and the spare flops are off the chains), ordered along the clock tree; 120 clock gates | met |
+| Full scan and clock gating | 13,398 scan flops on 8 chains of 1,674 or 1,675 (the two synchronizer flops and the spare flops are off the chains), ordered along the clock tree; 120 clock gates | met |
 | I/O budgets: inputs 450 ps, outputs 500 ps, each tready 550 ps, at both grades | sign-off's sdc and slack checks pass for both configurations; port skew 10.5 ps at SS (1.2: 16.7 ps) | met |
 | Hand-off timing models never optimistic at a port | no port reads more slack in the models than in the netlist, setup and hold at SS and FF, in both grades and in shift (the check allows 0.5 ps); the models keep, arc by arc, the larger constraint of a model written in each mode | met |
 | Analysis throughput, two pixels a cycle (at least 1,950 pixels per 1,000 cycles) | 1,992 (bench workload) | met |
@@ -71,7 +71,7 @@ Release 1.2's figures (run 15) are given for comparison.
 | SLVT at most 28% of cells, counted at every stage | 2.9% after placement, 5.5% after the tree, 7.6% at global routing and in the final layout (LVT 18.0%, RVT 74.4%; 1.2: 2.9% SLVT) | met |
 | Clock insertion and skew (own limits 272 ps and 36 ps at SS) | 251.1 ps mean, 260.6 ps latest, skew 24.0 ps (flow report); sign-off 252.4 ps and 23.0 ps, clock slew 41.9 ps at TT (1.2: 282.2 and 26.6 ps) | met |
 | One bin update per pixel every cycle, including runs of one bin | every count checked against the model (bench `bins`) | met |
-| About 48,000 placed cells | 49,142 logic cells after placement, 50,663 after the tree, hold repair and ECO, and 675 spares with 150 tie cells (51,338 placed cells without taps and fill) | `NUM_SEGMENTS` = 31 |
+| About 48,000 placed cells | 49,142 logic cells after placement, 50,513 after the tree, hold repair and ECO, and 675 spares with 150 tie cells (51,338 placed cells without taps and fill) | `NUM_SEGMENTS` = 31 |
 | DRC and LVS | DRC clean beyond the stock rules, LVS passes, 0 router violations | met |
 | Verification | mutants 28 of 30 (control 18 of 20), seed 2 29 of 30; lines 99.84%, branches 99.28%; the same survivors as 1.2 | met |
 | Power on the workload at TT | 74.60 mW at 1.0 GHz, 78.87 mW at 1.1 GHz (1.2: 74.57 mW), 63.65 and 66.85 mW of it in the SRAMs; leakage 1.349 mW (1.2: 1.322) | estimate (SRAM views) |
@@ -157,8 +157,8 @@ pytest, and the synthesis, place-and-route, simulation and equivalence tools nam
   hold padding on its trunk (a `BUFx2` right behind the pin, about 38 ps at SS) held it 20 to 35 ps below the margin
   (runs 18 and 19). Its port hold needs about 25 to 30 ps of data delay at FF, which the repair puts on the shared
   trunk.
-- 316 functional hold buffers remain: 161 on SRAM inputs through one gate (the SRAMs are clocked 16 to 40 ps later
-  than their 75 ps aim at SS, since few early taps lie near them), 100 on configuration copies from the pending set
+- 316 functional hold buffers remain: 161 on SRAM inputs through one gate (nine of the ten SRAMs are clocked 10 to
+  40 ps later than their 75 ps aim at SS, since few early taps lie near them), 100 on configuration copies from the pending set
   into a frame slot behind different clock gates, and a few tens of ordinary pairs. The path report counts the first
   group as functional, since it classes only buffers that drive an SRAM pin directly.
 - SLVT rose from 2.9% to 7.6% and leakage from 1.322 to 1.349 mW to hold the 75 ps margin at 909 ps.
