@@ -311,3 +311,15 @@ figure that the stage does not give or that the run did not read.
      - 8,887.5
      - 51,275
      - 2.9%
+   * - 22 `release 2.0 <22-release.rst>`__
+     - e18799c, clean clone
+     - 31
+     - GDS, SIGNOFF PASS and ``--release`` PASS at both grades
+     - +82.3 (+173.3 at 1.0 ns)
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 8,903.1
+     - 51,338
+     - 7.6%

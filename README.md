@@ -18,8 +18,11 @@ green, box filter in light green, histogram in red and pink, analysis input in b
 grey, and each island of spare cells as a black square. The streams enter on the south edge. The picture is generated
 by `make picture` (flow/picture.py).
 
-**Status: release 2.0, both grades signed off.** The layout of commit e77dd77 meets 909 ps in mode `func`, with
-+82.3 ps of setup slack at SS, and so the 1.0 GHz grade with +173.3 ps; hold is +12.5 ps at FF in both modes. On
+**Status: release 2.0, both grades signed off.** Release 2.0 is commit e18799c. From a clean clone of it, `make
+signoff` gave `SIGNOFF PASS tauranga_dre: 29 passed` and `SIGNOFF PASS tauranga_dre_1100: 29 passed`, with every own
+check passing, and `signoff run ... --release` gave the same verdicts for both configurations (run 22). The layout of
+commit e77dd77, whose routed DEF the release rebuilds unchanged, meets 909 ps in mode `func`, with +82.3 ps of
+setup slack at SS, and so the 1.0 GHz grade with +173.3 ps; hold is +12.5 ps at FF in both modes. On
 that layout sign-off gave `SIGNOFF PASS tauranga_dre: 28 passed` and `SIGNOFF PASS tauranga_dre_1100: 28 passed`
 (run 20, with `--record`, which wrote `runs/signoff.csv`), and every own check of `make signoff` passed once the
 timing models were made to bound both modes. The release 1.2 function is now in the RTL, and its metal fix has left
@@ -36,7 +39,7 @@ A release is named by its commit.
 | 1.0 | 21a2742 | 11 (layout), 12 (clean clone) | `make signoff` and `--release`: SIGNOFF PASS, 29 passed | first release |
 | 1.1 | 244be4e | 13 (layout), 14 (clean clone) | `make signoff` and `--release`: SIGNOFF PASS, 29 passed | spare cells, output stage at its pins, input register taps, scan flops open to repair, setup repaired 30 ps past the uncertainty |
 | 1.2 | 38a1478 | 15 (fix), 16 (clean clone) | `make signoff` and `--release`: SIGNOFF PASS, 29 passed for the 1.1 base and 31 for the fixed layout | `CFG_IGNORED` in T0 bit 22 as a metal fix on the 1.1 layout; timing models no longer optimistic at the ports |
-| 2.0 | the commit that adds this row | 17 to 19 (trials), 20 (layout) | `make signoff` and `signoff run ... --record`: SIGNOFF PASS, 28 passed at each grade | a 1.1 GHz grade on a new layout closed at 909 ps, signed off at both grades; the 1.2 function in the RTL; input registers back on the tree's leaves; setup repaired 75 ps past the uncertainty; hold repaired only where it misses; timing models that bound both modes |
+| 2.0 | e18799c | 17 to 19 (trials), 20 (layout), 22 (clean clone) | `make signoff` and `--release`: SIGNOFF PASS, 29 passed at each grade | a 1.1 GHz grade on a new layout closed at 909 ps, signed off at both grades; the 1.2 function in the RTL; input registers back on the tree's leaves; setup repaired 75 ps past the uncertainty; hold repaired only where it misses; timing models that bound both modes |
 
 Releases 1.0 to 1.2 predate the 1.1 GHz limits and the release 1.2 bench that sign-off's lock now holds, so beside
 that lock their lock check fails. An older release is signed off again from a clean clone of its commit, with
