@@ -453,6 +453,12 @@ they are read. With ``rnd(k) = 2**(k-1)`` for ``k`` > 0 and 0 for
 The full range at reset is ``L`` = 0 and ``G`` = 256, which is the formula
 above for ``Plo`` = 0 and ``Phi`` = 65535.
 
+The window is empty when ``Phi`` is at or below ``Plo``. Swapped percentiles
+(``qlo`` above ``qhi``) give one at once, and after they are put back in order
+the level filter can still carry it through the next folds. ``R`` is then 1
+and ``G`` is 65535, as for every ``R`` below 256, so a pixel comes out as 0 up
+to ``L`` and as 4095 from ``L + 256`` up.
+
 Short frames
 ^^^^^^^^^^^^
 

@@ -532,6 +532,20 @@ def case_config(rng, num_segments):
     ana.frame(scenes[4], 1)
     equ_plan.append((scenes[4], 1, None))
 
+    # Empty windows on stream 3. With the percentiles swapped and kp = 0 the
+    # first fold sets Plo above Phi. With them back in order and kp = 2 the
+    # next fold still filters to an empty window. The frame after each of
+    # these folds is equalized with its window.
+    ana.config([(model.PCT_LOW_ADDRESS, 60000), (model.PCT_HIGH_ADDRESS, 4000), (model.PCT_SHIFT_ADDRESS, 0)])
+    rows = scene_frame(rng, 64, 32, random_scene(rng))
+    ana.frame(rows, 3)
+    equ_plan.append((rows, 3, None))
+    ana.config([(model.PCT_LOW_ADDRESS, 4000), (model.PCT_HIGH_ADDRESS, 60000), (model.PCT_SHIFT_ADDRESS, 2)])
+    for _ in range(2):
+        rows = scene_frame(rng, 64, 32, random_scene(rng))
+        ana.frame(rows, 3)
+        equ_plan.append((rows, 3, None))
+
     ends = analysis_ends(ana.beats, num_segments)
     equ = EqualizationStream()
     for index, (rows, tid, count) in enumerate(equ_plan):

@@ -283,6 +283,16 @@ def test_second_fold_filters():
     assert (stream.plo, stream.phi, stream.gain) == (4096, 27903, 705)
 
 
+def test_swapped_percentiles_give_an_empty_window():
+    stream = model.StreamState()
+    even = [0] * 256
+    odd = [0] * 256
+    even[16] = 1024
+    odd[128] = 1024
+    model.fold(stream, even, odd, settings(x04=60000, x05=4000))
+    assert (stream.plo, stream.phi, stream.low, stream.gain) == (32768, 4351, 32768, 65535)
+
+
 def test_window_is_full_range_until_first_fold_and_per_stream():
     analysis = model.AnalysisPass(16)
     beats = small_frame_config()
@@ -390,6 +400,35 @@ def test_bins_case_shows_a_lost_prior_bit_17_in_the_window(monkeypatch, lane):
     _, windows = bins_case_folds(monkeypatch)
     _, faulty = bins_case_folds(monkeypatch, lost_lane=lane)
     assert faulty != windows
+
+
+def test_config_case_reaches_empty_windows(monkeypatch):
+    # One empty window comes from swapped percentiles and the next from the
+    # level filter alone, and the next frame of the stream takes each one.
+    folds = []
+    fold = model.fold
+
+    def recording_fold(stream, even_counts, odd_counts, frame_settings):
+        fold(stream, even_counts, odd_counts, frame_settings)
+        folds.append((frame_settings.pct_low > frame_settings.pct_high, stream.phi - stream.plo,
+                      stream.low, stream.gain))
+
+    num_segments = gen_cases.rtl_num_segments()
+    ana, _ = gen_cases.case_config(gen_cases.case_rng("config"), num_segments)
+    analysis = model.AnalysisPass(num_segments)
+    with monkeypatch.context() as patch:
+        patch.setattr(model, "fold", recording_fold)
+        for beat in ana.beats:
+            analysis.accept(beat)
+    slots = analysis.slots
+
+    shown = []
+    for index, (swapped, span, low, gain) in enumerate(folds):
+        later = [slot for slot in slots[index + 1:] if slot.stream == slots[index].stream]
+        if span <= 0 and later:
+            assert gain == 65535 and (later[0].low, later[0].gain) == (low, gain)
+            shown.append(swapped)
+    assert shown == [True, False]
 
 
 def case_run(case, name):

@@ -170,8 +170,10 @@ pytest, and the synthesis, place-and-route, simulation and equivalence tools nam
 - Logic in the channels beside the SRAMs lies up to 26.5 um from a spare of each type in the final layout, where the
   pitch plans for about 15 um; the 75 ps margin covers one spare gate within 14 um.
 - Four mutants of the default draw and two of seed 2 survive; each changes nothing that an input reaches, or only what
-  the specification leaves free (runs/07-mutants.rst, runs/10-mutants.rst). The branch of the fold that forces a
-  divisor of 1 for an empty window (low percentile above the high one) is reachable but no case reaches it.
+  the specification leaves free (runs/07-mutants.rst, runs/10-mutants.rst). The fold guards an empty window twice,
+  with a divisor of 1 and with the gain saturated for every range below 256. Either guard alone gives the same gain
+  there, so no output shows a change to only one of them for an empty window. The `config` case reaches the empty
+  window and fails with both guards removed.
 - SRAM timing, power and drop are estimates from typical-only views.
 - One SDC per mode is exact at one corner for each bound; the Liberty arcs leave the derates to the chip's timer
   (doc/integration.rst).
