@@ -23,9 +23,21 @@ export FUNC_SDC := $(abspath constraints/func.sdc)
 # layout is signed off at both grades.
 export FUNC_PERIOD_PS := 909
 
-STAMPS := $(BUILD)/stamps
-FLOORPLAN_DIR := $(abspath $(BUILD))/floorplan
-ORFS_WORK := $(abspath $(BUILD))/flow
+# Two layouts of the one netlist: OUTLINE=full is release 2.0's, OUTLINE=compact
+# the derivative's. Every figure that follows from the outline is in its
+# settings file, and each layout builds in a folder of its own beside the
+# shared synthesis.
+OUTLINE ?= full
+OUTLINES := full compact
+OUTLINE_SETTINGS := flow/outlines/$(OUTLINE).toml
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE=$(OUTLINE) has no settings in flow/outlines)
+endif
+LAYOUT_DIR := $(if $(filter full,$(OUTLINE)),$(BUILD),$(BUILD)/$(OUTLINE))
+
+STAMPS := $(LAYOUT_DIR)/stamps
+FLOORPLAN_DIR := $(abspath $(LAYOUT_DIR))/floorplan
+ORFS_WORK := $(abspath $(LAYOUT_DIR))/flow
 RESULTS := $(ORFS_WORK)/results/asap7/tauranga_dre/base
 REPORTS := $(ORFS_WORK)/reports/asap7/tauranga_dre/base
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -58,7 +70,7 @@ LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.
 # Each stage runs again only when the content of its inputs changes. The
 # stamp of its inputs is rewritten only when their hashes differ, and it
 # holds the stamp of the stage before, the settings and the router's version.
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) $(FUNC_SDC) flow/floorplan.py \
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) $(FUNC_SDC) flow/floorplan.py $(OUTLINE_SETTINGS) \
 	flow/pin_plan.txt flow/pre_floorplan.tcl flow/dont_use.tcl flow/scan_swap.tcl \
 	flow/macro_place.tcl flow/post_macro_place.tcl flow/place_pins.tcl flow/output_region.tcl flow/pdn.tcl flow/check_grid.tcl flow/check_supplies.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan.inputs flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl \
@@ -97,7 +109,8 @@ $(STAMPS)/floorplan.inputs: $(SYNTH_NETLIST) FORCE
 	$(call hash_inputs,$(FLOORPLAN_INPUTS),$(call settings_before,clock tree))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
-	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(LEFS)) --out $(FLOORPLAN_DIR)
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(LEFS)) --settings $(OUTLINE_SETTINGS) \
+	  --out $(FLOORPLAN_DIR)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
@@ -113,9 +126,9 @@ $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
 $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	$(ORFS) do-place do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
-	mkdir -p $(BUILD)/place
-	cp $(RESULTS)/3_place.def $(BUILD)/place/tauranga_dre.def
-	cp $(REPORTS)/3_place_summary.txt $(BUILD)/place/summary.txt
+	mkdir -p $(LAYOUT_DIR)/place
+	cp $(RESULTS)/3_place.def $(LAYOUT_DIR)/place/tauranga_dre.def
+	cp $(REPORTS)/3_place_summary.txt $(LAYOUT_DIR)/place/summary.txt
 	touch $@
 
 place: $(STAMPS)/place.done
@@ -126,8 +139,8 @@ $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts
-	mkdir -p $(BUILD)/cts
-	cp $(REPORTS)/4_clock.txt $(REPORTS)/4_cts_summary.txt $(BUILD)/cts/
+	mkdir -p $(LAYOUT_DIR)/cts
+	cp $(REPORTS)/4_clock.txt $(REPORTS)/4_cts_summary.txt $(LAYOUT_DIR)/cts/
 	touch $@
 
 cts: $(STAMPS)/cts.done
@@ -138,8 +151,8 @@ $(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.inputs
 	$(ORFS) do-5_1_grt
-	mkdir -p $(BUILD)/grt
-	cp $(REPORTS)/5_grt_summary.txt $(BUILD)/grt/
+	mkdir -p $(LAYOUT_DIR)/grt
+	cp $(REPORTS)/5_grt_summary.txt $(LAYOUT_DIR)/grt/
 	touch $@
 
 grt: $(STAMPS)/grt.done
@@ -169,8 +182,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs $(STAMPS)/route.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_OPTIONS_TCL=$(abspath $(ECO_OPTIONS_TCL)) \
 	  RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	mkdir -p $(BUILD)/eco
-	cp $(REPORTS)/5_4_eco_summary.txt $(BUILD)/eco/summary.txt
+	mkdir -p $(LAYOUT_DIR)/eco
+	cp $(REPORTS)/5_4_eco_summary.txt $(LAYOUT_DIR)/eco/summary.txt
 	touch $@
 
 # finish starts from the ECO's database
@@ -187,8 +200,8 @@ $(STAMPS)/finish.inputs: $(STAMPS)/route.done FORCE
 $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
 	$(ORFS) do-finish
 	$(ORFS) do-gds
-	mkdir -p $(BUILD)/finish
-	cp $(REPORTS)/6_final_summary.txt $(REPORTS)/6_clock.txt $(BUILD)/finish/
+	mkdir -p $(LAYOUT_DIR)/finish
+	cp $(REPORTS)/6_final_summary.txt $(REPORTS)/6_clock.txt $(LAYOUT_DIR)/finish/
 	touch $@
 
 finish: $(STAMPS)/finish.done
@@ -205,7 +218,7 @@ finish: $(STAMPS)/finish.done
 # from a register's clock arrival that the sign-off helper picks with the tree
 # built. Sessions of one corner each find that register and its arrival, and
 # the views get the mode SDCs with those arrivals turned into numbers.
-VIEWS := $(BUILD)/views
+VIEWS := $(LAYOUT_DIR)/views
 VIEW_MODES := func shift
 TCLSH ?= tclsh
 
@@ -258,53 +271,59 @@ $(STAMPS)/views.done: $(STAMPS)/views.inputs
 views: $(STAMPS)/views.done
 
 # checks of the placed design
-CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config flow/config.mk --pin-plan flow/pin_plan.txt \
+CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config flow/config.mk --settings $(OUTLINE_SETTINGS) --pin-plan flow/pin_plan.txt \
 	$(addprefix --lef ,$(LEFS))
 
 check-floorplan: place
-	$(CHECK_FLOORPLAN) --def $(BUILD)/place/tauranga_dre.def
+	$(CHECK_FLOORPLAN) --def $(LAYOUT_DIR)/place/tauranga_dre.def
 
-# The check must reject a placed design with one macro turned by 90 degrees.
+# The check must reject a placed design with one macro turned by 90 degrees,
+# and one with the macro of least room moved to 0.5 um short of the room the
+# outline asks in front of a pin edge.
 check-floorplan-bad: place
-	$(CHECK_FLOORPLAN) --rotate-one-macro $(BUILD)/place/tauranga_dre.def > $(BUILD)/place/rotated_macro.def
-	if $(CHECK_FLOORPLAN) --def $(BUILD)/place/rotated_macro.def > $(BUILD)/place/rotated_macro.log; then \
+	$(CHECK_FLOORPLAN) --rotate-one-macro $(LAYOUT_DIR)/place/tauranga_dre.def > $(LAYOUT_DIR)/place/rotated_macro.def
+	if $(CHECK_FLOORPLAN) --def $(LAYOUT_DIR)/place/rotated_macro.def > $(LAYOUT_DIR)/place/rotated_macro.log; then \
 		echo "check_floorplan.py passed a rotated macro"; exit 1; fi
-	grep -q "orientation" $(BUILD)/place/rotated_macro.log
-	echo "check_floorplan.py rejects the rotated macro"
+	grep -q "orientation" $(LAYOUT_DIR)/place/rotated_macro.log
+	$(CHECK_FLOORPLAN) --crowd-pin-edge $(LAYOUT_DIR)/place/tauranga_dre.def > $(LAYOUT_DIR)/place/crowded_macro.def
+	if $(CHECK_FLOORPLAN) --def $(LAYOUT_DIR)/place/crowded_macro.def > $(LAYOUT_DIR)/place/crowded_macro.log; then \
+		echo "check_floorplan.py passed a crowded pin edge"; exit 1; fi
+	grep -q "^FAIL pin edge of macro .* faces only" $(LAYOUT_DIR)/place/crowded_macro.log
+	echo "check_floorplan.py rejects the rotated macro and the crowded pin edge"
 
 # spare cells of the placed design, and of the final layout against it
-CHECK_SPARES = $(PYTHON) flow/check_spares.py --config flow/config.mk $(addprefix --lef ,$(LEFS))
+CHECK_SPARES = $(PYTHON) flow/check_spares.py --config flow/config.mk --settings $(OUTLINE_SETTINGS) $(addprefix --lef ,$(LEFS))
 
 check-spares: place
-	$(CHECK_SPARES) --def $(BUILD)/place/tauranga_dre.def | tee $(BUILD)/place/spares.txt
+	$(CHECK_SPARES) --def $(LAYOUT_DIR)/place/tauranga_dre.def | tee $(LAYOUT_DIR)/place/spares.txt
 
 # The check must reject a placed design with one spare gate missing.
 check-spares-bad: place
-	$(CHECK_SPARES) --drop-one-spare $(BUILD)/place/tauranga_dre.def > $(BUILD)/place/spare_missing.def
-	if $(CHECK_SPARES) --def $(BUILD)/place/spare_missing.def > $(BUILD)/place/spare_missing.log; then \
+	$(CHECK_SPARES) --drop-one-spare $(LAYOUT_DIR)/place/tauranga_dre.def > $(LAYOUT_DIR)/place/spare_missing.def
+	if $(CHECK_SPARES) --def $(LAYOUT_DIR)/place/spare_missing.def > $(LAYOUT_DIR)/place/spare_missing.log; then \
 		echo "check_spares.py passed a missing spare"; exit 1; fi
-	grep -q "^FAIL island" $(BUILD)/place/spare_missing.log
+	grep -q "^FAIL island" $(LAYOUT_DIR)/place/spare_missing.log
 	echo "check_spares.py rejects the missing spare"
 
 # A metal fix on this layout names the spares it takes. A placed design with
 # one NAND2 wired into a net passes with that spare listed as taken, and must
 # fail once the list also names a spare still idle.
 check-spares-taken-bad: place
-	$(CHECK_SPARES) --take-one-spare $(BUILD)/place/tauranga_dre.def --taken-out $(BUILD)/place/spare_taken.tsv \
-	  --idle-out $(BUILD)/place/spare_idle.tsv > $(BUILD)/place/spare_taken.def
-	$(CHECK_SPARES) --def $(BUILD)/place/spare_taken.def --reference $(BUILD)/place/tauranga_dre.def \
-	  --taken $(BUILD)/place/spare_taken.tsv > $(BUILD)/place/spare_taken.log
-	if $(CHECK_SPARES) --def $(BUILD)/place/spare_taken.def --reference $(BUILD)/place/tauranga_dre.def \
-	  --taken $(BUILD)/place/spare_idle.tsv > $(BUILD)/place/spare_idle.log; then \
+	$(CHECK_SPARES) --take-one-spare $(LAYOUT_DIR)/place/tauranga_dre.def --taken-out $(LAYOUT_DIR)/place/spare_taken.tsv \
+	  --idle-out $(LAYOUT_DIR)/place/spare_idle.tsv > $(LAYOUT_DIR)/place/spare_taken.def
+	$(CHECK_SPARES) --def $(LAYOUT_DIR)/place/spare_taken.def --reference $(LAYOUT_DIR)/place/tauranga_dre.def \
+	  --taken $(LAYOUT_DIR)/place/spare_taken.tsv > $(LAYOUT_DIR)/place/spare_taken.log
+	if $(CHECK_SPARES) --def $(LAYOUT_DIR)/place/spare_taken.def --reference $(LAYOUT_DIR)/place/tauranga_dre.def \
+	  --taken $(LAYOUT_DIR)/place/spare_idle.tsv > $(LAYOUT_DIR)/place/spare_idle.log; then \
 		echo "check_spares.py passed an idle spare listed as taken"; exit 1; fi
-	grep -q "^FAIL taken spare .* drives nothing" $(BUILD)/place/spare_idle.log
+	grep -q "^FAIL taken spare .* drives nothing" $(LAYOUT_DIR)/place/spare_idle.log
 	echo "check_spares.py rejects the idle spare listed as taken"
 
 # A metal fix keeps the base layers: the same cells in the same places, and no
 # change in the GDS below M1. The check must reject a DEF with one cell moved
 # by a site and another resized, and a GDS with one cell instance moved.
 CHECK_BASE = $(PYTHON_EXE) flow/check_base_layers.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --threads 4
-BASE_BAD := $(BUILD)/finish/base_bad
+BASE_BAD := $(LAYOUT_DIR)/finish/base_bad
 
 check-base-bad: finish
 	mkdir -p $(BASE_BAD)
@@ -324,16 +343,16 @@ check-base-bad: finish
 	echo "check_base_layers.py passes the layout against itself and rejects the moved and resized cells"
 
 check-spares-final: finish
-	mkdir -p $(BUILD)/finish
-	$(CHECK_SPARES) --def $(RESULTS)/6_final.def --reference $(BUILD)/place/tauranga_dre.def | tee $(BUILD)/finish/spares.txt
+	mkdir -p $(LAYOUT_DIR)/finish
+	$(CHECK_SPARES) --def $(RESULTS)/6_final.def --reference $(LAYOUT_DIR)/place/tauranga_dre.def | tee $(LAYOUT_DIR)/finish/spares.txt
 
 early: place
-	signoff run signoff/tauranga_dre.toml --early $(BUILD)/place/tauranga_dre.def
+	signoff run signoff/tauranga_dre.toml --early $(LAYOUT_DIR)/place/tauranga_dre.def
 
 ci-flow: place check-floorplan check-floorplan-bad check-spares check-spares-bad
 
 clean-flow:
-	rm -rf $(STAMPS) $(FLOORPLAN_DIR) $(ORFS_WORK) $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/eco $(BUILD)/finish \
-	  $(BUILD)/paths $(VIEWS)
+	rm -rf $(STAMPS) $(FLOORPLAN_DIR) $(ORFS_WORK) $(LAYOUT_DIR)/place $(LAYOUT_DIR)/cts $(LAYOUT_DIR)/grt $(LAYOUT_DIR)/eco $(LAYOUT_DIR)/finish \
+	  $(LAYOUT_DIR)/paths $(VIEWS)
 
 include ci.mk

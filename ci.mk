@@ -1,13 +1,15 @@
-# Continuous integration: model tests, generated cases, sign-off's function groups, the flow through placement,
-# equivalence of the placed netlist, the early sign-off run of both grades and the floorplan check.
+# Continuous integration: model tests, generated cases, sign-off's function groups, both layouts through placement
+# with their floorplan and spare checks, the release 2.0 floorplan against its record, equivalence of the placed
+# netlist, and the early sign-off run of every configuration.
 
 SIGNOFF_CONFIG := signoff/tauranga_dre.toml
-SIGNOFF_CONFIG_1100 := signoff/tauranga_dre_1100.toml
+SIGNOFF_CONFIGS := tauranga_dre tauranga_dre_1100 tauranga_dre_compact tauranga_dre_compact_1100
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-cases ci-function ci-early
+.PHONY: ci ci-model ci-cases ci-function ci-early ci-outlines check-feed-points check-floorplan-record
 
-ci: ci-model ci-cases ci-function ci-flow check-spares-taken-bad equiv ci-early scan-shift check-vt fourstate fourstate-netlist
+ci: ci-model ci-cases check-feed-points ci-function ci-outlines check-floorplan-record check-spares-taken-bad equiv \
+	ci-early scan-shift check-vt fourstate fourstate-netlist
 	@echo "ci: every step passed"
 
 ci-model:
@@ -19,17 +21,53 @@ ci-cases:
 	$(PYTHON) model/gen_cases.py --output $(CI_DIR)/cases
 	diff -r -q tests/cases $(CI_DIR)/cases
 
+# So must the feed points that sign-off reads, from each outline's settings.
+check-feed-points:
+	mkdir -p $(CI_DIR)
+	$(PYTHON) flow/feed_points.py flow/outlines/full.toml --out $(CI_DIR)/tauranga_dre.feed.toml
+	$(PYTHON) flow/feed_points.py flow/outlines/compact.toml --out $(CI_DIR)/tauranga_dre_compact.feed.toml
+	diff signoff/tauranga_dre.feed.toml $(CI_DIR)/tauranga_dre.feed.toml
+	diff signoff/tauranga_dre_compact.feed.toml $(CI_DIR)/tauranga_dre_compact.feed.toml
+
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-ci-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/tauranga_dre.def --out $(CI_DIR)/early
-	signoff run $(SIGNOFF_CONFIG_1100) --early $(BUILD)/place/tauranga_dre.def --out $(CI_DIR)/early_1100
+# both outlines placed at 909 ps, each with its floorplan and spare checks
+ci-outlines:
+	for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline ci-flow; done
 
-# layout picture of the README (a generated file, committed)
+# The release 2.0 layout must rebuild unchanged, since a metal fix on it
+# depends on its base layers: its macros, pins and grid against the record of
+# release 2.0's placed design.
+FLOORPLAN_RECORD := flow/outlines/full.floorplan
+FLOORPLAN_DIGEST = $(PYTHON) flow/floorplan_digest.py $(addprefix --macro ,fakeram_256x64 fakeram_256x128 fakeram7_128x64 \
+	fakeregfile_128x64)
+
+# The comparison must reject the same placement with one macro moved.
+check-floorplan-record:
+	$(MAKE) --no-print-directory OUTLINE=full place
+	$(FLOORPLAN_DIGEST) $(BUILD)/place/tauranga_dre.def --reference $(FLOORPLAN_RECORD)
+	$(PYTHON) flow/check_floorplan.py --settings flow/outlines/full.toml $(addprefix --lef ,$(LEFS)) \
+	  --crowd-pin-edge $(BUILD)/place/tauranga_dre.def > $(BUILD)/place/record_moved_macro.def
+	if $(FLOORPLAN_DIGEST) $(BUILD)/place/record_moved_macro.def --reference $(FLOORPLAN_RECORD) \
+	  > $(BUILD)/place/record_moved_macro.log; then \
+	  echo "floorplan_digest.py passed a moved macro"; exit 1; fi
+	grep -q "differs in macro$$" $(BUILD)/place/record_moved_macro.log
+	echo "the release 2.0 floorplan rebuilds as recorded, and a moved macro is rejected"
+
+# Each configuration judges the placed design of its own outline.
+ci-early: ci-outlines
+	for config in $(SIGNOFF_CONFIGS); do \
+	  case $$config in *compact*) placed=$(BUILD)/compact/place/tauranga_dre.def ;; *) placed=$(BUILD)/place/tauranga_dre.def ;; esac; \
+	  signoff run signoff/$$config.toml --early $$placed --out $(CI_DIR)/early_$$config || exit 1; \
+	done
+
+# layout picture of each outline (generated files, committed)
+PICTURE := doc/images/$(if $(filter full,$(OUTLINE)),layout,layout_$(OUTLINE)).png
+
 .PHONY: picture
 picture: finish
-	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_final.def doc/images/layout.png
+	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_final.def $(PICTURE)
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation and Vt mix of a layout
@@ -38,7 +76,7 @@ picture: finish
 # inverting hops, which the testbench expects at scan_out. SCAN_NETLIST can
 # name the routed netlist instead of the placed one.
 SCAN_NETLIST ?= $(PLACED_NETLIST)
-SCAN_DIR := $(BUILD)/scan
+SCAN_DIR := $(LAYOUT_DIR)/scan
 
 .PHONY: scan-shift check-vt
 
@@ -51,30 +89,40 @@ scan-shift: $(CELL_MODELS) $(SCAN_NETLIST)
 FINAL_DEF := $(RESULTS)/6_final.def
 
 check-vt: place
-	$(PYTHON) flow/check_vt.py $(BUILD)/place/tauranga_dre.def $(wildcard $(FINAL_DEF))
+	$(PYTHON) flow/check_vt.py $(LAYOUT_DIR)/place/tauranga_dre.def $(wildcard $(FINAL_DEF))
 
 # ---------------------------------------------------------------------------
 # Whole sign-off: every stage from the RTL to the views, sign-off's command, and the project's own checks
 
-SIGNOFF_DIR := $(BUILD)/signoff/tauranga_dre
-SIGNOFF_DIR_1100 := $(BUILD)/signoff/tauranga_dre_1100
-FINAL_NETLIST := $(BUILD)/views/tauranga_dre.v
+FINAL_NETLIST := $(LAYOUT_DIR)/views/tauranga_dre.v
 
 .PHONY: check-clock signoff
 
 check-clock: finish
-	$(PYTHON) flow/check_clock.py $(BUILD)/finish/6_clock.txt
+	$(PYTHON) flow/check_clock.py $(LAYOUT_DIR)/finish/6_clock.txt
 
-# Each step runs even when an earlier one fails, and the target fails if any did.
-signoff: views
+# Both layouts, every configuration and the project's own checks of each
+# layout. Each step runs even when an earlier one fails, and the target fails
+# if any did.
+.PHONY: layouts layout-checks
+layouts:
+	for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline views || exit 1; done
+
+layout-checks:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
-	signoff run $(SIGNOFF_CONFIG_1100) --out $(SIGNOFF_DIR_1100) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-vt check-clock || status=1; \
 	$(MAKE) --no-print-directory check-spares check-spares-bad check-spares-final check-spares-taken-bad || status=1; \
-	$(MAKE) --no-print-directory check-base-bad || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-bad || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	exit $$status
+
+signoff: layouts
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config || status=1; \
+	done; \
+	for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline layout-checks || status=1; done; \
+	$(MAKE) --no-print-directory check-base-bad check-floorplan-record || status=1; \
 	$(MAKE) --no-print-directory fourstate fourstate-netlist || status=1; \
 	exit $$status
 
@@ -86,7 +134,7 @@ VIEW_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_$(
 	$(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
 	$(SRAM_LIBS)
-VIEW_CHECK_DIR := $(BUILD)/views_check
+VIEW_CHECK_DIR := $(LAYOUT_DIR)/views_check
 PYTHON_EXE ?= $(PYTHON)
 CHECK_VIEWS = $(PYTHON_EXE) flow/check_views.py --views $(VIEWS) --top $(TOP) --def $(RESULTS)/6_final.def \
 	--pin-plan flow/pin_plan.txt --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -183,7 +231,7 @@ hold-trace: finish
 # ---------------------------------------------------------------------------
 # Worst paths of the final layout: hold at FF in each mode, setup at SS in func, and the hold buffers by class
 
-PATHS_DIR := $(BUILD)/paths
+PATHS_DIR := $(LAYOUT_DIR)/paths
 PATH_SPEF ?= $(RESULTS)/6_final.spef
 PATH_COUNT ?= 20
 

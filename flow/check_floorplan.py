@@ -4,18 +4,12 @@
 import argparse
 import re
 import sys
+import tomllib
 from pathlib import Path
 
-# Placed cells (taps and fill excluded) and macros over the core. The
-# synthesized design starts at 54%, and placement repair and the scan
-# stitch add a few points. Above 62% the clock tree and hold repair, which
-# add 7 to 10 points more, would leave too little room for routing.
-UTILIZATION_MIN = 0.50
-UTILIZATION_MAX = 0.62
-
-# macros: free strip on the south edge, free width in front of each pin edge
-IO_STRIP = 25.0
-PIN_ACCESS = 5.0
+# The outline's settings give the utilization range of the placed design,
+# the macro-free strip on the south edge and the room in front of every pin
+# edge.
 EDGE_TOLERANCE = 0.01
 
 SLVT_SHARE_MAX = 0.28
@@ -201,7 +195,7 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
-def check_macros(design, masters, core, failures):
+def check_macros(design, masters, core, limits, failures):
     macros = {}
     for name, comp in design["components"].items():
         master = masters.get(comp["master"])
@@ -220,7 +214,8 @@ def check_macros(design, masters, core, failures):
         boxes[name] = box
         failures.check(box[0] >= west - 1e-6 and box[1] >= south - 1e-6 and box[2] <= east + 1e-6
                        and box[3] <= north + 1e-6, f"macro {name} lies outside the core")
-        failures.check(box[1] >= south + IO_STRIP, f"macro {name} reaches into the I/O strip on the south edge")
+        failures.check(box[1] >= south + limits["south_clearance"],
+                       f"macro {name} reaches into the strip on the south edge")
 
     for name, box in boxes.items():
         for other, obox in boxes.items():
@@ -265,7 +260,7 @@ def check_macros(design, masters, core, failures):
             for other, obox in boxes.items():
                 if other != name and obox[1] < box[3] and box[1] < obox[3] and obox[0] >= box[2] - 1e-6:
                     room = min(room, obox[0] - box[2])
-        failures.check(room >= PIN_ACCESS, f"pin edge of macro {name} faces only {room:.2f} um")
+        failures.check(room >= limits["pin_access"], f"pin edge of macro {name} faces only {room:.2f} um")
     return boxes
 
 
@@ -414,18 +409,88 @@ def rotate_one_macro(path, masters):
         print(line)
 
 
+def pin_edge_rooms(design, masters):
+    """Each macro's room in front of its pin edge, and the neighbour or core edge it faces."""
+    core = core_box(design)
+    boxes = {}
+    for name, comp in design["components"].items():
+        master = masters.get(comp["master"])
+        if master and master["block"] and comp["place"]:
+            boxes[name] = (comp["place"][2], footprint(comp["place"], master["size"]))
+    rooms = {}
+    for name, (orient, box) in boxes.items():
+        if orient == "N":
+            room = box[0] - core[0]
+            for other, (_, obox) in boxes.items():
+                if other != name and obox[1] < box[3] and box[1] < obox[3] and obox[2] <= box[0] + 1e-6:
+                    room = min(room, box[0] - obox[2])
+            rooms[name] = (room, -1)
+        elif orient == "FN":
+            room = core[2] - box[2]
+            for other, (_, obox) in boxes.items():
+                if other != name and obox[1] < box[3] and box[1] < obox[3] and obox[0] >= box[2] - 1e-6:
+                    room = min(room, obox[0] - box[2])
+            rooms[name] = (room, 1)
+    return rooms
+
+
+def report_channels(design, masters):
+    """Room and logic cells in front of each macro's pin edge, along its height."""
+    rooms = pin_edge_rooms(design, masters)
+    places = []
+    for name, comp in design["components"].items():
+        master = masters.get(comp["master"])
+        if master and not master["block"] and comp["place"] and not re.match(r"^(TAPCELL|FILLER|DECAP)", comp["master"]):
+            places.append(comp["place"][:2])
+    print("pin edges: room (um) and logic cells in front of each, along its height")
+    for name in sorted(rooms):
+        room, side = rooms[name]
+        comp = design["components"][name]
+        box = footprint(comp["place"], masters[comp["master"]]["size"])
+        x1, x2 = (box[0] - room, box[0]) if side < 0 else (box[2], box[2] + room)
+        cells = sum(1 for x, y in places if x1 <= x < x2 and box[1] <= y < box[3])
+        print(f"  {name:64s} {room:7.2f} {cells:6d}")
+
+
+def crowd_pin_edge(path, masters, limits):
+    """The DEF with the macro of least pin-edge room moved towards what it faces, leaving 0.5 um less than the
+    check asks, to show that the check fails."""
+    design = read_def(path)
+    rooms = pin_edge_rooms(design, masters)
+    name = min(rooms, key=lambda n: rooms[n][0])
+    room, side = rooms[name]
+    shift = round((room - limits["pin_access"] + 0.5) * design["units"]) * side
+    done = False
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not done and len(words) > 2 and words[0] == "-" and words[1].replace("\\", "") == name:
+            match = re.match(r"^(.*\(\s*)(-?\d+)(\s+-?\d+\s*\).*)$", line)
+            line = f"{match.group(1)}{int(match.group(2)) + shift}{match.group(3)}"
+            done = True
+        print(line)
+    if not done:
+        sys.exit(f"check_floorplan: macro {name} not found in {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--config")
     parser.add_argument("--pin-plan")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--settings", required=True, help="the outline's settings (TOML)")
     parser.add_argument("--rotate-one-macro", metavar="DEF")
+    parser.add_argument("--crowd-pin-edge", metavar="DEF")
     args = parser.parse_args()
 
     masters = read_lefs(args.lef)
+    limits = tomllib.loads(Path(args.settings).read_text())["check"]
+    utilization_min, utilization_max = limits["utilization"]
     if args.rotate_one_macro:
         rotate_one_macro(args.rotate_one_macro, masters)
+        return 0
+    if args.crowd_pin_edge:
+        crowd_pin_edge(args.crowd_pin_edge, masters, limits)
         return 0
 
     failures = Failures()
@@ -455,13 +520,13 @@ def main():
             cell_area += area
             slvt += comp["master"].endswith("_SL")
     utilization = (cell_area + macro_area) / core_area
-    failures.check(UTILIZATION_MIN <= utilization <= UTILIZATION_MAX,
-                   f"utilization {100 * utilization:.1f}% is outside {100 * UTILIZATION_MIN:.0f} to "
-                   f"{100 * UTILIZATION_MAX:.0f}%")
+    failures.check(utilization_min <= utilization <= utilization_max,
+                   f"utilization {100 * utilization:.1f}% is outside {100 * utilization_min:.0f} to "
+                   f"{100 * utilization_max:.0f}%")
     share = slvt / cells if cells else 1.0
     failures.check(share <= SLVT_SHARE_MAX, f"SLVT share {100 * share:.1f}% is above {100 * SLVT_SHARE_MAX:.0f}%")
 
-    boxes = check_macros(design, masters, core, failures)
+    boxes = check_macros(design, masters, core, limits, failures)
     check_keepouts(design, masters, boxes, settings, failures)
     check_pins(design, plan, failures)
     lengths, scan_flops, plain_flops, widest = check_chains(design, masters, failures)
@@ -479,6 +544,7 @@ def main():
           f"utilization {100 * utilization:.1f}%, SLVT {100 * share:.1f}%")
     print(f"scan: {scan_flops} scan flops, {plain_flops} plain flops, chains {lengths}, "
           f"widest scan_en net {widest} pins")
+    report_channels(design, masters)
     for item in failures.items:
         print(f"FAIL {item}")
     print("check_floorplan: " + ("FAIL" if failures.items else "PASS"))

@@ -5,6 +5,7 @@ import argparse
 import csv
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 from check_floorplan import Failures, core_box, read_config, read_def, read_lefs
@@ -224,6 +225,7 @@ def main():
     parser.add_argument("--take-one-spare", metavar="DEF")
     parser.add_argument("--taken-out", help="taken list of --take-one-spare")
     parser.add_argument("--idle-out", help="that list with an idle spare added")
+    parser.add_argument("--settings", help="the outline's settings (TOML), which give the reach of the islands")
     args = parser.parse_args()
 
     if args.drop_one_spare:
@@ -244,6 +246,9 @@ def main():
         print("check_spares: FAIL")
         return 1
     mix = [name + cells_match.group(2) for name in cells_match.group(1).split()]
+    reach = None
+    if failures.check(args.settings and Path(args.settings).is_file(), f"no outline settings {args.settings}"):
+        reach = tomllib.loads(Path(args.settings).read_text())["spares"]["reach"]
     tie_master = settings.get("SPARE_TIE_CELL")
 
     if not Path(args.def_file or "").is_file():
@@ -357,6 +362,9 @@ def main():
         worst, where = nearest_distances(logic, places) if places else (float("inf"), None)
         counts = " ".join(f"{by_region.get(r, {}).get(kind, 0):13d}" for r in regions)
         print(f"{kind:10s} {len(places):6d} {worst:7.1f}um  {counts}")
+        if reach is not None:
+            failures.check(worst <= reach, f"logic lies {worst:.1f} um from the nearest {kind}, over the "
+                           f"{reach:.1f} um reach")
         if where:
             print(f"{'':10s} {'':6s} farthest logic at ({where[0]:.1f}, {where[1]:.1f}) um")
     print()

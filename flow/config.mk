@@ -41,27 +41,24 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 
 # The output stage (FIFO and output register) is fenced over the m_out pins
-# for global placement, at a density below the placer's.
+# for global placement, at the outline's density.
 export OUTPUT_STAGE = u_equalizer.u_out_tx.*
-export OUTPUT_STAGE_DENSITY = 0.45
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# placement
+# placement (the target density is the outline's)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export TNS_END_PERCENT = 100
 
-# Spare islands, one a lattice point: the pitch keeps a fix's detour within
-# its wire budget at SS, and the mix serves inversion, gating, a mux or an
-# AND-OR in a path, a new driver and a retimed or added flop.
-export SPARE_PITCH = 14.04
+# Spare islands, one a lattice point (the pitch is the outline's): the mix
+# serves inversion, gating, a mux or an AND-OR in a path, a new driver and a
+# retimed or added flop.
 export SPARE_CELLS = $(foreach cell,INVx2 INVx2 NAND2x1 NOR2x1 AO22x1 AOI21x1 OAI21x1 BUFx4 SDFHx1,$(cell)_ASAP7_75t_L)
 export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
 

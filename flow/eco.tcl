@@ -148,7 +148,11 @@ if {$to_repair == 0} {
     set now [measure]
   }
   if {[dict get $now hold] > 0} {
-    repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_ARGS)
+    set guard {}
+    if {$::env(ECO_HOLD_SETUP_GUARD) > 0} {
+      set guard [list -setup_margin $::env(ECO_HOLD_SETUP_GUARD)]
+    }
+    repair_timing -hold -hold_margin $hold_margin {*}$guard {*}$::env(ECO_HOLD_ARGS)
   }
 
   # Only new, resized and moved cells are legalized. The others are locked

@@ -6,31 +6,16 @@ import json
 import math
 import re
 import sys
+import tomllib
 from pathlib import Path
 
-TARGET_UTILIZATION = 0.54
 ASPECT = 2.0
-
-# Outline fixed at RTL freeze, from the synthesis at NUM_SEGMENTS = 31
-# (7,311.6 um2 of cells, 976.6 um2 of scan allowance, 9,349.8 um2 of SRAMs).
-# The script still derives the outline from the netlist and prints both.
-FROZEN_CORE = (254.88, 127.44)
 
 # The core height is a multiple of 2.16 um, the least common multiple of the
 # row pair (0.54 um, one M1/M2 rail period) and the M4 track pitch (0.048 um).
 # Every macro height is a multiple of 0.048 um, so macros flush with the north
 # edge keep their M4 pins on track.
 GRID = 2.16
-
-# Core margin, one grid step, in which the straps end and the block pins lie
-CORE_MARGIN = 2.16
-
-# Macro-free strip along the south edge for the stream registers and the output FIFO
-IO_STRIP = 25.92
-
-# Channel between two macros whose pin edges face each other, and between a
-# pin edge and the back of its neighbour
-CHANNEL = 18.36
 
 # Vertical routing that a channel offers, in tracks per um (M3, M5 and M7 at
 # half their capacity); a channel that its pins need more of gets a soft
@@ -106,7 +91,12 @@ def channel_blockage(x_low, x_high, y_low, y_high, pins):
             "soft": width < needed}
 
 
-def plan(netlist, lefs):
+def plan(netlist, lefs, settings):
+    outline = settings["outline"]
+    floorplan = settings["floorplan"]
+    channel = floorplan["channels"]
+    target_utilization = outline["utilization"]
+    south_strip = floorplan["south_strip"]
     sizes, pins = read_lef_macros(lefs)
     counts = read_netlist_masters(netlist)
     unknown = sorted(m for m in counts if m not in sizes)
@@ -127,11 +117,13 @@ def plan(netlist, lefs):
             sys.exit(f"floorplan: netlist holds {counts.get(master, 0)} of {master}, the plan {count}")
     macro_area = sum(sizes[m][0] * sizes[m][1] for _, m, _ in MACROS)
 
-    core_area = (cell_area + scan_allowance + macro_area) / TARGET_UTILIZATION
+    # The outline was fixed at RTL freeze from the synthesis at NUM_SEGMENTS =
+    # 31. The script still derives it from the netlist and prints both.
+    core_area = (cell_area + scan_allowance + macro_area) / target_utilization
     derived_height = snap(math.sqrt(core_area / ASPECT), GRID)
     derived_width = round(ASPECT * derived_height, 4)
-    print(f"derived core {derived_width} x {derived_height} um, frozen core {FROZEN_CORE[0]} x {FROZEN_CORE[1]} um")
-    width, height = FROZEN_CORE
+    width, height = outline["core"]
+    print(f"derived core {derived_width} x {derived_height} um, frozen core {width} x {height} um")
     utilization = (cell_area + scan_allowance + macro_area) / (width * height)
 
     # north row, west to east: pyramid pair, recursive histogram, box filter,
@@ -145,36 +137,37 @@ def plan(netlist, lefs):
 
     ram64_w, ram64_h = sizes["fakeram_256x64"]
     put("pyramid_first", 0.0, height - ram64_h, "MY")
-    put("pyramid_upper", ram64_w + CHANNEL, height - ram64_h, "R0")
-    x = 2 * ram64_w + 2 * CHANNEL
+    put("pyramid_upper", ram64_w + channel["pyramid"], height - ram64_h, "R0")
+    x = 2 * ram64_w + channel["pyramid"] + channel["fold"]
     ram128_w, ram128_h = sizes["fakeram_256x128"]
     put("recursive", x, height - ram128_h, "R0")
-    x += ram128_w + CHANNEL
+    x += ram128_w + channel["box"]
     box_w, box_h = sizes["fakeram7_128x64"]
     put("boxfilter", x, height - box_h, "R0")
     box_east = x + box_w
 
     x = width - ram128_w
     put("bg_slot1_odd", x, height - ram128_h, "R0")
-    x -= CHANNEL + ram128_w
+    x -= channel["slot1"] + ram128_w
     put("bg_slot1_even", x, height - ram128_h, "MY")
     x -= ram128_w
     put("bg_slot0_odd", x, height - ram128_h, "R0")
-    x -= CHANNEL + ram128_w
+    x -= channel["slot0"] + ram128_w
     put("bg_slot0_even", x, height - ram128_h, "MY")
     middle = x - box_east
 
     reg_w, reg_h = sizes["fakeregfile_128x64"]
-    put("bin_even", 0.0, IO_STRIP, "MY")
-    put("bin_odd", reg_w + CHANNEL, IO_STRIP, "R0")
+    put("bin_even", 0.0, south_strip, "MY")
+    put("bin_odd", reg_w + channel["bins"], south_strip, "R0")
+    bin_gap = height - ram64_h - south_strip - reg_h
 
     problems = []
-    if middle < CHANNEL:
+    if middle < floorplan["middle_min"] - 1e-6:
         problems.append(f"middle gap between box filter and background SRAMs is {middle:.2f} um")
-    if height - ram128_h < IO_STRIP:
-        problems.append("the background SRAMs reach into the I/O strip")
-    if IO_STRIP + reg_h + CHANNEL > height - ram64_h:
-        problems.append("bin SRAMs and pyramid SRAMs overlap on the west edge")
+    if height - ram128_h < south_strip:
+        problems.append("the background SRAMs reach into the south strip")
+    if bin_gap < floorplan["bin_gap_min"] - 1e-6:
+        problems.append(f"the gap between the bin and pyramid SRAMs on the west edge is {bin_gap:.2f} um")
     if problems:
         sys.exit("floorplan: " + "; ".join(problems))
 
@@ -203,28 +196,40 @@ def plan(netlist, lefs):
         "scan_flops": scan_flops,
         "scan_allowance_um2": round(scan_allowance, 2),
         "macro_area_um2": round(macro_area, 2),
-        "target_utilization": TARGET_UTILIZATION,
+        "target_utilization": target_utilization,
         "core_width_um": width,
         "core_height_um": height,
-        "core_margin_um": CORE_MARGIN,
+        "core_margin_um": outline["margin"],
         "utilization": round(utilization, 4),
-        "io_strip_um": IO_STRIP,
-        "channel_um": CHANNEL,
+        "south_strip_um": south_strip,
+        "bin_gap_um": round(bin_gap, 3),
+        "middle_gap_um": round(middle, 3),
         "macros": places,
         "channels": channels,
     }
 
 
-def write_outputs(result, out):
+def write_outputs(result, settings, out):
     out.mkdir(parents=True, exist_ok=True)
-    m = CORE_MARGIN
+    m = result["core_margin_um"]
+    spares = settings["spares"]
+    grid = settings["grid"]
     w = result["core_width_um"]
     h = result["core_height_um"]
     (out / "floorplan.json").write_text(json.dumps(result, indent=2) + "\n")
     (out / "floorplan.mk").write_text(
         "# written by flow/floorplan.py\n"
         f"export DIE_AREA = 0 0 {w + 2 * m:.3f} {h + 2 * m:.3f}\n"
-        f"export CORE_AREA = {m:.3f} {m:.3f} {w + m:.3f} {h + m:.3f}\n")
+        f"export CORE_AREA = {m:.3f} {m:.3f} {w + m:.3f} {h + m:.3f}\n"
+        f"export OUTPUT_STAGE_DENSITY = {settings['floorplan']['output_stage_density']}\n"
+        f"export PLACE_DENSITY = {settings['place']['density']:.2f}\n"
+        f"export CTS_MAX_SLEW = {settings['clock']['tree_slew']}\n"
+        f"export ECO_HOLD_SETUP_GUARD = {settings['eco']['hold_setup_guard']}\n"
+        f"export SPARE_PITCH = {spares['pitch']}\n"
+        f"export SPARE_COVER = {spares['cover']}\n"
+        f"export MESH_PITCH = {grid['mesh_pitch']}\n"
+        f"export MESH_SPACING = {grid['mesh_spacing']}\n"
+        f"export MESH_OFFSET = {grid['mesh_offset']}\n")
     lines = ["# written by flow/floorplan.py: role master pattern x y orient (die coordinates, um)"]
     for role, master, pattern in MACROS:
         p = result["macros"][role]
@@ -241,11 +246,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--settings", required=True, help="the outline's settings (TOML)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    result = plan(args.netlist, args.lef)
-    write_outputs(result, Path(args.out))
+    settings = tomllib.loads(Path(args.settings).read_text())
+    result = plan(args.netlist, args.lef, settings)
+    write_outputs(result, settings, Path(args.out))
     print(f"cells {result['cells']}, cell area {result['cell_area_um2']} um2, "
           f"scan allowance {result['scan_allowance_um2']} um2 ({result['scan_flops']} flops), "
           f"macros {result['macro_area_um2']} um2")

@@ -22,10 +22,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # With M7 straps every 10.8 um, sign-off's drop fed at bumps reached 2.9%.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.078
 
-# The mesh is reserved for power: a strap of each net every 10.8 um on both
-# layers, the two nets interleaved.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.6
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.6
+# The mesh is reserved for power: a strap of each net per pitch on both
+# layers, the two nets interleaved. The pitch follows the outline's feed
+# points.
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid core -layer $layer -width 1.6 -spacing $::env(MESH_SPACING) -pitch $::env(MESH_PITCH) \
+    -offset $::env(MESH_OFFSET)
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

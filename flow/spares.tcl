@@ -89,15 +89,82 @@ proc spare_type {master} {
   string tolower [lindex [split [$master getName] _] 0]
 }
 
-set islands 0
-set spares 0
-foreach key [lsort -dictionary [dict keys $nearest]] {
-  lassign $key i j
-  lassign [dict get $nearest $key] distance x y
+proc island_place {core x y pitch row_height site_width} {
   set x [expr {min($x, [$core xMax] - 4 * $pitch / 10)}]
   set y [expr {min($y, [$core yMax] - 2 * $row_height)}]
   set y [expr {[$core yMin] + $row_height * round(double($y - [$core yMin]) / $row_height)}]
   set x [expr {[$core xMin] + $site_width * round(double($x - [$core xMin]) / $site_width)}]
+  return [list $x $y]
+}
+
+set places {}
+foreach key [lsort -dictionary [dict keys $nearest]] {
+  lassign [dict get $nearest $key] distance x y
+  dict set places $key [island_place $core $x $y $pitch $row_height $site_width]
+}
+
+# Along the SRAMs and in the channels between them the lattice leaves logic
+# farther from an island than its pitch. Where the outline asks for it, an
+# island goes to the logic farthest from any island, at the middle of the
+# logic it would serve there, until no logic lies farther than the cover.
+set cover [expr {round($::env(SPARE_COVER) * $dbu)}]
+if {$cover > 0} {
+  set gaps {}
+  foreach location $logic {
+    lassign $location cx cy
+    set gap Inf
+    dict for {key place} $places {
+      lassign $place x y
+      set gap [expr {min($gap, abs($cx - $x) + abs($cy - $y))}]
+    }
+    lappend gaps $gap
+  }
+  set added 0
+  while {1} {
+    set worst -1
+    set far 0
+    set index 0
+    foreach gap $gaps {
+      if {$gap > $far} {
+        set far $gap
+        set worst $index
+      }
+      incr index
+    }
+    if {$far <= $cover} {
+      break
+    }
+    lassign [lindex $logic $worst] fx fy
+    set xs {}
+    set ys {}
+    foreach location $logic gap $gaps {
+      lassign $location cx cy
+      if {$gap > $cover && abs($cx - $fx) + abs($cy - $fy) <= $cover} {
+        lappend xs $cx
+        lappend ys $cy
+      }
+    }
+    set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    lassign [island_place $core $x $y $pitch $row_height $site_width] x y
+    dict set places "[expr {80 + $added / 100}] [expr {$added % 100}]" [list $x $y]
+    set updated {}
+    foreach location $logic gap $gaps {
+      lassign $location cx cy
+      lappend updated [expr {min($gap, abs($cx - $x) + abs($cy - $y))}]
+    }
+    set gaps $updated
+    incr added
+  }
+  utl::info FLW 953 [format "Spare cells: %d islands added where the lattice leaves logic over %.2f um away." \
+    $added [expr {double($cover) / $dbu}]]
+}
+
+set islands 0
+set spares 0
+foreach key [lsort -dictionary [dict keys $places]] {
+  lassign $key i j
+  lassign [dict get $places $key] x y
   set prefix [format "spare_%02d_%02d" $i $j]
 
   set ties {}

@@ -1,5 +1,6 @@
 # Tauranga-DRE sign-off configuration, 1.0 GHz grade (follows the implementation; the limits are locked)
-include = ["signoff/tauranga_dre.limits.toml", "signoff/tauranga_dre.common.toml"]
+include = ["signoff/tauranga_dre.limits.toml", "signoff/tauranga_dre.common.toml",
+           "signoff/tauranga_dre.feed.toml"]
 design = "design.json"
 
 # -D layout=FOLDER judges another layout of the same netlist

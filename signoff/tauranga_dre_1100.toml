@@ -1,5 +1,6 @@
 # Tauranga-DRE sign-off configuration, 1.1 GHz grade: the same layout as the 1.0 GHz grade, timed at 909 ps
-include = ["signoff/tauranga_dre_1100.limits.toml", "signoff/tauranga_dre.common.toml"]
+include = ["signoff/tauranga_dre_1100.limits.toml", "signoff/tauranga_dre.common.toml",
+           "signoff/tauranga_dre.feed.toml"]
 design = "design.json"
 
 # -D layout=FOLDER judges another layout of the same netlist
