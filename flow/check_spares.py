@@ -362,7 +362,9 @@ def main():
         worst, where = nearest_distances(logic, places) if places else (float("inf"), None)
         counts = " ".join(f"{by_region.get(r, {}).get(kind, 0):13d}" for r in regions)
         print(f"{kind:10s} {len(places):6d} {worst:7.1f}um  {counts}")
-        if reach is not None:
+        # The reach is the islands' as placed; spares that a metal fix took
+        # leave holes in it, which the report shows.
+        if reach is not None and not args.taken:
             failures.check(worst <= reach, f"logic lies {worst:.1f} um from the nearest {kind}, over the "
                            f"{reach:.1f} um reach")
         if where:
