@@ -5,7 +5,9 @@ The plan was reviewed against the requirements by reviewers who had no part
 in it and worked concrete cases through it. A second reading of the plan added
 cases S1 to S3. The plan of release 2.0, which adds the 1.1 GHz speed grade,
 was reviewed by one reviewer given the requirements, the plan and the
-project's records, and that review added R12 to R16. Each row gives the
+project's records, and that review added R12 to R16. The plan of the
+compact derivative of release 2.1 was reviewed the same way, which added R17
+to R20. Each row gives the
 failing case, its severity, the fix that is now in place (in the
 specification unless the row names another document), and the bench run
 (``+case=...``) or flow run that covers it.
@@ -155,3 +157,55 @@ specification unless the row names another document), and the bench run
      - The margin is derived again (75 ps, specification, section Setup
        margin), and the levers were judged against the gap plus the margin.
      - placed and routed timing reports against the margin (runs 17 to 20)
+   * - R17
+     - The chip's bumps keep a 43.2 um pitch per rail, so at most 28 pads land
+       on the derivative's die against 36. With the arrays of release 2.0,
+       10 ``VSS`` pads carry 11.3 mA each at 1.1 GHz against 6.26 mA, and
+       the measured 2.16% scales to about 3.2%, over the 3% limit.
+     - high
+     - ``VSS`` takes the array of 18 pads, with a column in the bins channel,
+       and ``VDD`` the array of 10 (``flow/outlines/compact.toml``,
+       ``signoff/tauranga_dre_compact.feed.toml``). With one ``VDD`` strap
+       under each pad the first compact layout still dropped 3.44% on
+       ``VDD`` (run 23), so the M8 and M9 pitch is halved to 5.4 um, which
+       puts three straps of its rail under every pad. M5 to M7 keep theirs.
+       The integration notes give the feed points.
+     - sign-off's ``ir`` check of both derivative configurations (1.89% on
+       ``VDD`` and 1.04% on ``VSS`` at 1.1 GHz, run 24)
+   * - R18
+     - Channels narrowed to their track need alone left no rows beside the
+       SRAMs (the box channel 4.31 um wide), while the box filter's logic is
+       planned in front of its SRAM and the check asked 5 um in front of
+       every pin edge.
+     - medium
+     - Each narrowed channel is its track need plus the two 2.16 um row
+       halos (pyramid 13.01, fold 12.66, box 8.63 um), which leaves 28.50 um
+       between the SRAM groups. The check asks 8.6 um in front of every pin
+       edge, by the same rule.
+     - the floorplan check of the compact placement in CI, which also counts
+       the logic cells in front of every pin edge (371 in front of the box
+       filter's SRAM in run 24)
+   * - R19
+     - With only the outline changed, the floorplan script stops on its own
+       rules, and sizing the channels from pin counts for every outline would
+       move the 2.0 SRAMs and break the base layers of a metal fix on
+       release 2.0.
+     - medium
+     - One settings file per outline holds every figure that follows from
+       it, ``OUTLINE`` picks the file, and the 2.0 file keeps release 2.0's
+       values.
+     - the CI comparison of the 2.0 placed design's macros, pins and grid
+       with its record, and the release run's routed DEF of the 2.0 layout
+       equal to release 2.0's
+   * - R20
+     - The 2.0 lattice of 14.04 um reaches about its pitch before the spread
+       of an island, over the 14 um that the 75 ps margin covers, and on the
+       compact floorplan it left logic about 21 um from a spare in the slot
+       channels.
+     - low
+     - The islands keep their cell types on a 12 um lattice, and islands
+       are added where logic lies more than 12 um from every island. The
+       spare check holds every logic cell within 14 um of a spare of each
+       type.
+     - the spare check of the compact placement and final layout in CI and
+       ``make signoff`` (12.1 to 13.0 um in run 24)

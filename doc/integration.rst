@@ -7,9 +7,11 @@ Tauranga-DRE is delivered as one hard macro, ``tauranga_dre``, of
 asynchronous reset, three AXI4-Stream ports on the south edge that abut the
 stream switch, eight scan chains on the west edge, and its supply pins on M9.
 Release 2.0 is one layout (commit e77dd77), closed at 909 ps and signed off
-at both grades in run 20, and its views are in ``build/views/``. What the
-block does at its ports is in the interface description, and its floorplan,
-power grid and clock tree are derived in the specification.
+at both grades in run 20, and its views are in ``build/views/``. Release 2.1
+adds a compact derivative, a second layout of the same netlist on a die of
+237.60 x 120.96 um (see `Compact derivative`_). What the block does at its
+ports is in the interface description, and its floorplan, power grid and
+clock tree are derived in the specification.
 
 Where run 20 gives no figure, a table below keeps the figure of release 1.2
 (run 15, the layout of release 1.1 with its metal fix) and says so. The port
@@ -475,11 +477,13 @@ netlist into ``build/scan/chains.txt`` before it shifts through every chain.
 ``scan_en`` is at y 6.732 um, below the chains. In ``shift`` it is 1, ``clk``
 runs at 100 MHz at both grades, every clock gate is transparent and ``rst_n``
 is held at 1. In ``func`` it is 0. The block is timed with ``scan_en``
-constant within each mode, so the delay of its scan-enable tree (four levels
-of ``BUFx4`` in release 1.1) is not given. The chip must switch ``scan_en``
-with ``clk`` stopped, or allow for that tree in its own test timing. Hold at
-FF in ``shift`` is +12.5 ps (run 20). In release 1.1 the shift mode had
-4,124.2 ps of setup slack at SS (run 13).
+constant within each mode, so the delay of its scan-enable tree is not given.
+In release 2.0 the tree is the port's own ``BUFx6f`` and four levels of
+``BUFx4`` (1, 4, 64 and 1,024 buffers) to 13,518 loads, the scan enables of
+the scan flops and the test enables of the clock gates (run 20). The chip
+must switch ``scan_en`` with ``clk`` stopped, or allow for that tree in its
+own test timing. In ``shift`` the block has +4,223.3 ps of setup at SS and
++12.5 ps of hold at FF at both grades (run 20).
 
 Power
 -----
@@ -508,11 +512,12 @@ The block's supply pins are its M9 straps, which run from y 2.151 to
 
 The chip's grid feeds these straps from above. The drop analysis took ideal
 supplies at bump feed points only, on a 43.2 um grid per rail. For ``VDD``
-the 16 um pads are centred at x = 12.16 + 43.2 i (i = 0 to 5) and
-y = 11.0 + 43.2 j (j = 0 to 2), and each touches its strap at three points
-5.4 um apart, 54 points in all. For ``VSS`` the pads are centred at
-x = 33.76 + 43.2 i and y = 32.6 + 43.2 j, and each touches two straps at three
-points, 108 points in all. The chip must feed the block at least as densely.
+the 16 um pads are centred at x = 12.96 + 43.2 i (i = 0 to 5) and
+y = 11.0 + 43.2 j (j = 0 to 2), and each touches the strap under it
+(x = 12.16 + 43.2 i) at three points 5.4 um apart, 54 points in all. For
+``VSS`` the pads are centred at x = 34.56 + 43.2 i and y = 32.6 + 43.2 j, and
+each touches the two straps under it at three points, 108 points in all. The
+chip must feed the block at least as densely.
 
 The block's share of the chip's drop budget is 3% of the supply on each rail,
 from these feed points to any cell or SRAM pin. Run 20 measured 2.03% at
@@ -571,8 +576,9 @@ changes only V1 and the layers above it. It goes this way.
    mux of ``AO22x1`` and ``INVx2``, an AND-OR, a buffer or a register.
 #. Take the spares from the islands nearest the logic that changes. The
    spare report (``make check-spares``) lists the islands by region, and the
-   DEF gives each cell's place. In release 1.1 every logic cell had each
-   spare type within 25.1 um, counted along the axes (run 13).
+   DEF gives each cell's place. In release 2.0 every logic cell has each
+   spare type within 26.5 um, counted along the axes, the farthest in the
+   slot 1 channel at (224.4, 92.3) um (run 20).
 #. In the released routed database, take the chosen spares' inputs off the
    tie net, connect their inputs and outputs to the design's nets, and
    route again only the nets whose pins changed. A spare flop takes a leaf
@@ -598,13 +604,266 @@ the unlisted addresses include ``SEG_START[31]``, ``SEG_SLOPE[31]`` and
 can see that the last one was lost. Software that read bit 22 as 0 must take
 it as a status flag from release 1.2 on.
 
+Compact derivative
+------------------
+
+The compact derivative is a second layout of the release 2.0 netlist on a
+die of 237.60 x 120.96 um, 15.8% smaller than release 2.0's (specification,
+section Compact outline). Its ports, function, port budgets, uncertainty,
+derates and mode constraints are those of release 2.0, it runs at either
+grade with the same periods, and its equalization latency is exactly 16
+cycles at both. Only the footprint, the pin positions, the M8 and M9 mesh
+and the feed points change, with the figures that follow from the layout (timing
+models, clock insertion, port arcs, power and drop), which its own views and
+sign-off runs give. Both layouts are the cell ``tauranga_dre``, so a chip
+takes one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-off
+     - Release 2.0
+     - Compact derivative
+   * - Die (um)
+     - 259.20 x 131.76
+     - 237.60 x 120.96
+   * - Sign-off, 1.0 GHz and 1.1 GHz
+     - ``signoff/tauranga_dre.toml``, ``signoff/tauranga_dre_1100.toml``
+     - ``signoff/tauranga_dre_compact.toml``,
+       ``signoff/tauranga_dre_compact_1100.toml``
+   * - Views, built by
+     - ``build/views/``, ``make views``
+     - ``build/compact/views/``, ``make OUTLINE=compact views``
+
+The views have the file names of `Views`_ and are read back by
+``make OUTLINE=compact check-views`` in the same way. Each resolved SDC
+counts from the ``clk`` pin with the derivative's own reference register
+and arrivals, which its header gives, so a chip must take the SDCs from the
+derivative's views and not from release 2.0's. The two functional SDCs of the
+derivative share this reference (run 24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Reference register
+     - Early, late arrival (ps)
+   * - SS
+     - ``u_boxfilter.window2[3][0][0]``
+     - 222.10, 264.16
+   * - FF
+     - ``u_boxfilter.pass1_result[1][12]``
+     - 134.45, 158.26
+
+With it the ``s_ana`` and ``s_equ`` inputs get ``-max`` 714.16 ps and
+``-min`` 134.45 ps, and the ``m_out`` outputs ``-max`` 277.90 ps and
+``-min`` -158.26 ps, at either grade.
+
+The streams keep the order of `Pins and the stream switch`_ on the shorter
+south edge, at smaller pitches. The stream switch's routing fans to them
+without a crossing, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - x from, to (um)
+     - Pitch (um)
+   * - analysis
+     - 39
+     - 4.140 to 116.796
+     - 2.964
+   * - ``clk``, ``rst_n``
+     - 2
+     - 118.284, 119.292
+     -
+   * - equalization
+     - 38
+     - 120.780 to 182.076
+     - 1.657
+   * - output
+     - 31
+     - 183.756 to 233.436
+     - 1.657
+
+Each pin lies on the nearest M5 track, so neighbours are 2.928 or 2.976 um
+apart in the analysis group and 1.632 or 1.680 um apart in the others. The
+scan pins are on M4 on the west edge, 1.8 um apart, below and above the even
+bin SRAM. Chain 3 is split between the two spans.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - ``scan_in`` at y (um)
+     - ``scan_out`` at y (um)
+   * - 0
+     - 7.932
+     - 9.708
+   * - 1
+     - 11.532
+     - 13.308
+   * - 2
+     - 15.132
+     - 16.908
+   * - 3
+     - 18.732
+     - 58.428
+   * - 4
+     - 60.252
+     - 62.028
+   * - 5
+     - 63.852
+     - 65.628
+   * - 6
+     - 67.452
+     - 69.228
+   * - 7
+     - 71.052
+     - 72.828
+
+``scan_en`` is at y 6.108 um. Its tree in the compact layout starts with an
+``INVx4`` and an ``INVx5`` that repair put behind the port, then the port's
+own ``BUFx6f`` and four levels of ``BUFx4`` (1, 4, 64 and 1,024 buffers) to
+the same 13,518 loads as in release 2.0 (run 24). As for release 2.0, the
+chip must switch ``scan_en`` with ``clk`` stopped, or allow for this tree in
+its own test timing. In ``shift`` the derivative has +4,219.0 ps of setup at
+SS and +11.5 ps of hold at FF (run 24).
+
+The block's supply pins are its M9 straps, which run from y 2.151 to
+118.809 um. The derivative's M8 and M9 mesh has half the pitch of release
+2.0's, so the two nets alternate every 2.7 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 straps
+     - First centre, x (um)
+     - Pitch (um)
+     - Width (um)
+   * - ``VDD``
+     - 42
+     - 9.46
+     - 5.4
+     - 1.6
+   * - ``VSS``
+     - 43
+     - 6.76
+     - 5.4
+     - 1.6
+
+The drop of the derivative is analysed with the feed points of
+``signoff/tauranga_dre_compact.feed.toml``, and the chip's bumps must line up
+with them. The bump arrays keep the 43.2 um pitch, but on this die the rails
+take the opposite arrays to release 2.0, so that ``VSS`` gets the larger set
+and a column beside the bin SRAMs. Each pad lies over three straps of its
+net and feeds each of them at its centre's y and 5.4 um above and below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - 16 um pads centred at (um)
+     - Straps under a pad, x (um)
+     - Feed points
+   * - ``VSS``
+     - x = 12.96 + 43.2 i (i = 0 to 5), y = 11.0 + 43.2 j (j = 0 to 2)
+     - 6.76, 12.16 and 17.56, + 43.2 i
+     - 162 (18 pads)
+   * - ``VDD``
+     - x = 34.56 + 43.2 i (i = 0 to 4), y = 32.6 + 43.2 j (j = 0, 1)
+     - 31.06, 36.46 and 41.86, + 43.2 i
+     - 90 (10 pads)
+
+The chip must feed the derivative at least as densely. Its drop, like
+release 2.0's, is the block's share of 3% on each rail from these points.
+
+Sign-off ran on the compact layout of commit 313057c at both grades (run 24),
+with the same SRAM estimates as release 2.0. Hold does not depend on the
+period, and the clock figures are those of the one tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Setup at SS
+     - Hold at FF
+     - Power on the workload at TT
+     - Static drop, ``VDD`` and ``VSS``
+   * - 1.0 GHz
+     - +169.0 ps
+     - +11.5 ps
+     - 74.78 mW
+     - 1.77% and 0.98%
+   * - 1.1 GHz
+     - +78.0 ps
+     - +11.5 ps
+     - 79.08 mW
+     - 1.89% and 1.04%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock figure (sign-off, run 24)
+     - SS
+     - TT
+     - FF
+   * - Registers' mean insertion from ``clk``
+     - 242.6 ps
+     - 180.9 ps
+     - 146.5 ps
+   * - Port registers around the mean
+     - 8.1 ps
+     - 7.6 ps
+     - 7.2 ps
+
+The registers' mean arrives about 10 ps earlier than in release 2.0 at SS
+(252.4 ps), so a chip that balanced its tree for release 2.0 must balance it
+again. The derivative's views were read back in run 24 (``make
+OUTLINE=compact check-views``) at both grades and in ``shift``: every port's
+model slack lies 0.0 to 2.1 ps below the netlist's, setup and hold at SS and
+FF, and the models give the registers 158.2 to 264.2 ps of insertion at SS
+and 97.5 to 158.7 ps at FF. Its port table is
+``build/compact/views/tauranga_dre_ports.txt``. At 909 ps on the extracted
+layout, with the block's own constraints, the port groups keep the setup
+slack at SS that the table below gives (run 24). At 1.0 GHz each has 91 ps
+more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack at SS, 909 ps
+   * - ``s_ana`` inputs
+     - +202.1 ps
+   * - ``s_equ`` inputs
+     - +73.6 ps
+   * - ``m_out_tready``
+     - +79.6 ps
+   * - ``m_out`` outputs
+     - +146.8 ps
+   * - ``s_ana_tready``, ``s_equ_tready``
+     - +141.7 ps
+
+The derivative's spare islands keep the cell types and names of `Spare
+cells and metal fixes`_. Its 152 islands hold 1,368 spares and 304 tie
+cells, and every logic cell has each spare type within 12.1 to 13.0 um,
+counted along the axes (run 24). Islands added beyond the lattice, where
+logic lay more than 12 um from every island, are numbered from 80
+(``spare_80_00_nand2x1_1``, for example).
+
 Known weaknesses
 ----------------
 
-No chip-level timing or drop analysis has been run with these views.
+No chip-level timing or drop analysis has been run with the views of either
+layout.
 
-* Hold at FF has 12.5 ps of margin in sign-off at both grades (run 20). The
-  specification (section Hold margin) gives why we aim above 10 ps.
+* Hold at FF has 12.5 ps of margin in sign-off at both grades in release
+  2.0 (run 20), and 11.5 ps in the derivative (run 24), 1.5 ps above the
+  10 ps that we aim at. The specification (section Hold margin) gives why we
+  aim above 10 ps.
 * SRAM timing, power and drop are estimates from typical-only views.
 * Each resolved SDC is exact for one corner per bound, as its header says.
   The ``-max`` delays carry the arrival at SS and the ``-min`` delays the
@@ -614,31 +873,67 @@ No chip-level timing or drop analysis has been run with these views.
 * The timing models' arcs leave out the derates. The top must apply 5% on
   the block's cell, or the clock-to-output times read about 5% short, and
   the SRAMs' further 5% is in no view.
-* The timing models of release 1.2 read up to 2.4 ps less setup and 1.7 ps
-  less hold than the netlist at the long ``s_ana`` input nets, which is the
-  cost of keeping them from reading more. With input drivers slower than the
-  switch's ``BUFx2`` (a ``HB1xp67`` with 150 ps slews was tried) the SS model
-  read up to 0.5 ps more, from the interpolation of its tables.
+* The timing models of release 2.0 read up to 2.1 ps less hold than the
+  netlist at ``m_out_tready`` in ``func`` and up to 2.0 ps less setup at the
+  long ``s_ana`` input nets (run 20), which is the cost of keeping them from
+  reading more in either mode. With input drivers slower than the switch's
+  ``BUFx2`` (a ``HB1xp67`` with 150 ps slews was tried in release 1.2) the
+  SS model read up to 0.5 ps more, from the interpolation of its tables.
 * The ``rst_n`` arc of the models is optimistic by about the clock latency,
   since the bound on ``rst_n`` leaves the latency out and the arc counts it
   (881.3 ps of slack in the model, 632.3 ps in the netlist at SS in release
   1.2). The netlist figure is the one to read.
 * The abstract obstructs M8 and M9 over the whole block, so the chip cannot
   run its own grid or any wire across it on those layers.
-* At 909 ps the ``m_out_tready`` group meets the flow's 75 ps setup margin
-  by 4.1 ps only. In 4 of 7 trial layouts hold padding on its trunk held it
-  20 to 35 ps below the margin, so a metal fix on that path may find less
-  room after a small change of the flow (specification, section Setup
-  margin).
-* The 120 clock gates are RVT cells inside an LVT clock tree, and in release
-  1.1 repair left most scan flops RVT (12,930 of 13,395), though synthesis
-  maps them to LVT. Their delays track the tree's buffers less closely across
-  corners.
-* In release 1.1 logic in the channels beside the SRAMs lay up to 25.1 um
-  from the nearest spare of a type, where the island pitch plans for about
-  15 um (run 13).
-* The delay of the scan-enable tree is not timed.
+* At 909 ps the ``m_out_tready`` group meets the 75 ps setup margin by
+  4.1 ps in release 2.0 (+79.1 ps) and by 4.6 ps in the derivative (+79.6 ps,
+  run 24). In release 2.0 its port hold needs about 25 to 30 ps of data
+  delay at FF, and in 4 of 7 trial layouts the repair put it on the shared
+  trunk (a ``BUFx2`` right behind the pin, about 38 ps at SS), which held
+  the group 20 to 35 ps below the margin (runs 18 and 19). Without its setup guard the
+  derivative's ECO did the same and left the group at +47.6 ps (run 24). A
+  metal fix on that path may find less room after a small change of the flow
+  (specification, section Setup margin).
+* In the derivative one endpoint of the ``s_equ`` inputs (``s_equ_tvalid``
+  into the receiver's output-id register) keeps +73.6 ps of setup at 909 ps,
+  1.4 ps under the 75 ps margin (run 24).
+* Release 2.0 keeps 316 functional hold buffers (run 19). 161 sit on SRAM
+  inputs one gate before the pin, since nine of the ten SRAMs are clocked 10
+  to 40 ps later than their 75 ps aim at SS, where few early taps lie near
+  them. 100 sit on configuration copies from the pending set into a frame
+  slot behind different clock gates, and a few tens on ordinary pairs. The
+  path report counts the first group as functional, since it classes only
+  buffers that drive an SRAM pin directly.
+* The derivative keeps 989 functional hold buffers (run 24). 959 of them sit
+  on 955 chains whose registers lie behind different clock gates. 943 of
+  those chains are configuration copies from the pending set into a frame
+  slot, which would hold by 9.6 ps at the median without their buffers,
+  short of the 12 ps that repair aims at. 14 buffers sit on SRAM inputs and
+  13 on paths from input ports.
+* Repair swapped cells to SLVT to hold the 75 ps margin at 909 ps: 7.6% of
+  the cells in release 2.0, against 2.9% in release 1.2, and leakage rose
+  from 1.322 to 1.349 mW (run 20). The derivative has 6.9% SLVT and
+  1.348 mW (run 24).
+* The 120 clock gates are RVT cells inside an LVT clock tree, and repair
+  leaves most scan flops RVT, though synthesis maps them to LVT. Of the
+  13,398 scan flops, 12,728 are RVT, 442 LVT and 228 SLVT in release 2.0 (run
+  20), and 12,790, 392 and 216 in the derivative (run 24). Their delays track
+  the tree's buffers less closely across corners.
+* In release 2.0 logic in the channels beside the SRAMs lies up to 26.5 um
+  from the nearest spare of a type (run 20), while the setup margin covers
+  a spare within 14 um (specification, section Setup margin). The
+  derivative's islands hold 12.1 to 13.0 um (run 24).
+* The delay of the scan-enable tree is not timed in either layout.
 * Four mutants of the default draw survive (3, 10, 91 and 101), and two of
-  the draw with seed 2 (24 and 91), as the run record "Run 10: start timing
-  and the fold's second lane" describes. No port-level test is known that
-  catches seed-2 mutant 24.
+  the draw with seed 2 (24 and 91). Each changes nothing that an input
+  reaches, or only what the specification leaves free, as the run records
+  "Run 7: mutant survivors and their tests" and "Run 10: start timing and
+  the fold's second lane" describe. No port-level test is known that
+  catches seed-2 mutant 24. The fold guards an empty window twice, with a
+  divisor of 1 and with the gain saturated for every range below 256.
+  Either guard alone gives the same gain there, so no output shows a change
+  to only one of them. The ``config`` case reaches the empty window and
+  fails with both guards removed.
+* RTL freeze is at commit 2ef4fc2, and the specification (section RTL
+  freeze) says what an RTL change needs. Release 2.0 changes the RTL only by
+  the trailer flag of release 1.2, and the derivative does not change it.

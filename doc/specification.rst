@@ -14,7 +14,9 @@ to 12 bits. Both passes take two pixels per clock cycle.
 
 The block is hardened in ASAP7 as one flat macro, ``tauranga_dre``, at
 1.0 GHz and at 1.1 GHz at the slow corner (SS, 0.63 V, 100 C), two speed
-grades from one layout (see `Speed grades`_). The reference model in
+grades from one layout (see `Speed grades`_). From release 2.1 the block
+also comes as a compact derivative, a second layout of the same netlist on a
+smaller die, for both grades (see `Compact outline`_). The reference model in
 ``model/`` is bit-exact with this document, and the RTL is bit-exact with the
 model. The interface description gives what is seen at the ports and registers,
 including every case where two requests meet on one resource.
@@ -233,7 +235,8 @@ therefore runs the workload again at 909 ps for its power and drop
      - the workload again at 909 ps
 
 Both configurations take their shared settings from
-``signoff/tauranga_dre.common.toml``, and ``make signoff`` runs both on the one
+``signoff/tauranga_dre.common.toml`` and their feed points from
+``signoff/tauranga_dre.feed.toml``, and ``make signoff`` runs both on the one
 layout. The layout of release 2.0 is commit e77dd77, and run 20 signed it off
 at both grades.
 
@@ -984,7 +987,8 @@ obstructions on M1 to M4. Placement aims at a density of 60%.
 The floorplan check in CI holds the placed design to these rules: every SRAM
 in R0 or MY, none within 25 um of the south edge, at least 5 um free in front
 of every pin edge, no cell inside a halo, utilization from 50% to 62%, and no
-signal above M7.
+signal above M7. These limits are those of release 2.0's outline, and the
+compact derivative has its own (see `Floorplan check limits`_).
 
 Logic against the pins
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1984,7 +1988,538 @@ region, holds every island to the mix, its tie cells, tied inputs and open
 outputs, and fails otherwise. It runs in CI, together with
 ``make check-spares-bad``, which shows that a placed design with one spare
 missing fails. ``make signoff`` runs it on the final layout as well, against
-the places that the spares had after placement.
+the places that the spares had after placement. It also holds every logic
+cell within the outline's reach of a spare of each type (see `Spare
+islands`_).
+
+Compact outline
+---------------
+
+From release 2.1 the block also comes as a compact derivative for chips that
+can give it less area. It is a second layout of the frozen netlist, with the
+same RTL, SRAMs, pin order, grid layers, speed grades and latency, in a
+smaller 2:1 outline derived at 65% starting utilization. The layout of
+release 2.0 stays as it is and must rebuild unchanged, since a metal fix on
+it depends on its base layers (design review, R19).
+
+.. figure:: images/layout_compact.png
+   :width: 100%
+
+   Routed layout of the compact derivative (run 24, commit 313057c): SRAMs in
+   dark grey, configuration and frame slots in orange, the equalization
+   datapath in purple with its output stage in cyan over the ``m_out`` pins,
+   pyramid in dark green, box filter in light green, histogram in red and
+   pink, analysis input in blue, other cells in light grey, and each spare
+   island as a black square. ``make OUTLINE=compact picture`` draws it.
+
+Every figure that follows from the outline is set in one settings file per
+outline, ``flow/outlines/full.toml`` for release 2.0 and
+``flow/outlines/compact.toml`` for the derivative, and the flow scripts read
+it. The make variable ``OUTLINE`` picks the file. ``make OUTLINE=compact``
+builds the derivative in ``build/compact/``, and ``OUTLINE=full``, the
+default, builds release 2.0 in ``build/``. The 2.0 file holds the values that
+the sections above derive. Besides the floorplan check's limits and the
+bump arrays, the derivative's file differs in these settings, each derived
+in a section below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 2.0
+     - Derivative
+   * - Pyramid, fold and box channels (um)
+     - 18.36 each
+     - 13.01, 12.66, 8.63
+   * - South strip, gap above the bin files (um)
+     - 25.92, 25.92
+     - 19.44, 21.60
+   * - Output-stage fence density
+     - 0.45
+     - 0.6
+   * - Placement target density
+     - 0.60
+     - 0.55
+   * - M8 and M9 mesh pitch, spacing (um)
+     - 10.8, 3.8
+     - 5.4, 1.1
+   * - Clock tree slew aim at SS
+     - 70 ps
+     - 75 ps
+   * - Setup kept by the ECO's hold repair
+     - none
+     - 75 ps
+   * - Spare lattice pitch, cover, reach (um)
+     - 14.04, none, 27
+     - 12, 12, 14
+
+Die and core
+^^^^^^^^^^^^
+
+The outline follows the derivation of `Outline`_, with the figures frozen at
+RTL freeze: 7,311.6 um2 of standard cells, 976.6 um2 for the scan swap and
+9,349.8 um2 of SRAMs, 17,638.0 um2 in all. At 65% that asks for 27,135 um2
+of core. With the width twice the height and the height a multiple of
+2.16 um, the nearest is 54 steps of 2.16 um (432 rows), a core of
+233.28 x 116.64 um at 64.8%. With the 2.16 um margin the die is
+237.60 x 120.96 um, 28,740.1 um2, 15.8% less than the 34,152 um2 of release
+2.0. The core runs from 2.16 to 235.44 across and from 2.16 to 118.80 up.
+Both derivative configurations lock the die area at 28,739 to 28,741 um2.
+
+SRAMs and channels
+^^^^^^^^^^^^^^^^^^
+
+The SRAMs keep the arrangement and orientations of `SRAM placement`_, and
+every SRAM but the bin files is again flush with the north edge. Under the
+84 um SRAMs 32.64 um of core is left for logic (43.44 um in release 2.0).
+The floorplan script places them as follows (die coordinates, lower-left
+corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Orient
+     - Position
+   * - Bin counts, even and odd pixels
+     - MY, R0
+     - 2.16 and 28.88, 21.60
+   * - Pyramid level 1, levels 2 to 5
+     - MY, R0
+     - 2.16 and 31.89, 76.80
+   * - Recursive histograms
+     - R0
+     - 61.27, 34.80
+   * - Box-filter rows
+     - R0
+     - 86.62, 97.20
+   * - Background, slot 0, even and odd rows
+     - MY, R0
+     - 131.84 and 166.92, 34.80
+   * - Background, slot 1, even and odd rows
+     - MY, R0
+     - 183.64 and 218.72, 34.80
+
+Six channels of 18.36 um would leave 233.28 - 121.96 - 103.60 = 7.72 um
+between the box filter and the first background SRAM, and the floorplan
+script stops below 18.36 um there. Rows stop 2.16 um from each SRAM side, and
+a channel narrowed to its pins' track need (see `Channels`_) would hold no
+rows beside its tracks (design review, R18). A channel that holds logic is
+therefore its track need plus 4.32 um. The three channels whose need is far
+below 18.36 um are narrowed to that, and the bins and slot channels keep
+18.36 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Track need (um)
+     - Width (um)
+     - Rows between the halos (um)
+   * - bins
+     - 13.12
+     - 18.36
+     - 14.04
+   * - pyramid
+     - 8.69
+     - 13.01
+     - 8.69
+   * - fold
+     - 8.34
+     - 12.66
+     - 8.34
+   * - box
+     - 4.31
+     - 8.63
+     - 4.31
+   * - slot 0, slot 1
+     - 16.69
+     - 18.36
+     - 14.04
+
+Along the north edge the pyramid pair, the recursive-histogram SRAM and the
+box-filter SRAM then take 4 x 16.72 + 13.01 + 12.66 + 8.63 = 101.18 um from
+the west edge, and the background SRAMs 103.60 um from the east edge, which
+leaves 233.28 - 101.18 - 103.60 = 28.50 um between them for the box filter's
+logic and the output FIFO.
+
+West edge
+^^^^^^^^^
+
+The west edge holds the south strip, the bin files (33.6 um), the gap and
+the pyramid SRAMs (42.0 um). The strip and the gap share
+116.64 - 33.6 - 42.0 = 41.04 um, against 2 x 25.92 um in release 2.0, so each
+is derived from what it holds. We measured both on the layout of release 2.0
+(run 20). The 39 flops of the ``s_ana`` input register lie at x 14.3 to
+84.1 um and within 9.2 um of the core's south edge, and the receiver's
+four-entry buffer (148 flops) lies above them, at x 43.6 to 65.2 um, up to
+18.9 um from the edge. Over the bin files (x 2.2 to 39.4 um) the pyramid's
+cells fill the gap from y 65.1 um up to the pyramid SRAMs at 87.6 um, while
+its lowest 4.3 um holds 18 cells (3.3 um2). The gap therefore keeps the
+21.60 um (ten steps of 2.16 um) that the pyramid logic filled in release
+2.0, and the strip takes the rest, 19.44 um (nine steps). That keeps the
+band that the input register and the buffer took clear of SRAMs, with
+0.5 um to spare.
+
+Floorplan check limits
+^^^^^^^^^^^^^^^^^^^^^^
+
+The floorplan check reads its limits from the outline's settings. For the
+derivative they are:
+
+* Utilization from 60% to 72%, around the starting 64.8% as release 2.0's
+  50 to 62% lies around its 54.3% (its placed design stood at 55.6% in run
+  20). Below 60% the netlist has lost logic or the outline is wrong, and
+  above 72% the clock tree and hold repair are left too little room to
+  route. The placed design stands at 66.8% (run 24).
+* Every SRAM at least 19.0 um from the core's south edge, so that the strip
+  keeps the input register and the buffer behind it. The bin files sit
+  19.44 um up.
+* At least 8.6 um free in front of every pin edge. That is the narrowest
+  channel's track need plus two row halos (4.31 + 4.32 = 8.63 um), so a
+  pin edge never faces less room than the box channel gives.
+
+``make check-floorplan-bad`` also moves the SRAM with the least room in
+front of its pin edge 0.5 um closer to what it faces, and the check must
+reject it, in both outlines.
+
+Output-stage fence
+^^^^^^^^^^^^^^^^^^
+
+The output stage is fenced over the ``m_out`` pins as in `Logic against the
+pins`_, at a density of 0.6. The stage's 588.1 um2 (run 20) over the pin span
+of 183.74 to 233.45 um gives a fence 20.0 um high, which leaves 12.7 um below
+the background SRAMs. At 0.45, the density of release 2.0, the fence took
+26.5 um of the 32.64 um under them, and the first global route of the
+derivative overflowed at one gcell edge, at (199, 32.5) um between the
+fence's top and the SRAMs' south edge (run 23).
+
+Placement density
+^^^^^^^^^^^^^^^^^
+
+Global placement aims at a density of 0.55, against 0.60 in release 2.0.
+The logic fills 53.2% of the free rows on this core, and the slot channels
+are the most crowded: in run 24's placement 4,352 logic cells lie in front
+of the slot 0 SRAMs' pin edges and 4,274 in front of slot 1's, against 371
+in front of the box filter's SRAM. At 0.60 global
+routing overflowed one to three gcell edges at the mouths of the slot
+channels in three of seven layouts, with 1.2 to 1.6% of the die above what
+detailed routing can fill. At 0.55, just above the logic's share, 0.8% of the
+die is above it and global routing ends without overflow (run 24). The
+fence's own region is placed at 0.6, the density that it is sized for.
+
+Pin positions
+^^^^^^^^^^^^^
+
+The pin plan keeps the order and the rules of `Pin plan`_, and the pitches
+follow from the core width. Each half of the south edge runs from 2 um
+inside the core edge to 2 um short of the middle (118.80 um), 112.64 um. The
+west half has 39 pins and 38 gaps of 2.964 um, the east half 69 pins and 68
+gaps of 1.657 um. On the M5 tracks neighbouring pins lie 2.928 or 2.976 um
+apart in the west and 1.632 or 1.680 um apart in the east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - From, to (um)
+     - Pitch (um)
+   * - analysis
+     - 39
+     - x 4.140 to 116.796
+     - 2.964
+   * - clock, reset
+     - 2
+     - x 118.284, 119.292
+     -
+   * - equalization
+     - 38
+     - x 120.780 to 182.076
+     - 1.657
+   * - output
+     - 31
+     - x 183.756 to 233.436
+     - 1.657
+   * - scan (west edge)
+     - 17
+     - y 6.108 to 72.828
+     - 1.800
+
+The scan pins stay 2.16 um clear of the two SRAMs flush with the west edge.
+That leaves y 4.32 to 19.44 um below the bin files and 57.36 to 74.64 um
+between them and the pyramid SRAM, 32.40 um in all, which 17 pins share at
+32.40 / 18 = 1.80 um. ``scan_en`` and chains 0 to 2 and ``scan_in[3]`` sit
+below the bin files, the rest above them.
+
+Grid and feed points
+^^^^^^^^^^^^^^^^^^^^
+
+The grid keeps the layers and widths of `Power grid`_, and M5 to M7 keep
+their pitches, because the channels count on their tracks. M8 and M9 carry
+the mesh at 5.4 um per net instead of 10.8 um, with 1.1 um between the
+straps of the two nets instead of 3.8 um, so the nets alternate every
+2.7 um. Over the narrower core M9 carries 42 ``VDD`` and 43 ``VSS`` straps,
+centred from x 9.46 and 6.76 um. M8 and M9 carry only power, so the finer
+mesh costs no signal track.
+
+The feed points model the chip's bumps as in `Feed points`_: a 43.2 um array
+per rail, the two arrays half a pitch apart, and a 16 um pad that lands where
+its centre lies over the core and feeds every strap of its rail under it at
+three points 5.4 um apart. ``flow/feed_points.py`` writes the points from
+each outline's settings into ``signoff/tauranga_dre.feed.toml`` and
+``signoff/tauranga_dre_compact.feed.toml``, and CI compares both files with
+what the script writes.
+
+On the smaller die one array lands 18 pads and the other 10, 28 against 36
+in release 2.0 (design review, R17). ``VSS``, the rail that dropped most in
+release 2.0 (2.16% against 1.78% on ``VDD`` at 1.1 GHz, run 20), takes the
+array of 18 pads. Its first column lies at x 12.96 um in the bins channel,
+so the even bin file's centre is 10.4 um from a ``VSS`` feed point, where
+release 2.0 had about 22 um. ``VDD`` takes the other array. At release 2.0's
+78.87 mW at 1.1 GHz (run 20) each of its 10 pads carries 11.3 mA, against
+6.26 mA for each of release 2.0's 18.
+
+With the 10.8 um mesh each ``VDD`` pad lay over a single ``VDD`` strap, 30
+feed points in all, and the first compact layout dropped 3.44% on ``VDD`` at
+1.1 GHz, at the even bin file, over the 3% limit, and 1.30% on ``VSS`` (run
+23). At 5.4 um every pad lies over three straps of its rail, and the M8 and
+M9 straps of one net act as a sheet of 0.401 x 5.4 / 1.6 = 1.35 ohm per
+square, half the 2.7 ohm of `Drop budget`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pad centres (um)
+     - Pads
+     - Straps a pad feeds
+     - Feed points
+   * - ``VSS``
+     - x 12.96 + 43.2 i (i = 0 to 5), y 11.0 + 43.2 j (j = 0 to 2)
+     - 18
+     - 3
+     - 162
+   * - ``VDD``
+     - x 34.56 + 43.2 i (i = 0 to 4), y 32.6 + 43.2 j (j = 0, 1)
+     - 10
+     - 3
+     - 90
+
+On the final layout sign-off measured 1.89% on ``VDD``, at the even bin
+file, and 1.04% on ``VSS``, at the odd one, at 1.1 GHz, and 1.77% and 0.98%
+at 1.0 GHz (run 24).
+
+Clock tree of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree is built as in `Clock tree`_, but aims at 75 ps of slew at SS
+instead of 70 ps. On the denser compact placement the aim of 70 ps gave a
+tree two levels deeper than release 2.0's (depth 7 to 9 against 5 to 7),
+350.7 ps at SS on average after the tree, and the final layout's latest
+register came at 338.3 ps, over our 272 ps limit (run 23). At 75 ps the tree
+has depth 6 to 8. The builder picks its levels itself, and 75 ps was the
+smallest change of its options that removed the extra levels. The slew at
+the register clock pins stays under sign-off's 60 ps at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 2.0 (run 20)
+     - Derivative (run 24)
+   * - Insertion delay at SS, mean of the registers
+     - at most 272 ps
+     - 252.4 ps (sign-off), latest register 260.6 ps (own check)
+     - 242.6 ps (sign-off), latest register 256.7 ps (own check)
+   * - Skew at SS
+     - at most 36 ps
+     - 23.0 ps (sign-off), 24.0 ps (own check)
+     - 22.2 ps (sign-off), 24.7 ps (own check)
+   * - Insertion delay and skew at FF
+     -
+     - 154.8 ps (sign-off), 15.8 ps (own check)
+     - 146.5 ps (sign-off), 17.4 ps (own check)
+   * - Slew at the register clock pins, TT
+     - at most 60 ps (sign-off)
+     - 41.9 ps
+     - 47.7 ps
+   * - Port registers' spread around the mean, SS and FF
+     - at most 5% of the period (sign-off)
+     - 10.5 and 7.7 ps
+     - 8.1 and 7.2 ps
+
+Hold repair in the ECO
+^^^^^^^^^^^^^^^^^^^^^^
+
+The post-route ECO repairs hold at FF to 14 ps past the uncertainty, as in
+`Hold margin`_. In the derivative it pads a path only where 75 ps of setup
+at SS remain, the repair margin of `Setup margin`_. The 48 registers behind
+``m_out_tready`` lie 52.0 um from its pin on average and are clocked up to
+4.7 ps after the registers' mean at FF, so the port's hold needs data delay.
+Without the guard the ECO put that delay on the trunk behind the port's
+input buffer, and the group fell from +71.9 to +47.6 ps of setup at SS. With
+it the padding goes onto the branches, the group ends at +79.6 ps, and the
+ECO's own hold at FF stays +13.9 ps (run 24). Release 2.0 was built without
+the guard and keeps it so, since its layout must rebuild unchanged.
+
+Spare islands
+^^^^^^^^^^^^^
+
+The islands keep the cells of `Spare cells`_. The 75 ps setup margin covers
+one spare gate at an island within 14 um of the path (see `Setup margin`_),
+so every logic cell must have a spare of each type within 14 um, counted
+along the axes. The 2.0 lattice of 14.04 um reaches about its pitch before
+the 2 um spread of an island, and its 75 islands reach logic 24.7 to 26.5 um
+away, the farthest at (224.4, 92.3) um in the slot 1 channel, in the placed
+and the final layout alike (run 20).
+
+For the derivative the lattice pitch is 12 um, so that a lattice point and
+its island's spread stay within 14 um of every place on the rows. Along the
+SRAMs and in the channels the lattice still leaves logic farther away, so
+``flow/spares.tcl`` then adds islands one at a time: it finds the logic cell
+farthest from every island, and if that is over the cover of 12 um, it puts
+an island at the median place of the logic beyond the cover within 12 um of
+that cell. It stops when no logic lies farther than 12 um. The added
+islands are numbered from 80 (``spare_80_00``, ``spare_80_01`` and on), and
+their number follows the placement.
+
+We chose the pitch and the cover in trials on an early compact placement,
+reading after placement how far the logic lay from a spare of each type
+(run 23). A cover below the pitch adds islands all over the
+interior, so the two go together. At 12 um they keep 1.4 um of the 14 um
+for the cells that move after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lattice pitch, cover (um)
+     - Islands
+     - Farthest logic from a spare of each type, placed
+   * - 13, none
+     - 98
+     - 18.0 to 18.9 um
+   * - 13, 13
+     - 123
+     - 13.4 to 13.9 um
+   * - 12.5, 12.5
+     - 137
+     - 12.7 to 14.3 um (over 14 um)
+   * - 12, 12
+     - 152
+     - 12.3 to 12.6 um
+
+The final layout of run 24 holds 1,368 spares and 304 tie cells in 152
+islands, and every logic cell has a spare of each type within 12.1 to
+13.0 um, in the placed and the final layout alike.
+
+``make check-spares`` holds every logic cell within the outline's reach of
+a spare of each type, 14 um for the derivative and 27 um for release 2.0,
+whose islands were built to the older rule. CI runs it on the placed design
+of both outlines, and ``make signoff`` on both final layouts.
+
+Sign-off of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The derivative is built at 909 ps, as release 2.0 is, and held to the same
+port budgets, uncertainty, derates, 75 ps setup margin, hold margin, SLVT
+ceiling and clock-tree limits. ``signoff/tauranga_dre_compact.toml`` judges
+it at 1.0 GHz and ``signoff/tauranga_dre_compact_1100.toml`` at 1.1 GHz. Their
+limits differ from those of their grade only in the die area, and the
+1.0 GHz limits also lock the latency at exactly 16 cycles, where release
+2.0's allow up to 18. Both configurations share
+``signoff/tauranga_dre.common.toml`` with release 2.0's and take their feed
+points from ``signoff/tauranga_dre_compact.feed.toml``. CI places both
+outlines at 909 ps with their floorplan and spare checks, compares the
+macros, pins and grid of release 2.0's placed design with its record
+(``flow/outlines/full.floorplan``), and runs sign-off's early check of all
+four configurations. ``make signoff`` builds both layouts and runs all four.
+
+Run 24 ran sign-off on the layout of commit 313057c at both grades. At
+1.1 GHz 28 checks passed, and the record check failed only because
+``runs/signoff.csv`` had no row for the configuration yet. At 1.0 GHz, run
+with ``--record``, which wrote the configuration's figures into that file,
+sign-off gave SIGNOFF PASS with 28 checks passed. The table sets the
+derivative's figures against those of release 2.0. The two layouts share
+the netlist, and the bench figures (latency 16 cycles, 1,992 and 1,989
+pixels per 1,000 cycles) are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0, 1.0 GHz (run 20)
+     - Derivative, 1.0 GHz (run 24)
+     - Release 2.0, 1.1 GHz (run 20)
+     - Derivative, 1.1 GHz (run 24)
+   * - Setup slack at SS, ``func``
+     - +173.3 ps
+     - +169.0 ps
+     - +82.3 ps
+     - +78.0 ps
+   * - Hold slack at FF, ``func`` and ``shift``
+     - +12.5 ps
+     - +11.5 ps
+     - +12.5 ps
+     - +11.5 ps
+   * - Power on the workload at TT
+     - 74.60 mW
+     - 74.78 mW
+     - 78.87 mW
+     - 79.08 mW
+   * - Static IR drop, ``VDD`` and ``VSS`` (limit 3%)
+     - 2.03% on the worse rail
+     - 1.77% and 0.98%
+     - 1.78% and 2.16%
+     - 1.89% and 1.04%
+   * - Port registers' spread at SS
+     - 10.5 ps
+     - 8.1 ps
+     - 10.5 ps
+     - 8.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the layout
+     - Release 2.0 (run 20)
+     - Derivative (run 24)
+   * - Die, core
+     - 34,152 um2, 32,482 um2
+     - 28,740 um2, 27,210 um2
+   * - Utilization after placement (cells and macros)
+     - 55.6%
+     - 66.8%
+   * - Standard cells, cell area
+     - 51,338, 8,903.1 um2
+     - 52,966, 9,065.0 um2
+   * - Vt mix, LVT / RVT / SLVT
+     - 18.0 / 74.4 / 7.6%
+     - 20.5 / 72.7 / 6.9% (4.3% SLVT after placement)
+   * - Leakage at TT
+     - 1.349 mW
+     - 1.348 mW
+   * - Wire length
+     - 336,071 um
+     - 354,950 um
+   * - Hold buffers: port, into SRAM, from SRAM, scan hop, functional
+     - 199, 3, 0, 331, 316
+     - 250, 0, 0, 481, 989
+
+The derivative's wires are 5.6% longer on a die 15.8% smaller. It has
+1,628 more cells, 847 of them spares and tie cells and 871 hold buffers. At
+909 ps on the extracted layout every register group keeps 98.2 ps of setup
+or more, the least in the curve. The port groups keep +79.6 ps at
+``m_out_tready`` into the output stage, +202.1 ps at the ``s_ana`` inputs,
++146.8 ps at the ``m_out`` outputs and +141.7 ps at the two ``tready``
+outputs (run 24). The ``s_equ`` inputs keep +73.6 ps, and one endpoint
+there (``s_equ_tvalid`` into the receiver's output-id register) lies 1.4 ps
+under the 75 ps margin. Of the 989 functional hold buffers, 959 sit on 955
+chains whose two registers lie behind different clock gates. 943 of those
+chains are copies from the pending set into a frame slot, where release 2.0
+had 100 such buffers (see `Hold margin`_). Hold at FF ends at +11.5 ps on
+such a copy, 1.5 ps above the 10 ps that we aim at.
 
 Metal fixes
 -----------

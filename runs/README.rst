@@ -323,3 +323,27 @@ figure that the stage does not give or that the run did not read.
      - 8,903.1
      - 51,338
      - 7.6%
+   * - 23 `first compact layouts <23-compact-first-layout.rst>`__
+     - working tree between 2a7dc9f and 313057c
+     - 31
+     - GDS of the compact outline, drop check
+     - +59.5
+     - 0
+     - \-
+     - 1 edge, then 0
+     - \-
+     - 9,048.2
+     - 52,717
+     - 7.1%
+   * - 24 `compact layout closed <24-compact-closure.rst>`__
+     - 313057c
+     - 31
+     - GDS of the compact outline, whole sign-off at both grades, figures recorded
+     - +78.0 (at 909 ps)
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 9,065.0
+     - 52,966
+     - 6.9%
