@@ -247,3 +247,25 @@ path-report: finish
 	    RUN_LOG_NAME_STEM=8_paths_$${mode}_$$corner > $(PATHS_DIR)/$${mode}_$$corner.log; \
 	done
 	cat $(PATHS_DIR)/func_fast.txt
+
+# ---------------------------------------------------------------------------
+# scan_en loads in shift (setup at SS, hold at FF, the tree's delay) and the
+# rst_n bound in func, on the final layout. Without the driving cells, func
+# gives the clock at the synchronizer as the timing model sees it.
+
+PORT_SHIFT_SDC ?= $(CURDIR)/constraints/shift.sdc
+
+.PHONY: port-report
+port-report: finish
+	mkdir -p $(PATHS_DIR)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(PATHS_DIR)/func_undriven.sdc
+	for run in shift:slow shift:fast func:slow func:fast func_undriven:slow func_undriven:fast; do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  case $$mode in shift) sdc=$(PORT_SHIFT_SDC);; func) sdc=$(CURDIR)/constraints/func.sdc;; \
+	    *) sdc=$(abspath $(PATHS_DIR))/func_undriven.sdc;; esac; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_report.tcl CORNERS=$$corner PORT_REPORT_DB=$(RESULTS)/6_final.odb \
+	    PORT_REPORT_SDC=$$sdc PORT_REPORT_SPEF=$(RESULTS)/6_final.spef \
+	    PORT_REPORT_OUT=$(abspath $(PATHS_DIR))/ports_$${mode}_$$corner RUN_LOG_NAME_STEM=8_ports_$${mode}_$$corner \
+	    > $(PATHS_DIR)/ports_$${mode}_$$corner.log; \
+	done
+	cat $(PATHS_DIR)/ports_*.txt
