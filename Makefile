@@ -211,8 +211,10 @@ finish: $(STAMPS)/finish.done
 # Each Liberty model is written in a session with only its own corner loaded,
 # from the functional SDC without its driving cells, and once more from the
 # shift SDC; the hand-off model keeps the larger setup and hold constraint of
-# the two at every point. The model's arcs take an ideal ramp at every pin
-# whatever the SDC says, and the top brings its own drivers. flow/views.tcl
+# the two at every point, and takes the arcs that only the shift model has
+# (scan_en). The rst_n arc is measured on the netlist's own bound in the func
+# session and put in place of the written one. The model's arcs take an ideal
+# ramp at every pin whatever the SDC says, and the top brings its own drivers. flow/views.tcl
 # keeps the model from reading more hold than the netlist through the wires
 # between the pins and their first cells. The mode SDCs count the port budgets
 # from a register's clock arrival that the sign-off helper picks with the tree
@@ -233,13 +235,13 @@ $(STAMPS)/views.inputs: $(STAMPS)/finish.done FORCE
 # views of the layout in results folder $(1), written to $(2); $(3) passes
 # the flow variant
 define write_views
-	rm -rf $(2) $(1)/7_reference_*.txt $(1)/7_views_shift
+	rm -rf $(2) $(1)/7_reference_*.txt $(1)/7_views_shift $(1)/7_views_bound_arc_*.txt
 	mkdir -p $(2) $(1)/7_views_shift
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(1)/7_views_undriven.sdc
 	grep -v '^set_driving_cell' constraints/shift.sdc > $(1)/7_views_undriven_shift.sdc
 	for corner in slow fast; do \
 	  $(ORFS) $(3) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$$corner VIEW_SDC=$(1)/7_views_undriven.sdc \
-	    VIEW_DIR=$(abspath $(2)) RUN_LOG_NAME_STEM=7_views_$$corner; \
+	    VIEW_DIR=$(abspath $(2)) VIEW_BOUND_ARC=$(1)/7_views_bound_arc_$$corner.txt RUN_LOG_NAME_STEM=7_views_$$corner; \
 	  $(ORFS) $(3) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$$corner VIEW_SDC=$(1)/7_views_undriven_shift.sdc \
 	    VIEW_DIR=$(1)/7_views_shift RUN_LOG_NAME_STEM=7_views_shift_$$corner; \
 	  for mode in $(VIEW_MODES); do \
@@ -254,10 +256,11 @@ define write_views
 	done
 	$(TCLSH) flow/resolve_sdc.tcl constraints/shift.sdc $(1)/7_reference_shift_slow.txt \
 	  $(1)/7_reference_shift_fast.txt $(2)/$(TOP)_shift.sdc
-	for model in ss ff; do \
+	for corner in slow:ss fast:ff; do \
+	  model=$${corner#*:}; \
 	  mv $(2)/$(TOP)_$$model.lib $(1)/7_views_func_$$model.lib; \
 	  $(PYTHON) flow/merge_models.py $(1)/7_views_func_$$model.lib $(1)/7_views_shift/$(TOP)_$$model.lib \
-	    $(2)/$(TOP)_$$model.lib; \
+	    $(2)/$(TOP)_$$model.lib --bound-arc rst_n=$(1)/7_views_bound_arc_$${corner%:*}.txt; \
 	done
 	cp $(1)/6_final.gds $(2)/$(TOP).gds
 	cp $(1)/6_final.v $(2)/$(TOP).v

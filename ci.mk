@@ -160,8 +160,10 @@ check-views: views view-grade-sdcs
 	$(CHECK_VIEWS) --work $(VIEW_CHECK_DIR)/views --table $(VIEWS)/$(TOP)_ports.txt
 
 # The read-back must reject a LEF with one south pin moved out of the pin
-# plan's order, one with a pin renamed, and a FF model whose hold arcs at one
-# input are 3 ps short, which makes it optimistic there.
+# plan's order, one with a pin renamed, a FF model whose hold arcs at one
+# input are 3 ps short, which makes it optimistic there, an SS model whose
+# rst_n arc counts the clock latency (the merge without the bound's arc), and
+# a FF model without the scan_en arcs.
 SHORT_HOLD_PIN := s_equ_tvalid
 
 check-views-bad: views view-grade-sdcs
@@ -195,7 +197,24 @@ check-views-bad: views view-grade-sdcs
 	  > $(VIEW_CHECK_DIR)/short_hold.log; then \
 	  echo "check_views.py passed short_hold_ff.lib"; exit 1; fi
 	grep -q "Liberty FF func_[0-9]*: $(SHORT_HOLD_PIN) hold: .* optimistic by" $(VIEW_CHECK_DIR)/short_hold.log
-	echo "check_views.py rejects the moved and the renamed pin, and the short hold arcs at $(SHORT_HOLD_PIN)"
+	$(PYTHON) flow/merge_models.py $(RESULTS)/7_views_func_ss.lib $(RESULTS)/7_views_shift/$(TOP)_ss.lib \
+	  $(VIEW_CHECK_DIR)/latency_reset_ss.lib
+	if $(CHECK_VIEWS) --work $(VIEW_CHECK_DIR)/latency_reset --liberty SS=$(VIEW_CHECK_DIR)/latency_reset_ss.lib \
+	  > $(VIEW_CHECK_DIR)/latency_reset.log; then \
+	  echo "check_views.py passed latency_reset_ss.lib"; exit 1; fi
+	grep -q "Liberty SS func_[0-9]*: rst_n setup: .* optimistic by" $(VIEW_CHECK_DIR)/latency_reset.log
+	awk '/^    pin\("scan_en"\) \{$$/ { pin = 1 } \
+	  pin && /^      timing\(\) \{$$/ { skip = 1 } \
+	  !skip { print } \
+	  skip && /^      \}$$/ { skip = 0 } \
+	  pin && /^    \}$$/ { pin = 0 }' $(VIEWS)/$(TOP)_ff.lib > $(VIEW_CHECK_DIR)/no_scan_enable_ff.lib
+	test "$$(diff $(VIEWS)/$(TOP)_ff.lib $(VIEW_CHECK_DIR)/no_scan_enable_ff.lib | grep -c '^<.*timing()')" -eq 2
+	if $(CHECK_VIEWS) --work $(VIEW_CHECK_DIR)/no_scan_enable --liberty FF=$(VIEW_CHECK_DIR)/no_scan_enable_ff.lib \
+	  > $(VIEW_CHECK_DIR)/no_scan_enable.log; then \
+	  echo "check_views.py passed no_scan_enable_ff.lib"; exit 1; fi
+	grep -q "Liberty FF shift: scan_en hold: timed in only one of netlist and model" $(VIEW_CHECK_DIR)/no_scan_enable.log
+	echo "check_views.py rejects the moved and the renamed pin, the short hold arcs at $(SHORT_HOLD_PIN), the rst_n arc" \
+	  "that counts the clock latency and the model without scan_en arcs"
 
 # ---------------------------------------------------------------------------
 # Setup slack by group on the placed design, after the tree, at global route

@@ -17,12 +17,13 @@ SUPPLY_LAYER = "M9"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SCAN_PREFIX = "scan_"
 
-# Port groups as the functional SDC budgets them. clk and scan_en have no
-# budget: scan_en is held by case analysis in both modes.
+# Port groups as the mode SDCs budget them. scan_en is timed in shift only,
+# and clk has no budget.
 GROUPS = [
     ("analysis", "analysis stream", "input", "s_ana_tdata[*] s_ana_tvalid s_ana_tlast s_ana_tuser[*] s_ana_tid[*]"),
     ("equalization", "equalization stream", "input", "s_equ_tdata[*] s_equ_tvalid s_equ_tlast s_equ_tuser s_equ_tid[*]"),
     ("output_ready", "m_out_tready", "input", "m_out_tready"),
+    ("scan_enable", "scan_en", "input", "scan_en"),
     ("scan_in", "scan_in", "input", "scan_in[*]"),
     ("reset", "rst_n", "input", "rst_n"),
     ("analysis_ready", "s_ana_tready", "output", "s_ana_tready"),
@@ -30,10 +31,11 @@ GROUPS = [
     ("output", "output stream", "output", "m_out_tdata[*] m_out_tvalid m_out_tlast m_out_tuser[*] m_out_tid[*]"),
     ("scan_out", "scan_out", "output", "scan_out[*]"),
 ]
-UNBUDGETED = {"clk", "scan_en"}
+UNBUDGETED = {"clk"}
 
-# rst_n is bounded by set_max_delay -ignore_clock_latency, which a Liberty
-# setup arc cannot carry, and has no hold check.
+# rst_n is bounded by set_max_delay -ignore_clock_latency and has no hold
+# check. Its model arc is measured on that bound, so it is held to the
+# netlist like every other port.
 RESET_GROUP = "reset"
 SETUP_ONLY = {"rst_n"}
 
@@ -881,8 +883,6 @@ def main():
             model = results[f"{mode}_{corner}_liberty"]["ports"]
             netlist = results[f"{mode}_{corner}_view"]["ports"]
             for key, _, _, patterns in GROUPS:
-                if key == RESET_GROUP:
-                    continue
                 for port in sorted(port for port in netlist if pattern_regex(patterns).match(port)):
                     for index, bound in enumerate(("max", "min")):
                         seen, wanted = model.get(port, (None, None))[index], netlist[port][index]
@@ -970,7 +970,7 @@ def table_lines(top, mode, files, counts, results, reference, first):
                     cells.append(f"{'-':>9}{'none':>8}{'':>9}{'':>8}{'':>12}   ")
                     continue
                 arc = f"{entry['arc']:.1f}" if "arc" in entry else "-"
-                spread = "-" if key == RESET_GROUP else port_spread(model[corner], netlist[corner], patterns, bound)
+                spread = port_spread(model[corner], netlist[corner], patterns, bound)
                 cells.append(f"{arc:>9}{entry['slack']:>8.1f}{slack_text(netlist[corner][(key, bound)]):>9}"
                              f"{slack_text(own[corner][(key, bound)]):>8}{spread:>12}   ")
             lines.append("".join(cells).rstrip())
@@ -982,7 +982,8 @@ def table_lines(top, mode, files, counts, results, reference, first):
         lines += [
             f"rst_n is bounded by set_max_delay -ignore_clock_latency {bound.group(1)} from the port and has no hold "
             "check. Its",
-            "setup arc in the model counts the clock latency, which that bound leaves out, so read its netlist slack.",
+            "setup arc in the model is measured on that bound: the data delay and the setup time, without the clock "
+            "latency.",
         ]
     while lines[-1] == "":
         lines.pop()

@@ -40,3 +40,46 @@ write_timing_model -corner $corner -library_name $name $::env(VIEW_DIR)/$name.li
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 }
+
+# The rst_n bound is a set_max_delay -ignore_clock_latency, which a Liberty
+# setup arc cannot carry, and the model's arc counts the clock latency at the
+# synchronizer instead, about 220 ps more slack than the netlist has at SS
+# (run 26). The arc is measured here on the bound itself, at each clock and
+# data transition of the model's tables: data delay from the pin plus what the
+# bound takes at the first stage, which is its setup time and no uncertainty.
+# flow/merge_models.py puts it in place of the written arc.
+if {[info exists ::env(VIEW_BOUND_ARC)]} {
+  set port [get_ports rst_n]
+  set period $::env(FUNC_PERIOD_PS)
+  set transitions {0 5 10 20 40 80 160 320}
+  set handle [open $::env(VIEW_BOUND_ARC) w]
+  puts $handle "# rst_n setup arc on its bound, corner $corner, ps"
+  puts $handle "clock $transitions"
+  puts $handle "data $transitions"
+  foreach edge {rise fall} {
+    foreach clock_transition $transitions {
+      set_input_transition $clock_transition [get_ports clk]
+      set row {}
+      foreach data_transition $transitions {
+        set_input_transition $data_transition $port
+        set path [lindex [find_timing_paths -${edge}_from $port -path_delay max] 0]
+        if {$path eq ""} {
+          error "rst_n: no $edge path on its bound"
+        }
+        set points [get_property $path points]
+        set start [get_property [lindex $points 0] arrival]
+        set end [get_property [lindex $points end] arrival]
+        set required [get_property [lindex $points end] required]
+        set setup [expr {$period - $required}]
+        # A flop's setup time may be a little negative; the clock latency
+        # would be some -200 ps.
+        if {$setup < -50 || $setup > 100} {
+          error "rst_n: the bound takes $setup ps at the first stage, not a setup time"
+        }
+        lappend row [format %.3f [expr {$end - $start + $setup}]]
+      }
+      puts $handle "$edge $row"
+    }
+  }
+  close $handle
+}
