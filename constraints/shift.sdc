@@ -1,4 +1,9 @@
 # Scan shift mode, 100 MHz (times in ps, loads in fF)
+#
+# This mode times the chains, the scan_en paths to every scan flop and every
+# clock gate's test enable, and the capture cycle of a stuck-at test at the
+# same period, in which scan_en is low and the functional paths and the clock
+# gates' enables are live.
 
 # clock
 create_clock -name clk -period 10000 [get_ports clk]
@@ -6,9 +11,7 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # mode
-# Every scan mux selects its chain input and every clock gate is transparent.
-set_case_analysis 1 [get_ports scan_en]
-# The tester holds reset inactive for the whole shift, and the synchronizer flops are on no chain.
+# The tester holds reset inactive for the whole test, and the synchronizer flops are on no chain.
 set_case_analysis 1 [get_ports rst_n]
 
 # on-chip variation
@@ -30,8 +33,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # scan chains
-set_input_delay {*}$outside -max 4500 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# The tester drives scan_en as it drives scan_in, so it gets the same budget.
+set_input_delay {*}$outside -max 4500 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

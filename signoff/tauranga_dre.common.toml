@@ -31,7 +31,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous pin, synchronized by two flops in dre_reset_sync"
 
-# scan ports in both modes, as shares of the period
+# scan ports, as shares of the period; scan_en is held at 0 in func
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_pct = [0, 45]
+
 [[timing.port]]
 name = "scan_in*"
 input_pct = [0, 45]
