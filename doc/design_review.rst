@@ -7,7 +7,8 @@ cases S1 to S3. The plan of release 2.0, which adds the 1.1 GHz speed grade,
 was reviewed by one reviewer given the requirements, the plan and the
 project's records, and that review added R12 to R16. The plan of the
 compact derivative of release 2.1 was reviewed the same way, which added R17
-to R20. Each row gives the
+to R20, and so was the plan of release 2.2, which times every port and
+models it, and added R21 to R24. Each row gives the
 failing case, its severity, the fix that is now in place (in the
 specification unless the row names another document), and the bench run
 (``+case=...``) or flow run that covers it.
@@ -209,3 +210,51 @@ specification unless the row names another document), and the bench run
        type.
      - the spare check of the compact placement and final layout in CI and
        ``make signoff`` (12.1 to 13.0 um in run 24)
+   * - R21
+     - With its case analysis gone, the ``shift`` model has setup and hold
+       arcs on ``scan_en`` that the ``func`` model, written with ``scan_en``
+       at 0, lacks. The model merge refused them, so the views of both
+       layouts could not be written.
+     - high
+     - The merge carries over every timing group that only the ``shift``
+       model has, with its table template under a name of its own, and says
+       how many (two on ``scan_en`` in each layout). The read-back holds
+       ``scan_en`` among the budgeted ports (integration notes).
+     - the views of both layouts read back at both grades and in ``shift``
+       with ``scan_en`` in the port table (run 26), and the read-back's
+       rejection of a model without the ``scan_en`` arcs
+   * - R22
+     - Once free in ``shift``, ``scan_en`` matched no sign-off port entry
+       with an input budget, so the ``sdc`` check of all four configurations
+       would fail.
+     - medium
+     - The shared sign-off settings give ``scan_en`` a ``shift`` entry of
+       0 to 45% of the period. The locked limits are unchanged.
+     - the ``sdc`` and ``slack`` checks of all four configurations (runs 26
+       and 27)
+   * - R23
+     - The scan-enable tree is kept as built after stitching, so repair has
+       no hold lever on it, and no report gave hold at its loads.
+     - medium
+     - Before the constraints changed, one timer run on each routed layout
+       read setup at SS and hold at FF at all 13,518 loads with ``scan_en``
+       free in ``shift`` (``make port-report``). The worst hold is +110.5 ps
+       in release 2.0's layout and +111.1 ps in the derivative, so no ECO
+       was needed and both routed DEFs stay.
+     - the report excerpts in run 26, and sign-off's hold check in
+       ``shift`` (run 27)
+   * - R24
+     - An ``rst_n`` arc written from the bound as data delay plus setup was
+       expected to land about 30 ps below the netlist, if the 30 ps setup
+       uncertainty made up the difference between the gap and the mean
+       insertion.
+     - medium
+     - Measured first (run 26): the netlist's bound takes the data delay and
+       the synchronizer's setup time (12.1 ps at SS) and no uncertainty. The
+       gap is the synchronizer's early clock arrival as the model sees it,
+       without the driving cell, and not the registers' mean arrival. The
+       arc is now measured on the bound itself at every transition of its
+       table (integration notes).
+     - the read-back's ``rst_n`` row in both layouts at both grades (0.2 and
+       0.4 ps below the netlist, run 26), and its rejection of a model whose
+       ``rst_n`` arc counts the latency

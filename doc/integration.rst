@@ -110,32 +110,49 @@ Views
    * - Constraints
      - ``tauranga_dre_shift.sdc``
      - ``shift``
-     - the scan shift constraints, resolved the same way
+     - the scan test constraints (shift and capture at 100 MHz, ``scan_en``
+       timed), resolved the same way
 
 ``make check-views`` reads every view back in sessions of its own. It holds
 the abstract to the die and the pin plan, the GDS to its top cell, layers and
 pin labels, the netlist to the abstract's pins, and the timing models to the
-netlist with its parasitics, port by port at SS and FF in both modes. A
-model may read at most 0.5 ps more slack than the netlist at any port, and at
-most 4 ps less. It also times each resolved SDC against the mode's own
+netlist with its parasitics, port by port at SS and FF in both modes, with
+``rst_n`` and ``scan_en`` among the ports. A model may read at most 0.5 ps
+more slack than the netlist at any port, and at most 4 ps less. It also times each resolved SDC against the mode's own
 constraints at its grade's period, and writes the port table
 ``tauranga_dre_ports.txt`` beside the views, with a table for ``func_1000``,
 ``func_1100`` and ``shift``. ``make check-views-bad`` shows that the check
-rejects an abstract with one pin moved and one renamed, and a FF model whose
-hold arcs at ``s_equ_tvalid`` are 3 ps short.
+rejects an abstract with one pin moved and one renamed, a FF model whose
+hold arcs at ``s_equ_tvalid`` are 3 ps short, an SS model whose ``rst_n``
+arc counts the clock latency as the timer writes it, and a FF model without
+the ``scan_en`` arcs.
 
 The timing models contain the clock tree and the wires to the pins. Their
 arcs leave out the derates of the constraints, so the top must apply its 5%
 to the block's cell, as the resolved SDC does. The input driver is left out
 as well, since the arcs take an ideal ramp at each pin and the top brings its
 own drivers. Each model is written twice, in ``func`` (``scan_en`` held
-at 0, with no arc) and in ``shift``, and keeps at every point the larger
-setup and hold constraint of the two, since the timer picks a cell's
-state-dependent arc by the case analysis: on the layout of release 2.0 the
-model written in ``func`` alone read 1.6 ps more hold at ``m_out_tready``
-than the netlist does in ``shift`` (run 20). The delay arcs and the ``rst_n``
-arc are those of ``func``, so the top times both modes with this pair. The
-models hold no period, so the same pair serves both grades. The models' area attribute is not the
+at 0, with no arc) and in ``shift`` (``scan_en`` timed), and keeps at every
+point the larger setup and hold constraint of the two, since the timer picks
+a cell's state-dependent arc by the case analysis: on the layout of release
+2.0 the model written in ``func`` alone read 1.6 ps more hold at
+``m_out_tready`` than the netlist does in ``shift`` (run 20). The setup and
+hold arcs of ``scan_en`` come from the ``shift`` model alone. The delay arcs
+are those of ``func``, so the top times both modes with this pair. The
+models hold no period, so the same pair serves both grades.
+
+The ``rst_n`` arc is not the one that the timer writes. The bound on
+``rst_n`` is a ``set_max_delay -ignore_clock_latency`` of one period, which a
+Liberty setup arc cannot carry, and the written arc counts the clock latency
+at the synchronizer instead. Up to release 2.1 the model therefore read
+217.6 ps more slack at ``rst_n`` than the netlist in release 2.0's layout
+(875.8 against 658.2 ps at SS at 1,000 ps) and 213.2 ps more in the compact
+one. From release 2.2 the arc is measured on the bound itself in the session
+that writes each model, at every clock and data transition of its table: the
+data delay from the pin to the synchronizer's first stage plus the setup
+time that the bound takes there, with no latency and no uncertainty, since
+the bound carries neither (run 26). The model then reads 0.2 ps less than
+the netlist in release 2.0's layout and 0.4 ps less in the compact one. The models' area attribute is not the
 footprint, which is the abstract's 259.20 x 131.76 um.
 
 A model lumps the net behind each input pin into the pin's capacitance, and
@@ -207,7 +224,7 @@ both grades.
      - held at 1
    * - ``scan_en``
      - held at 0
-     - held at 1
+     - 4,500
 
 The budgets count from the clock at the block's registers, not from the edge
 at the ``clk`` pin. The block's own constraints take the arrival at one
@@ -304,9 +321,12 @@ top would. Setup is timed at SS against the ``-max`` budgets and hold at FF
 against the ``-min`` budgets. The arc is the model's setup or hold time at
 the pin, or its clock-to-output time, on the worst path of the group, counted
 from the edge at ``clk``. The table below
-is the ``func_1000`` table of release 2.0 (run 20). For one pair of models the
-``func_1100`` table has the same arcs and hold slacks as the ``func_1000``
-table, and every setup slack 91 ps lower, since only the period differs.
+is the ``func_1000`` table of release 2.0's layout (run 20, and the same in
+run 26 with the models of release 2.2), with the ``rst_n`` row of run 26 and
+the ``scan_en`` row of the ``shift`` table, since ``func`` holds ``scan_en``
+at 0. For one pair of models the ``func_1100`` table has the same arcs and
+hold slacks as the ``func_1000`` table, and every setup slack 91 ps lower,
+since only the period differs.
 
 .. list-table::
    :header-rows: 1
@@ -347,6 +367,20 @@ table, and every setup slack 91 ps lower, since only the period differs.
      - 313.7
      - hold 114.5
      - 15.0
+   * - ``rst_n``
+     - one period
+     - 0.7
+     - on the bound
+     - 658.0
+     -
+     - no check
+   * - ``scan_en`` (``shift``)
+     - 4,500
+     - 6.4
+     - setup 323.6
+     - 4,858.8
+     - hold 30.9
+     - 106.2
    * - ``s_ana_tready``
      - 550
      -
@@ -383,7 +417,8 @@ the models with the switch's driver and the derates, so they are not that
 sum of the columns.
 
 In release 2.0 the netlist with its parasitics reads every group 0.2 to
-2.1 ps more slack than the models, the most at ``m_out_tready`` (hold 17.0
+2.1 ps more slack than the models (``rst_n`` 0.2 ps and ``scan_en`` 0.9 and
+1.5 ps, run 26), the most at ``m_out_tready`` (hold 17.0
 against 14.9 ps, where the model keeps the hold of ``shift``) and at the long
 ``s_ana`` nets (hold 14.9 against 13.7 ps), since the models count the input
 nets' wire delay late. With the block's own constraints, the outputs read 12 to 22 ps better,
@@ -426,10 +461,14 @@ lost. The frame store must be flushed together with the block, since frame
 numbers restart at 0 (specification, section Clock, reset and modes).
 
 The only timing on ``rst_n`` is its path to the synchronizer's first stage,
-at most one period (1,000 ps at 1.0 GHz, 909 ps at 1.1 GHz). In release 1.2
-it had 632.3 ps of slack at SS at 1,000 ps. The chip may drive it from any
-clock or none. In ``shift`` it must be held at 1, because the
-synchronizer flops are on no chain.
+at most one period (1,000 ps at 1.0 GHz, 909 ps at 1.1 GHz). In release 2.0's
+layout it has 658.2 ps of slack at SS at 1,000 ps in the netlist and 658.0 ps
+in the models, and in the compact layout 678.8 and 678.4 ps (run 26). The
+bound counts from the registers' mean arrival and leaves the clock latency at
+the synchronizer out, so it takes the data delay to the first stage and that
+stage's setup time. The chip may drive ``rst_n`` from any clock or none. In
+``shift`` it must be held at 1, because the synchronizer flops are on no
+chain.
 
 Scan
 ----
@@ -474,16 +513,52 @@ netlist into ``build/scan/chains.txt`` before it shifts through every chain.
      - 80.652
      - 83.052
 
-``scan_en`` is at y 6.732 um, below the chains. In ``shift`` it is 1, ``clk``
-runs at 100 MHz at both grades, every clock gate is transparent and ``rst_n``
-is held at 1. In ``func`` it is 0. The block is timed with ``scan_en``
-constant within each mode, so the delay of its scan-enable tree is not given.
-In release 2.0 the tree is the port's own ``BUFx6f`` and four levels of
-``BUFx4`` (1, 4, 64 and 1,024 buffers) to 13,518 loads, the scan enables of
-the scan flops and the test enables of the clock gates (run 20). The chip
-must switch ``scan_en`` with ``clk`` stopped, or allow for that tree in its
-own test timing. In ``shift`` the block has +4,223.3 ps of setup at SS and
-+12.5 ps of hold at FF at both grades (run 20).
+``scan_en`` is at y 6.732 um, below the chains. In a scan test ``clk`` runs
+at 100 MHz at both grades and ``rst_n`` is held at 1. While ``scan_en`` is 1
+the chains shift and every clock gate is transparent, and while it is 0 the
+block captures through its functional paths. In ``func`` it is 0. In release
+2.0 the tree is the port's own ``BUFx6f`` and four levels of ``BUFx4`` (1, 4,
+64 and 1,024 buffers) to 13,518 loads, the scan enables of the scan flops and
+the test enables of the clock gates (run 20).
+
+From release 2.2 the ``shift`` constraints time ``scan_en`` as an input with
+the budget of ``scan_in``, 4,500 ps, so the tree has a bound in the hand-off.
+The table gives the tree and its window in release 2.0's layout (``make
+port-report``, run 26). The window is counted at the pins, with the switch's
+``BUFx2`` driving ``scan_en`` and ``clk`` and the uncertainty included: a
+``scan_en`` edge must reach its pin at least the first figure before a
+rising edge of ``clk`` reaches its own, and no sooner than the second figure
+after one. The chip may therefore switch ``scan_en`` with ``clk`` running,
+as long as its test timing keeps that window, and need not stop the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Tree delay from the pin to the scan flops
+     - 325.4 to 411.8 ps
+     - 146.3 to 203.4 ps
+   * - Tree delay from the pin to the clock gates
+     - 328.5 to 388.7 ps
+     - 149.2 to 184.2 ps
+   * - Setup slack, worst load
+     - +4,858.1 ps
+     - +5,136.8 ps
+   * - Hold slack, worst load
+     - +219.6 ps
+     - +110.5 ps
+   * - Stable before a ``clk`` edge
+     - 368.6 ps
+     - 196.4 ps
+   * - Stable after a ``clk`` edge
+     - 13.5 ps
+     - 33.4 ps
+
+In ``shift`` sign-off reads +4,223.3 ps of setup at SS and +12.5 ps of hold
+at FF at both grades (runs 20 and 26), on the stream and chain paths, not on
+``scan_en``.
 
 Power
 -----
@@ -726,10 +801,36 @@ bin SRAM. Chain 3 is split between the two spans.
 ``scan_en`` is at y 6.108 um. Its tree in the compact layout starts with an
 ``INVx4`` and an ``INVx5`` that repair put behind the port, then the port's
 own ``BUFx6f`` and four levels of ``BUFx4`` (1, 4, 64 and 1,024 buffers) to
-the same 13,518 loads as in release 2.0 (run 24). As for release 2.0, the
-chip must switch ``scan_en`` with ``clk`` stopped, or allow for this tree in
-its own test timing. In ``shift`` the derivative has +4,219.0 ps of setup at
-SS and +11.5 ps of hold at FF (run 24).
+the same 13,518 loads as in release 2.0 (run 24). Its window is counted as
+for release 2.0 (run 26).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Tree delay from the pin to the scan flops
+     - 335.5 to 455.9 ps
+     - 149.4 to 232.9 ps
+   * - Tree delay from the pin to the clock gates
+     - 341.2 to 405.1 ps
+     - 153.6 to 194.9 ps
+   * - Setup slack, worst load
+     - +4,821.2 ps
+     - +5,112.5 ps
+   * - Hold slack, worst load
+     - +214.5 ps
+     - +111.1 ps
+   * - Stable before a ``clk`` edge
+     - 416.2 ps
+     - 228.9 ps
+   * - Stable after a ``clk`` edge
+     - 8.7 ps
+     - 24.9 ps
+
+In ``shift`` the derivative has +4,219.0 ps of setup at SS and +11.5 ps of
+hold at FF in sign-off (runs 24 and 26).
 
 The block's supply pins are its M9 straps, which run from y 2.151 to
 118.809 um. The derivative's M8 and M9 mesh has half the pitch of release
@@ -822,9 +923,10 @@ period, and the clock figures are those of the one tree.
 The registers' mean arrives about 10 ps earlier than in release 2.0 at SS
 (252.4 ps), so a chip that balanced its tree for release 2.0 must balance it
 again. The derivative's views were read back in run 24 (``make
-OUTLINE=compact check-views``) at both grades and in ``shift``: every port's
-model slack lies 0.0 to 2.1 ps below the netlist's, setup and hold at SS and
-FF, and the models give the registers 158.2 to 264.2 ps of insertion at SS
+OUTLINE=compact check-views``) at both grades and in ``shift``, and again
+in run 26 with the models of release 2.2: every port's model slack lies 0.0
+to 2.1 ps below the netlist's, setup and hold at SS and FF (``rst_n`` 0.4 ps,
+``scan_en`` 0.0 and 0.2 ps in run 26), and the models give the registers 158.2 to 264.2 ps of insertion at SS
 and 97.5 to 158.7 ps at FF. Its port table is
 ``build/compact/views/tauranga_dre_ports.txt``. At 909 ps on the extracted
 layout, with the block's own constraints, the port groups keep the setup
@@ -879,10 +981,6 @@ layout.
   reading more in either mode. With input drivers slower than the switch's
   ``BUFx2`` (a ``HB1xp67`` with 150 ps slews was tried in release 1.2) the
   SS model read up to 0.5 ps more, from the interpolation of its tables.
-* The ``rst_n`` arc of the models is optimistic by about the clock latency,
-  since the bound on ``rst_n`` leaves the latency out and the arc counts it
-  (881.3 ps of slack in the model, 632.3 ps in the netlist at SS in release
-  1.2). The netlist figure is the one to read.
 * The abstract obstructs M8 and M9 over the whole block, so the chip cannot
   run its own grid or any wire across it on those layers.
 * At 909 ps the ``m_out_tready`` group meets the 75 ps setup margin by
@@ -923,7 +1021,13 @@ layout.
   from the nearest spare of a type (run 20), while the setup margin covers
   a spare within 14 um (specification, section Setup margin). The
   derivative's islands hold 12.1 to 13.0 um (run 24).
-* The delay of the scan-enable tree is not timed in either layout.
+* The scan-enable tree is kept as built after stitching, so repair cannot
+  add delay on it. Its hold at FF is about 110 ps in both layouts (run 26),
+  but a layout that missed it would need an ECO by hand.
+* The ``rst_n`` arc serves the bound of the hand-off SDC
+  (``set_max_delay -ignore_clock_latency`` of one period). A top that times
+  ``rst_n`` as an ordinary input against ``clk`` reads it pessimistic by the
+  synchronizer's clock latency inside the block, about 210 ps at SS.
 * Four mutants of the default draw survive (3, 10, 91 and 101), and two of
   the draw with seed 2 (24 and 91). Each changes nothing that an input
   reaches, or only what the specification leaves free, as the run records

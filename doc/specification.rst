@@ -124,8 +124,35 @@ Clock, reset and modes
 
 There is one clock. In mode ``func`` it runs at 1.0 GHz or 1.1 GHz, by speed
 grade, with ``scan_en`` at 0. In mode ``shift`` it runs at 100 MHz at both
-grades with ``scan_en`` at 1, every flop but the reset synchronizer is on one
-of eight scan chains, and the clock gates are transparent.
+grades. While ``scan_en`` is 1, every flop but the reset synchronizer is on
+one of eight scan chains and the clock gates are transparent. While it is 0
+in a stuck-at test, the block captures through its functional paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``scan_en``
+     - ``rst_n``
+     - Timed
+   * - ``func``
+     - 1,000 or 909 ps
+     - held at 0
+     - one period to the synchronizer's first stage, no hold check
+     - register paths, stream ports, ``rst_n``
+   * - ``shift``
+     - 10,000 ps
+     - input, 0 to 4,500 ps
+     - held at 1
+     - the chains, ``scan_en`` to every scan flop and clock gate, and the
+       capture cycle of a stuck-at test
+
+Up to release 2.1 ``scan_en`` was a case constant in both modes, so no path
+from it was timed. From release 2.2 ``shift`` times it as an input. The
+tester drives ``scan_en`` as it drives ``scan_in``, so both get 45% of the
+shift period as their input budget, counted from the registers' mean clock
+arrival like every other budget.
 
 ``rst_n`` passes through a two-flop synchronizer, and only its second stage
 drives the logic. The synchronized reset is applied synchronously to every
@@ -1785,10 +1812,41 @@ by location into groups of at most 24, each behind a ``BUFx4`` at its centre.
 The buffers are grouped the same way up to one buffer at the port. Repair
 leaves the tree as built (run 6).
 
-``scan_en`` is static within either mode, so the layout's constraints leave
-it free with a zero budget. The hold repair then also sees the hops from
-``QN`` to ``SI``, which the functional case analysis would hide, and one
-repair covers both modes (see `Hold margin`_).
+The layout's constraints leave ``scan_en`` free with a zero budget at the
+functional period. The hold repair then also sees the hops from ``QN`` to
+``SI``, which the functional case analysis would hide, and one repair covers
+both modes (see `Hold margin`_). Sign-off holds ``scan_en`` at 0 in ``func``
+and times it in ``shift`` with the budget of `Clock, reset and modes`_, so
+its paths to every scan flop and clock gate are checked for setup at SS and
+hold at FF. The tree is far from either bound in both layouts, as the table
+shows for the tree of each layout from its pin to the 13,518 loads
+(``make port-report``, run 26). The window is counted at the pins, with the
+stream switch's ``BUFx2`` driving each of them and the uncertainty included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 layout
+     - Compact layout
+   * - ``scan_en`` tree delay at SS (late)
+     - 325.4 to 411.8 ps
+     - 335.5 to 455.9 ps
+   * - ``scan_en`` tree delay at FF (early)
+     - 146.3 to 203.4 ps
+     - 149.4 to 232.9 ps
+   * - Setup slack at SS, worst load
+     - +4,858.1 ps (a clock gate)
+     - +4,821.2 ps (a clock gate)
+   * - Hold slack at FF, worst load
+     - +110.5 ps (a scan flop)
+     - +111.1 ps (a scan flop)
+   * - ``scan_en`` stable before a ``clk`` edge (SS)
+     - 368.6 ps
+     - 416.2 ps
+   * - ``scan_en`` stable after a ``clk`` edge (FF)
+     - 33.4 ps
+     - 24.9 ps
 
 .. list-table::
    :header-rows: 1

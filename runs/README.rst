@@ -359,3 +359,15 @@ figure that the stage does not give or that the run did not read.
      - 8,903.1 and 9,065.0
      - 51,338 and 52,966
      - 7.6% and 6.9%
+   * - 26 `every port timed <26-every-port-timed.rst>`__
+     - 214db21 to b2bc89e, working tree
+     - 31
+     - ``scan_en`` loads of both routed layouts timed, views written again with the measured ``rst_n`` arc and read back, whole sign-off of the four configurations recorded
+     - +82.3 and +78.0 (at 909 ps)
+     - 0
+     - +12.5 and +11.5
+     - 0
+     - 0
+     - 8,903.1 and 9,065.0
+     - 51,338 and 52,966
+     - 7.6% and 6.9%
