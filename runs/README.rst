@@ -371,3 +371,15 @@ figure that the stage does not give or that the run did not read.
      - 8,903.1 and 9,065.0
      - 51,338 and 52,966
      - 7.6% and 6.9%
+   * - 27 `release 2.2 <27-release.rst>`__
+     - c3deef0, clean clone
+     - 31
+     - both layouts' GDS, SIGNOFF PASS and ``--release`` PASS for all four configurations
+     - +82.3 and +78.0 (at 909 ps)
+     - 0
+     - +12.5 and +11.5
+     - 0
+     - 0
+     - 8,903.1 and 9,065.0
+     - 51,338 and 52,966
+     - 7.6% and 6.9%
