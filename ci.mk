@@ -244,7 +244,8 @@ hold-trace: finish
 	mkdir -p $(PATHS_DIR)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_trace.tcl CORNERS=fast HOLD_TRACE_DB=$(RESULTS)/6_final.odb \
 	  HOLD_TRACE_SDC=$(CURDIR)/constraints/func.sdc HOLD_TRACE_SPEF=$(RESULTS)/6_final.spef \
-	  HOLD_TRACE_OUT=$(abspath $(PATHS_DIR))/hold_trace.txt RUN_LOG_NAME_STEM=8_hold_trace > $(PATHS_DIR)/hold_trace.log
+	  HOLD_TRACE_OUT=$(abspath $(PATHS_DIR))/hold_trace.txt HOLD_TRACE_BUFFERS=$(abspath $(PATHS_DIR))/hold_buffers.tsv \
+	  RUN_LOG_NAME_STEM=8_hold_trace > $(PATHS_DIR)/hold_trace.log
 	sed -n '/^by cause/,/^$$/p' $(PATHS_DIR)/hold_trace.txt
 
 # ---------------------------------------------------------------------------
@@ -288,3 +289,20 @@ port-report: finish
 	    > $(PATHS_DIR)/ports_$${mode}_$$corner.log; \
 	done
 	cat $(PATHS_DIR)/ports_*.txt
+
+# ---------------------------------------------------------------------------
+# Power of a sign-off run by group, by unit and by SRAM, and the hold buffers
+# of the layout by class and cause, from the hold trace's table (make
+# hold-trace first). POWER_SIGNOFF names the sign-off output folder, which
+# must be of this outline's final layout. The 1.1 GHz grade is the same
+# layout, so only POWER_SIGNOFF changes.
+
+POWER_SIGNOFF ?= $(BUILD)/signoff/$(TOP)$(if $(filter compact,$(OUTLINE)),_compact)
+POWER_DIR ?= $(LAYOUT_DIR)/power
+HOLD_BUFFERS ?= $(PATHS_DIR)/hold_buffers.tsv
+
+.PHONY: power-report
+power-report:
+	mkdir -p $(POWER_DIR)
+	$(PYTHON) flow/power_report.py $(POWER_SIGNOFF) --lef $(LEFS) --liberty $(call VIEW_CELL_LIBS,TT) \
+	  --hold-buffers $(HOLD_BUFFERS) --def $(FINAL_DEF) --out $(POWER_DIR)/$(notdir $(POWER_SIGNOFF)).txt

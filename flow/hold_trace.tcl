@@ -30,6 +30,7 @@ proc hold_buffer {inst} {
 }
 
 set classes {port 0 "into SRAM" 0 "from SRAM" 0 "scan hop" 0 functional 0}
+set buffer_class {}
 set chains {}
 set seen {}
 foreach inst [$block getInsts] {
@@ -96,6 +97,9 @@ foreach inst [$block getInsts] {
     set class functional
   }
   dict incr classes $class [llength $members]
+  foreach member $members {
+    dict set buffer_class $member $class
+  }
   if {$class eq "functional"} {
     lappend chains [list [$first getName] $members [llength $loads]]
   }
@@ -431,6 +435,20 @@ set unneeded [lmap row $rows {
 }]
 puts $out [format "chains whose worst path holds by the margin without its buffers: %d, with %d buffers" \
   [llength $unneeded] [tcl::mathop::+ 0 {*}[lmap row $unneeded {dict get $row buffers}]]]
+
+# Every buffer with its class, and its chain's cause where it is functional
+set cause_of {}
+foreach record $records row $rows {
+  foreach member [lindex $record 0 1] {
+    dict set cause_of $member [dict get $row cause]
+  }
+}
+set table [open $::env(HOLD_TRACE_BUFFERS) w]
+puts $table "buffer\tclass\tcause"
+dict for {name class} $buffer_class {
+  puts $table "$name\t$class\t[expr {[dict exists $cause_of $name] ? [dict get $cause_of $name] : "-"}]"
+}
+close $table
 
 summary_table $out "by cause" $rows cause
 summary_table $out "by cause and data path" $rows shape
