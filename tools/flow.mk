@@ -114,6 +114,29 @@ fourstate-netlist: $(CELL_MODELS) $(FOURSTATE_NETLIST)
 	$(SIM) --top $(FOURSTATE_TOP) -nospecify -v $(KIT_GATE_MODELS) $(CELL_MODELS) $(SRAM_MODELS) \
 	  $(FOURSTATE_NETLIST) $(FOURSTATE_BENCH)
 
+# SRAM clock pins on the workload
+# Counters bound into every SRAM wrapper count, at each macro clock pin, the
+# accesses (ce, or the read or write enable of a bin file), the edges that
+# reach the pin and, once the wrapper gates the pin, the cycles its gate is
+# open. SRAM_ACCESS_RUN gives the case and the period.
+SRAM_ACCESS_DIR ?= $(SIM_DIR)/sram_access
+SRAM_ACCESS_RUN ?= +case=workload +period_ns=1
+SRAM_ACCESS_THREADS := 1
+SRAM_ACCESS_MACROS := fakeram_256x64 fakeram7_128x64 fakeram_256x128 fakeregfile_128x64
+BENCH_TOP := tauranga_dre_tb
+BENCH_FILES := tb/tauranga_dre_tb.sv
+
+.PHONY: sram-access
+sram-access:
+	@mkdir -p $(SRAM_ACCESS_DIR)
+	$(PYTHON) flow/sram_access.py monitor $(addprefix --macro ,$(SRAM_ACCESS_MACROS)) \
+	  --out $(SRAM_ACCESS_DIR)/counters.sv --pins $(SRAM_ACCESS_DIR)/counters.tsv $(RTL_FILES)
+	$(POPPY) sim --threads $(SRAM_ACCESS_THREADS) --build-threads 1 --seed $(SIM_SEED) --top $(BENCH_TOP) \
+	  -v $(KIT_GATE_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(SRAM_ACCESS_DIR)/counters.sv \
+	  $(SRAM_ACCESS_RUN) > $(SRAM_ACCESS_DIR)/run.log 2>&1 || { tail -n 20 $(SRAM_ACCESS_DIR)/run.log; exit 1; }
+	$(PYTHON) flow/sram_access.py table --pins $(SRAM_ACCESS_DIR)/counters.tsv --log $(SRAM_ACCESS_DIR)/run.log \
+	  --scope $(BENCH_TOP).dut | tee $(SRAM_ACCESS_DIR)/table.txt
+
 # scan shift simulation
 # The simulator runs a thread of its own beside its workers, so three workers
 # keep a run within four CPUs.
