@@ -383,3 +383,15 @@ figure that the stage does not give or that the run did not read.
      - 8,903.1 and 9,065.0
      - 51,338 and 52,966
      - 7.6% and 6.9%
+   * - 28 `power before the SRAM gates <28-power-before.rst>`__
+     - 1509a87, on run 26's routed layouts and sign-off outputs
+     - 31
+     - power by group, unit and SRAM of both layouts at both grades, SRAM clock pin accesses on the workload, hold buffers by cause
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
