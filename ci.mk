@@ -80,7 +80,7 @@ SCAN_DIR := $(LAYOUT_DIR)/scan
 
 .PHONY: scan-shift check-vt
 
-scan-shift: $(CELL_MODELS) $(SCAN_NETLIST)
+scan-shift: $(CELL_MODELS) $(LVT_GATE_MODEL) $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_DIR)
 	$(PYTHON) flow/scan_chains.py --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/chains.txt
 	$(call scan_shift_sim,$(SCAN_NETLIST),$(SCAN_DIR)/chains.txt) 2>&1 | tee $(SCAN_DIR)/shift.log

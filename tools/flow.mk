@@ -89,8 +89,10 @@ equiv: $(SYNTH_NETLIST) $(SYNTH_REFERENCE)
 	$(EQUIV) --netlist $(PLACED_NETLIST) --work $(EQUIV_DIR)/placed
 
 # simulator
-# The RTL instantiates the kit's clock gate, whose model comes from the kit as a library file. A netlist takes
-# the cell models that synthesis writes from the Liberty files, without delays.
+# The RTL instantiates the kit's clock gates, whose models come from the kit as a library file. A netlist takes
+# the cell models that synthesis writes from the Liberty files, without delays, which leave out clock gates.
+# The kit's library holds RVT cells alone, so the LVT gate of the SRAM clocks is simulated as its RVT twin
+# under the LVT name.
 SIM_THREADS := 4
 SIM_SEED ?= 1
 SIM_DIR := build/sim
@@ -105,13 +107,21 @@ $(CELL_MODELS):
 	@mkdir -p $(@D)
 	$(GATESYN) models $(addprefix --lib ,$(call SS_CELL_LIBS,LVT RVT SLVT)) -o $@ > $(SIM_DIR)/models.log 2>&1
 
+LVT_GATE_MODEL := $(SIM_DIR)/lvt_gate.v
+$(LVT_GATE_MODEL): $(KIT_GATE_MODELS)
+	@mkdir -p $(@D)
+	{ echo '`timescale 1ns/10ps'; echo '`celldefine'; \
+	  sed -n '/^module ICGx8DC_ASAP7_75t_R /,/^endmodule/p' $< | sed 's/ICGx8DC_ASAP7_75t_R/ICGx8DC_ASAP7_75t_L/'; \
+	  echo '`endcelldefine'; } > $@
+	grep -q '^module ICGx8DC_ASAP7_75t_L ' $@
+
 .PHONY: fourstate fourstate-netlist
-fourstate:
-	$(SIM) --top $(FOURSTATE_TOP) -v $(KIT_GATE_MODELS) $(SRAM_MODELS) \
+fourstate: $(LVT_GATE_MODEL)
+	$(SIM) --top $(FOURSTATE_TOP) -v $(KIT_GATE_MODELS) $(LVT_GATE_MODEL) $(SRAM_MODELS) \
 	  $(RTL_FILES) $(FOURSTATE_BENCH)
 
-fourstate-netlist: $(CELL_MODELS) $(FOURSTATE_NETLIST)
-	$(SIM) --top $(FOURSTATE_TOP) -nospecify -v $(KIT_GATE_MODELS) $(CELL_MODELS) $(SRAM_MODELS) \
+fourstate-netlist: $(CELL_MODELS) $(LVT_GATE_MODEL) $(FOURSTATE_NETLIST)
+	$(SIM) --top $(FOURSTATE_TOP) -nospecify -v $(KIT_GATE_MODELS) $(CELL_MODELS) $(LVT_GATE_MODEL) $(SRAM_MODELS) \
 	  $(FOURSTATE_NETLIST) $(FOURSTATE_BENCH)
 
 # SRAM clock pins on the workload
@@ -144,7 +154,7 @@ SCAN_SHIFT_THREADS := 3
 SCAN_SHIFT_TOP := scan_shift_tb
 SCAN_SHIFT_BENCH := tb/$(SCAN_SHIFT_TOP).sv
 scan_shift_sim = $(POPPY) sim --threads $(SCAN_SHIFT_THREADS) --build-threads 1 --seed $(SIM_SEED) \
-  --timescale 1ns/1ps --top $(SCAN_SHIFT_TOP) -nospecify -v $(KIT_GATE_MODELS) $(CELL_MODELS) $(SRAM_MODELS) \
+  --timescale 1ns/1ps --top $(SCAN_SHIFT_TOP) -nospecify -v $(KIT_GATE_MODELS) $(CELL_MODELS) $(LVT_GATE_MODEL) $(SRAM_MODELS) \
   $(1) $(SCAN_SHIFT_BENCH) +chains=$(2)
 
 # The equivalence run exports the placed netlist as well. This rule serves the
