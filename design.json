@@ -6,6 +6,7 @@
     "rtl/dre_box_scale.sv",
     "rtl/dre_boxfilter.sv",
     "rtl/dre_clock_gate.sv",
+    "rtl/dre_clock_gate_x8.sv",
     "rtl/dre_config.sv",
     "rtl/dre_curve.sv",
     "rtl/dre_equ_rx.sv",

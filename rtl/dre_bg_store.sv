@@ -1,13 +1,21 @@
 // Background SRAMs of the two frame slots, even and odd coarse rows
 module dre_bg_store (
   input  logic          clk,
+  input  logic          rst,
+  input  logic          scan_en,
 
+  input  logic          bg_write_next,
+  input  logic          bg_write_next_slot,
+  input  logic          bg_write_next_odd_row,
   input  logic          bg_write_en,
   input  logic          bg_write_slot,
   input  logic          bg_write_odd_row,
   input  logic [7:0]    bg_write_addr,
   input  logic [127:0]  bg_write_data,
 
+  input  logic          read_slot_next,
+  input  logic          read_next_even,
+  input  logic          read_next_odd,
   input  logic          read_slot,
   input  logic          read_en_even,
   input  logic [7:0]    read_addr_even,
@@ -26,19 +34,27 @@ module dre_bg_store (
     for (genvar p = 0; p < 2; p++) begin : g_row
       logic       write_hit;
       logic       read_hit;
+      logic       access_ahead;
       logic [7:0] address;
 
       assign write_hit = bg_write_en && bg_write_slot == 1'(s) && bg_write_odd_row == 1'(p);
       assign read_hit  = (p == 1 ? read_en_odd : read_en_even) && read_slot == 1'(s);
       assign address   = write_hit ? bg_write_addr : (p == 1 ? read_addr_odd : read_addr_even);
 
+      // the same hits a cycle ahead, for the clock gate
+      assign access_ahead = (bg_write_next && bg_write_next_slot == 1'(s) && bg_write_next_odd_row == 1'(p))
+                         || ((p == 1 ? read_next_odd : read_next_even) && read_slot_next == 1'(s));
+
       dre_sram_256x128 u_sram (
-        .clk   (clk),
-        .addr  (address),
-        .ce    (write_hit || read_hit),
-        .we    (write_hit),
-        .wdata (bg_write_data),
-        .rdata (sram_data[s][p])
+        .clk         (clk),
+        .rst         (rst),
+        .scan_en     (scan_en),
+        .gate_enable (access_ahead),
+        .addr        (address),
+        .ce          (write_hit || read_hit),
+        .we          (write_hit),
+        .wdata       (bg_write_data),
+        .rdata       (sram_data[s][p])
       );
     end
   end

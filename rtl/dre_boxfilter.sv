@@ -24,6 +24,9 @@ module dre_boxfilter (
   input  logic         coarse_done,
   input  logic [6:0]   bands_complete,
 
+  output logic         bg_write_next,
+  output logic         bg_write_next_slot,
+  output logic         bg_write_next_odd_row,
   output logic         bg_write_en,
   output logic         bg_write_slot,
   output logic         bg_write_odd_row,
@@ -37,12 +40,15 @@ module dre_boxfilter (
   logic [6:0] cols;
   logic [6:0] rows;
   logic       slot;
+  logic       slot_next;
+
+  assign slot_next = frame_start ? frame_slot : slot;
 
   always_ff @(posedge clk) begin
+    slot <= slot_next;
     if (frame_start) begin
       cols <= {width_blocks, 1'b0};
       rows <= height_blocks;
-      slot <= frame_slot;
     end
   end
 
@@ -271,13 +277,42 @@ module dre_boxfilter (
     end
   end
 
+  // Row SRAM accesses a cycle ahead, for the clock gate
+  // A step is launched only in phase 0, so in phase 3 only a row start, a
+  // sample or a frame start can change the next launch. Tokens 8, 9 and 10
+  // are never set together, so step_c holds while 9 or 10 is set. A row or
+  // frame start opens the gate without looking at the new set-up, which costs
+  // at most a cycle at each start and keeps the row decode off this path.
+  logic       hold_valid_ahead;
+  logic [6:0] hold_col_ahead;
+  logic       setup_change;
+  logic       pass1_read_ahead;
+  logic       pass1_write_ahead;
+  logic       pass2_read_ahead;
+  logic       pass2_write_ahead;
+  logic       ram_ahead;
+
+  assign hold_valid_ahead = coarse_valid || hold_valid;
+  assign hold_col_ahead   = coarse_valid ? {1'b0, coarse_col} : hold_col;
+  assign setup_change     = start_row || frame_start;
+
+  assign pass1_read_ahead  = phase == 2'd3 && (setup_change || (row_active && stored1_valid && step < cols
+                                                                && (self_paced || (hold_valid_ahead && hold_col_ahead < cols))));
+  assign pass1_write_ahead = launch && (setup_change || (write_back && launch_step < cols));
+  assign pass2_read_ahead  = token[9] && (setup_change || (pass2_on && stored2_valid && pass2_in_row));
+  assign pass2_write_ahead = token[10] && (setup_change || (write_back && pass2_on && pass2_in_row));
+  assign ram_ahead         = pass1_read_ahead || pass1_write_ahead || pass2_read_ahead || pass2_write_ahead;
+
   dre_sram_128x64 u_row_ram (
-    .clk   (clk),
-    .addr  (ram_addr),
-    .ce    (ram_ce),
-    .we    (pass1_write || pass2_write),
-    .wdata (pass1_write ? pass1_wdata : pass2_wdata),
-    .rdata (ram_rdata)
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .gate_enable (ram_ahead),
+    .addr        (ram_addr),
+    .ce          (ram_ce),
+    .we          (pass1_write || pass2_write),
+    .wdata       (pass1_write ? pass1_wdata : pass2_wdata),
+    .rdata       (ram_rdata)
   );
 
   // Pass 1 column sums
@@ -557,6 +592,11 @@ module dre_boxfilter (
       end
     end
   end
+
+  // write a cycle ahead, for the clock gates of the background store
+  assign bg_write_next         = write_any;
+  assign bg_write_next_slot    = slot_next;
+  assign bg_write_next_odd_row = out_row[write_stream][0];
 
   // No reset: the steps that lead to a write are cleared by reset
   always_ff @(posedge clk) begin

@@ -32,6 +32,7 @@ module dre_equ_rx #(
   output logic                  equ_release_slot,
 
   output logic                  frame_slot,
+  output logic                  frame_slot_next,
   output logic                  frame_prefetch,
   input  logic                  prefetch_done,
 
@@ -185,7 +186,9 @@ module dre_equ_rx #(
     end
   end
 
-  // slot of the frame
+  // slot of the frame, also a cycle ahead for the background SRAMs' clock gates
+  assign frame_slot_next = (state == WAIT && start_clear) ? next_slot : frame_slot;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       next_slot      <= 1'b0;
@@ -193,9 +196,7 @@ module dre_equ_rx #(
       frame_prefetch <= 1'b0;
     end else begin
       frame_prefetch <= state == WAIT && start_clear;
-      if (state == WAIT && start_clear) begin
-        frame_slot <= next_slot;
-      end
+      frame_slot     <= frame_slot_next;
       if (state == GO && accept) begin
         next_slot <= !next_slot;
       end

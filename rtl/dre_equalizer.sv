@@ -8,6 +8,7 @@ module dre_equalizer #(
 ) (
   input  logic                               clk,
   input  logic                               rst,
+  input  logic                               scan_en,
   input  logic                               init_busy,
 
   input  logic [31:0]                        s_equ_tdata,
@@ -24,6 +25,9 @@ module dre_equalizer #(
   output logic [1:0]                         m_out_tid,
   input  logic                               m_out_tready,
 
+  input  logic                               bg_write_next,
+  input  logic                               bg_write_next_slot,
+  input  logic                               bg_write_next_odd_row,
   input  logic                               bg_write_en,
   input  logic                               bg_write_slot,
   input  logic                               bg_write_odd_row,
@@ -52,6 +56,7 @@ module dre_equalizer #(
   // only after the previous trailer has left it. The slot fields are
   // therefore selected by the frame's slot and not per beat.
   logic                          frame_slot;
+  logic                          frame_slot_next;
   logic [NUM_SEGMENTS-1:0][15:0] seg_start;
   logic [NUM_SEGMENTS-1:0][15:0] seg_slope;
   logic [NUM_SEGMENTS-1:0][15:0] seg_offset;
@@ -105,6 +110,7 @@ module dre_equalizer #(
     .equ_release        (equ_release),
     .equ_release_slot   (equ_release_slot),
     .frame_slot         (frame_slot),
+    .frame_slot_next    (frame_slot_next),
     .frame_prefetch     (frame_prefetch),
     .prefetch_done      (prefetch_done),
     .beat_valid         (beat_valid),
@@ -123,6 +129,8 @@ module dre_equalizer #(
   );
 
   // background SRAMs
+  logic         read_next_even;
+  logic         read_next_odd;
   logic         read_en_even;
   logic [7:0]   read_addr_even;
   logic         read_en_odd;
@@ -131,19 +139,27 @@ module dre_equalizer #(
   logic [127:0] read_data_odd;
 
   dre_bg_store u_bg_store (
-    .clk              (clk),
-    .bg_write_en      (bg_write_en),
-    .bg_write_slot    (bg_write_slot),
-    .bg_write_odd_row (bg_write_odd_row),
-    .bg_write_addr    (bg_write_addr),
-    .bg_write_data    (bg_write_data),
-    .read_slot        (frame_slot),
-    .read_en_even     (read_en_even),
-    .read_addr_even   (read_addr_even),
-    .read_en_odd      (read_en_odd),
-    .read_addr_odd    (read_addr_odd),
-    .read_data_even   (read_data_even),
-    .read_data_odd    (read_data_odd)
+    .clk                   (clk),
+    .rst                   (rst),
+    .scan_en               (scan_en),
+    .bg_write_next         (bg_write_next),
+    .bg_write_next_slot    (bg_write_next_slot),
+    .bg_write_next_odd_row (bg_write_next_odd_row),
+    .bg_write_en           (bg_write_en),
+    .bg_write_slot         (bg_write_slot),
+    .bg_write_odd_row      (bg_write_odd_row),
+    .bg_write_addr         (bg_write_addr),
+    .bg_write_data         (bg_write_data),
+    .read_slot_next        (frame_slot_next),
+    .read_next_even        (read_next_even),
+    .read_next_odd         (read_next_odd),
+    .read_slot             (frame_slot),
+    .read_en_even          (read_en_even),
+    .read_addr_even        (read_addr_even),
+    .read_en_odd           (read_en_odd),
+    .read_addr_odd         (read_addr_odd),
+    .read_data_even        (read_data_even),
+    .read_data_odd         (read_data_odd)
   );
 
   // E2 to E5 interpolation
@@ -163,6 +179,8 @@ module dre_equalizer #(
     .beat_x         (beat_x),
     .beat_y         (beat_y),
     .beat_pixels    (beat_pixels),
+    .read_next_even (read_next_even),
+    .read_next_odd  (read_next_odd),
     .read_en_even   (read_en_even),
     .read_addr_even (read_addr_even),
     .read_en_odd    (read_en_odd),

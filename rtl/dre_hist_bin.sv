@@ -6,18 +6,22 @@
 // mask at the end of that cycle. When the next pixel reads the word that is
 // being written at the same edge, we take the written word from a forward
 // register instead of the read data, so the macro's collision behaviour is
-// never used. The fold reads and clears words through the same ports.
+// never used. The fold reads and clears words through the same ports. Each
+// port's clock opens in the cycles it is used, from the next cycle's requests.
 module dre_hist_bin (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        count_valid,
   input  logic [7:0]  count_bin,
 
+  input  logic        fold_read_next,
   input  logic        fold_read_en,
   input  logic [6:0]  fold_read_addr,
   output logic [63:0] fold_read_data,
 
+  input  logic        clear_next,
   input  logic        clear_en,
   input  logic [6:0]  clear_addr
 );
@@ -34,6 +38,8 @@ module dre_hist_bin (
   logic [31:0] forward_high;
   logic [31:0] forward_low;
 
+  logic        read_ahead;
+  logic        write_ahead;
   logic        read_en;
   logic [6:0]  read_addr;
   logic [63:0] read_data;
@@ -87,15 +93,23 @@ module dre_hist_bin (
   assign read_en   = fold_read_en || request_valid;
   assign read_addr = fold_read_en ? fold_read_addr : request_bin[7:1];
 
+  // next cycle's reads and writes, for the clock gates
+  assign read_ahead  = fold_read_next || count_valid;
+  assign write_ahead = clear_next || request_valid;
+
   dre_sram_bin u_sram (
-    .clk        (clk),
-    .read_en    (read_en),
-    .read_addr  (read_addr),
-    .read_data  (read_data),
-    .write_en   (write_en),
-    .write_addr (write_addr),
-    .write_data (write_data),
-    .write_mask (write_mask)
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .read_gate_enable  (read_ahead),
+    .read_en           (read_en),
+    .read_addr         (read_addr),
+    .read_data         (read_data),
+    .write_gate_enable (write_ahead),
+    .write_en          (write_en),
+    .write_addr        (write_addr),
+    .write_data        (write_data),
+    .write_mask        (write_mask)
   );
 
   assign fold_read_data = read_data;

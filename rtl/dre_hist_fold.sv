@@ -21,10 +21,12 @@ module dre_hist_fold (
   output logic        busy,
   output logic        init_busy,
 
+  output logic        bin_read_next,
   output logic        bin_read_en,
   output logic [6:0]  bin_read_addr,
   input  logic [63:0] even_read_data,
   input  logic [63:0] odd_read_data,
+  output logic        bin_clear_next,
   output logic        bin_clear_en,
   output logic [6:0]  bin_clear_addr,
 
@@ -72,8 +74,11 @@ module dre_hist_fold (
 
   // read sequencer and pipeline control
   logic        merge_reading;
+  logic        merge_reading_next;
   logic        search_reading;
+  logic        search_reading_next;
   logic [6:0]  read_index;
+  logic [6:0]  read_index_next;
   logic        merge_capture_valid;
   logic        search_capture_valid;
   logic [6:0]  capture_index;
@@ -135,6 +140,7 @@ module dre_hist_fold (
   logic          histogram_read_merge;
   logic          histogram_write;
   logic          histogram_ce;
+  logic          histogram_ahead;
   logic [7:0]    histogram_addr;
   logic [127:0]  histogram_wdata;
   logic [127:0]  histogram_rdata;
@@ -153,9 +159,6 @@ module dre_hist_fold (
       phase          <= PHASE_IDLE;
       step           <= 5'd0;
       busy           <= 1'b0;
-      merge_reading  <= 1'b0;
-      search_reading <= 1'b0;
-      read_index     <= 7'd0;
       store_enable   <= 4'd0;
       stream_valid   <= 4'd0;
     end else begin
@@ -176,19 +179,11 @@ module dre_hist_fold (
         // waits until then, so it never meets that write.
         PHASE_DRAIN: begin
           if (step == 5'd2) begin
-            phase         <= PHASE_MERGE;
-            merge_reading <= 1'b1;
-            read_index    <= 7'd0;
+            phase <= PHASE_MERGE;
           end
         end
 
         PHASE_MERGE: begin
-          if (merge_reading) begin
-            read_index <= read_index + 7'd1;
-          end
-          if (read_index == 7'd127) begin
-            merge_reading <= 1'b0;
-          end
           if (merge_done) begin
             phase <= PHASE_MULTIPLY;
             step  <= 5'd0;
@@ -197,19 +192,11 @@ module dre_hist_fold (
 
         PHASE_MULTIPLY: begin
           if (step == 5'd17) begin
-            phase          <= PHASE_SEARCH;
-            search_reading <= 1'b1;
-            read_index     <= 7'd0;
+            phase <= PHASE_SEARCH;
           end
         end
 
         PHASE_SEARCH: begin
-          if (search_reading) begin
-            read_index <= read_index + 7'd1;
-          end
-          if (read_index == 7'd63) begin
-            search_reading <= 1'b0;
-          end
           if (search_done) begin
             phase <= PHASE_FILTER;
             step  <= 5'd0;
@@ -240,6 +227,51 @@ module dre_hist_fold (
     end
   end
 
+  // read sequencer
+  // The next-state values also give the bin memories and the histogram SRAM
+  // their accesses one cycle ahead, for their clock gates.
+  always_comb begin
+    merge_reading_next  = merge_reading;
+    search_reading_next = search_reading;
+    read_index_next     = read_index;
+    if (phase == PHASE_DRAIN && step == 5'd2) begin
+      merge_reading_next = 1'b1;
+      read_index_next    = 7'd0;
+    end
+    if (phase == PHASE_MERGE) begin
+      if (merge_reading) begin
+        read_index_next = read_index + 7'd1;
+      end
+      if (read_index == 7'd127) begin
+        merge_reading_next = 1'b0;
+      end
+    end
+    if (phase == PHASE_MULTIPLY && step == 5'd17) begin
+      search_reading_next = 1'b1;
+      read_index_next     = 7'd0;
+    end
+    if (phase == PHASE_SEARCH) begin
+      if (search_reading) begin
+        read_index_next = read_index + 7'd1;
+      end
+      if (read_index == 7'd63) begin
+        search_reading_next = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_reading  <= 1'b0;
+      search_reading <= 1'b0;
+      read_index     <= 7'd0;
+    end else begin
+      merge_reading  <= merge_reading_next;
+      search_reading <= search_reading_next;
+      read_index     <= read_index_next;
+    end
+  end
+
   // fold parameters
   always_ff @(posedge clk) begin
     if (start_accepted) begin
@@ -253,23 +285,27 @@ module dre_hist_fold (
   end
 
   // bin memory clear, all words after reset and each word after its read
+  assign bin_clear_next = init_busy ? bin_clear_en && bin_clear_addr != 7'd127 : merge_reading;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       init_busy      <= 1'b1;
       bin_clear_en   <= 1'b1;
       bin_clear_addr <= 7'd0;
-    end else if (init_busy) begin
-      bin_clear_addr <= bin_clear_addr + 7'd1;
-      if (bin_clear_addr == 7'd127) begin
-        init_busy    <= 1'b0;
-        bin_clear_en <= 1'b0;
-      end
     end else begin
-      bin_clear_en   <= merge_reading;
-      bin_clear_addr <= read_index;
+      bin_clear_en <= bin_clear_next;
+      if (init_busy) begin
+        bin_clear_addr <= bin_clear_addr + 7'd1;
+        if (bin_clear_addr == 7'd127) begin
+          init_busy <= 1'b0;
+        end
+      end else begin
+        bin_clear_addr <= read_index;
+      end
     end
   end
 
+  assign bin_read_next = merge_reading_next;
   assign bin_read_en   = merge_reading;
   assign bin_read_addr = read_index;
 
@@ -313,6 +349,8 @@ module dre_hist_fold (
   assign histogram_read_merge = merge_reading && !read_index[0];
   assign histogram_write      = merge_valid[5] && merge_index[5][0];
   assign histogram_ce         = histogram_read_merge || histogram_write || search_reading;
+  assign histogram_ahead      = (merge_reading_next && !read_index_next[0]) || (merge_valid[4] && merge_index[4][0])
+                              || search_reading_next;
   assign histogram_wdata      = {filtered[1], filtered[0], filtered_held[1], filtered_held[0]};
 
   always_comb begin
@@ -326,12 +364,15 @@ module dre_hist_fold (
   end
 
   dre_sram_256x128 u_histogram (
-    .clk   (clk),
-    .addr  (histogram_addr),
-    .ce    (histogram_ce),
-    .we    (histogram_write),
-    .wdata (histogram_wdata),
-    .rdata (histogram_rdata)
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .gate_enable (histogram_ahead),
+    .addr        (histogram_addr),
+    .ce          (histogram_ce),
+    .we          (histogram_write),
+    .wdata       (histogram_wdata),
+    .rdata       (histogram_rdata)
   );
 
   // Capture both bin words and the histogram word. Without a valid prior the

@@ -18,6 +18,8 @@ module dre_interp (
   input  logic [10:0]   beat_y,
   input  logic [31:0]   beat_pixels,
 
+  output logic          read_next_even,
+  output logic          read_next_odd,
   output logic          read_en_even,
   output logic [7:0]    read_addr_even,
   output logic          read_en_odd,
@@ -191,13 +193,17 @@ module dre_interp (
   assign even_row     = fetch_top[0] ? fetch_bottom : fetch_top;
   assign odd_row      = fetch_top[0] ? fetch_top : fetch_bottom;
 
+  // read enables, and their next state for the SRAMs' clock gates
+  assign read_next_even = request_valid && !(fetch_top[0] && fetch_bottom[0]);
+  assign read_next_odd  = request_valid && (fetch_top[0] || fetch_bottom[0]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_en_even <= 1'b0;
       read_en_odd  <= 1'b0;
     end else begin
-      read_en_even <= request_valid && !(fetch_top[0] && fetch_bottom[0]);
-      read_en_odd  <= request_valid && (fetch_top[0] || fetch_bottom[0]);
+      read_en_even <= read_next_even;
+      read_en_odd  <= read_next_odd;
     end
   end
 

@@ -27,6 +27,7 @@ module dre_pyramid (
 
   logic        closing;
   logic [5:0]  blocks;
+  logic [5:0]  blocks_next;
   logic [9:0]  beat;
   logic [4:0]  line;
   logic        accept;
@@ -38,16 +39,15 @@ module dre_pyramid (
   // Beat position
   // Only beats of an open frame come in, and the first one comes with
   // frame_start, so the counters restart from that beat.
-  assign accept     = pixel_valid;
-  assign beat_now   = frame_start ? 10'd0 : beat;
-  assign line_now   = frame_start ? 5'd0 : line;
-  assign line_beats = {frame_start ? width_blocks : blocks, 5'd0};
-  assign beat_last  = line_beats[9:0] - 10'd1;
+  assign accept      = pixel_valid;
+  assign beat_now    = frame_start ? 10'd0 : beat;
+  assign line_now    = frame_start ? 5'd0 : line;
+  assign blocks_next = frame_start ? width_blocks : blocks;
+  assign line_beats  = {blocks_next, 5'd0};
+  assign beat_last   = line_beats[9:0] - 10'd1;
 
   always_ff @(posedge clk) begin
-    if (frame_start) begin
-      blocks <= width_blocks;
-    end
+    blocks <= blocks_next;
   end
 
   always_ff @(posedge clk) begin
@@ -107,6 +107,8 @@ module dre_pyramid (
   logic [7:0]  level1_last_word;
   logic [7:0]  level1_addr;
   logic        level1_ce;
+  logic [7:0]  level1_last_word_next;
+  logic        level1_ahead;
   logic [63:0] level1_rdata;
   logic [15:0] level1_upper;
   logic [16:0] v1_sum;
@@ -150,13 +152,22 @@ module dre_pyramid (
     end
   end
 
+  // The same accesses a cycle ahead, from the beat in stage 1, for the clock
+  // gate. Stage 2 takes every valid beat of stage 1.
+  assign level1_last_word_next = 8'({blocks_next, 3'd0} - 9'd1);
+  assign level1_ahead          = s1_valid && (s1_line[0] ? s1_beat[1:0] == 2'd1 && s1_beat[9:2] != level1_last_word_next
+                                                         : s1_beat[1:0] == 2'd3 || s1_beat == 10'd5);
+
   dre_sram_256x64 u_level1_ram (
-    .clk   (clk),
-    .addr  (level1_addr),
-    .ce    (level1_ce),
-    .we    (level1_write),
-    .wdata ({s2_h, level1_lanes[2], level1_lanes[1], level1_lanes[0]}),
-    .rdata (level1_rdata)
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .gate_enable (level1_ahead),
+    .addr        (level1_addr),
+    .ce          (level1_ce),
+    .we          (level1_write),
+    .wdata       ({s2_h, level1_lanes[2], level1_lanes[1], level1_lanes[0]}),
+    .rdata       (level1_rdata)
   );
 
   always_ff @(posedge clk) begin
@@ -203,6 +214,7 @@ module dre_pyramid (
   logic [4:0]  line_3;
   logic [4:0]  line_4;
   logic [3:0]  request;
+  logic [3:0]  request_next;
   logic [3:0]  write;
   logic [6:0]  word [4];
   logic [63:0] wdata [4];
@@ -212,115 +224,124 @@ module dre_pyramid (
   logic [63:0] shared_rdata;
 
   dre_pyramid_level #(.LEVEL(2)) u_level2 (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .width_blocks (blocks),
-    .in_valid     (s3_valid),
-    .in_value     (s3_value),
-    .in_col       (s3_col),
-    .in_line      (s3_line),
-    .out_valid    (valid_2),
-    .out_value    (value_2),
-    .out_col      (col_2),
-    .out_line     (line_2),
-    .mem_request  (request[0]),
-    .mem_write    (write[0]),
-    .mem_word     (word[0]),
-    .mem_wdata    (wdata[0]),
-    .mem_grant    (grant[0]),
-    .mem_rdata    (shared_rdata),
-    .band_written (band_written[0]),
-    .busy         (busy[0])
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .width_blocks     (blocks),
+    .in_valid         (s3_valid),
+    .in_value         (s3_value),
+    .in_col           (s3_col),
+    .in_line          (s3_line),
+    .out_valid        (valid_2),
+    .out_value        (value_2),
+    .out_col          (col_2),
+    .out_line         (line_2),
+    .mem_request      (request[0]),
+    .mem_request_next (request_next[0]),
+    .mem_write        (write[0]),
+    .mem_word         (word[0]),
+    .mem_wdata        (wdata[0]),
+    .mem_grant        (grant[0]),
+    .mem_rdata        (shared_rdata),
+    .band_written     (band_written[0]),
+    .busy             (busy[0])
   );
 
   dre_pyramid_level #(.LEVEL(3)) u_level3 (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .width_blocks (blocks),
-    .in_valid     (valid_2),
-    .in_value     (value_2),
-    .in_col       (col_2),
-    .in_line      (line_2),
-    .out_valid    (valid_3),
-    .out_value    (value_3),
-    .out_col      (col_3),
-    .out_line     (line_3),
-    .mem_request  (request[1]),
-    .mem_write    (write[1]),
-    .mem_word     (word[1]),
-    .mem_wdata    (wdata[1]),
-    .mem_grant    (grant[1]),
-    .mem_rdata    (shared_rdata),
-    .band_written (band_written[1]),
-    .busy         (busy[1])
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .width_blocks     (blocks),
+    .in_valid         (valid_2),
+    .in_value         (value_2),
+    .in_col           (col_2),
+    .in_line          (line_2),
+    .out_valid        (valid_3),
+    .out_value        (value_3),
+    .out_col          (col_3),
+    .out_line         (line_3),
+    .mem_request      (request[1]),
+    .mem_request_next (request_next[1]),
+    .mem_write        (write[1]),
+    .mem_word         (word[1]),
+    .mem_wdata        (wdata[1]),
+    .mem_grant        (grant[1]),
+    .mem_rdata        (shared_rdata),
+    .band_written     (band_written[1]),
+    .busy             (busy[1])
   );
 
   dre_pyramid_level #(.LEVEL(4)) u_level4 (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .width_blocks (blocks),
-    .in_valid     (valid_3),
-    .in_value     (value_3),
-    .in_col       (col_3),
-    .in_line      (line_3),
-    .out_valid    (valid_4),
-    .out_value    (value_4),
-    .out_col      (col_4),
-    .out_line     (line_4),
-    .mem_request  (request[2]),
-    .mem_write    (write[2]),
-    .mem_word     (word[2]),
-    .mem_wdata    (wdata[2]),
-    .mem_grant    (grant[2]),
-    .mem_rdata    (shared_rdata),
-    .band_written (band_written[2]),
-    .busy         (busy[2])
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .width_blocks     (blocks),
+    .in_valid         (valid_3),
+    .in_value         (value_3),
+    .in_col           (col_3),
+    .in_line          (line_3),
+    .out_valid        (valid_4),
+    .out_value        (value_4),
+    .out_col          (col_4),
+    .out_line         (line_4),
+    .mem_request      (request[2]),
+    .mem_request_next (request_next[2]),
+    .mem_write        (write[2]),
+    .mem_word         (word[2]),
+    .mem_wdata        (wdata[2]),
+    .mem_grant        (grant[2]),
+    .mem_rdata        (shared_rdata),
+    .band_written     (band_written[2]),
+    .busy             (busy[2])
   );
 
   dre_pyramid_level #(.LEVEL(5)) u_level5 (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .width_blocks (blocks),
-    .in_valid     (valid_4),
-    .in_value     (value_4),
-    .in_col       (col_4),
-    .in_line      (line_4),
-    .out_valid    (),
-    .out_value    (),
-    .out_col      (),
-    .out_line     (),
-    .mem_request  (request[3]),
-    .mem_write    (write[3]),
-    .mem_word     (word[3]),
-    .mem_wdata    (wdata[3]),
-    .mem_grant    (grant[3]),
-    .mem_rdata    (shared_rdata),
-    .band_written (band_written[3]),
-    .busy         (busy[3])
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .width_blocks     (blocks),
+    .in_valid         (valid_4),
+    .in_value         (value_4),
+    .in_col           (col_4),
+    .in_line          (line_4),
+    .out_valid        (),
+    .out_value        (),
+    .out_col          (),
+    .out_line         (),
+    .mem_request      (request[3]),
+    .mem_request_next (request_next[3]),
+    .mem_write        (write[3]),
+    .mem_word         (word[3]),
+    .mem_wdata        (wdata[3]),
+    .mem_grant        (grant[3]),
+    .mem_rdata        (shared_rdata),
+    .band_written     (band_written[3]),
+    .busy             (busy[3])
   );
 
   // Shared SRAM slots
   // Level 2 owns every even cycle of the 8-cycle rotation, level 3 cycles 1
   // and 5, level 4 cycle 3, and level 5 with the coarse read-back cycle 7.
   logic [2:0]  slot;
+  logic [2:0]  slot_next;
   logic        emit_request;
+  logic        emit_request_next;
   logic        emit_grant;
   logic        emit_half;
   logic [3:0]  emit_word;
   logic        shared_ce;
+  logic        shared_ahead;
   logic        shared_we;
   logic [7:0]  shared_addr;
   logic [63:0] shared_wdata;
+
+  assign slot_next = slot + 3'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot <= 3'd0;
     end else begin
-      slot <= slot + 3'd1;
+      slot <= slot_next;
     end
   end
 
@@ -332,6 +353,12 @@ module dre_pyramid (
 
   assign shared_ce = |grant || emit_grant;
   assign shared_we = |(grant & write);
+
+  // the same grants a cycle ahead, for the clock gate
+  assign shared_ahead = (request_next[0] && !slot_next[0])
+                     || (request_next[1] && slot_next[1:0] == 2'b01)
+                     || (request_next[2] && slot_next == 3'd3)
+                     || ((request_next[3] || emit_request_next) && slot_next == 3'd7);
 
   always_comb begin
     shared_addr = {3'b111, emit_half, emit_word};
@@ -358,12 +385,15 @@ module dre_pyramid (
   end
 
   dre_sram_256x64 u_shared_ram (
-    .clk   (clk),
-    .addr  (shared_addr),
-    .ce    (shared_ce),
-    .we    (shared_we),
-    .wdata (shared_wdata),
-    .rdata (shared_rdata)
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .gate_enable (shared_ahead),
+    .addr        (shared_addr),
+    .ce          (shared_ce),
+    .we          (shared_we),
+    .wdata       (shared_wdata),
+    .rdata       (shared_rdata)
   );
 
   // Coarse row read-back
@@ -405,15 +435,21 @@ module dre_pyramid (
     end
   end
 
+  assign emit_request_next = band_written[3] || (emit_request && !(emit_grant && emit_half && emit_word == emit_last_word));
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      emit_active  <= 1'b0;
       emit_request <= 1'b0;
+    end else begin
+      emit_request <= emit_request_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      emit_active <= 1'b0;
     end else if (band_written[3]) begin
-      emit_active  <= 1'b1;
-      emit_request <= 1'b1;
-    end else if (emit_grant && emit_half && emit_word == emit_last_word) begin
-      emit_request <= 1'b0;
+      emit_active <= 1'b1;
     end else if (!emit_request && !emit_upper_pending && !emit_lower_pending && quad_left == 3'd0) begin
       emit_active <= 1'b0;
     end

@@ -24,6 +24,7 @@ module dre_pyramid_level #(
   output logic [4:0]  out_line,
 
   output logic        mem_request,
+  output logic        mem_request_next,
   output logic        mem_write,
   output logic [6:0]  mem_word,
   output logic [63:0] mem_wdata,
@@ -114,13 +115,14 @@ module dre_pyramid_level #(
   // The odd row of level 5 goes to words 16 to 31 of its area
   assign write_word = LAST ? {2'b00, row_odd, word[3:0]} : word;
 
+  // next request, also for the clock gate of the shared SRAM
+  assign mem_request_next = new_write || new_read || follow_read || (mem_request && !mem_grant);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       mem_request <= 1'b0;
-    end else if (new_write || new_read || follow_read) begin
-      mem_request <= 1'b1;
-    end else if (mem_grant) begin
-      mem_request <= 1'b0;
+    end else begin
+      mem_request <= mem_request_next;
     end
   end
 

@@ -199,21 +199,26 @@ module tauranga_dre #(
   );
 
   // histogram
+  logic        bin_read_next;
   logic        bin_read_en;
   logic [6:0]  bin_read_addr;
   logic [63:0] even_read_data;
   logic [63:0] odd_read_data;
+  logic        bin_clear_next;
   logic        bin_clear_en;
   logic [6:0]  bin_clear_addr;
 
   dre_hist_bin u_hist_bin_even (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .count_valid    (pixel_valid),
     .count_bin      (pixel_even[15:8]),
+    .fold_read_next (bin_read_next),
     .fold_read_en   (bin_read_en),
     .fold_read_addr (bin_read_addr),
     .fold_read_data (even_read_data),
+    .clear_next     (bin_clear_next),
     .clear_en       (bin_clear_en),
     .clear_addr     (bin_clear_addr)
   );
@@ -221,11 +226,14 @@ module tauranga_dre #(
   dre_hist_bin u_hist_bin_odd (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .count_valid    (pixel_valid),
     .count_bin      (pixel_odd[15:8]),
+    .fold_read_next (bin_read_next),
     .fold_read_en   (bin_read_en),
     .fold_read_addr (bin_read_addr),
     .fold_read_data (odd_read_data),
+    .clear_next     (bin_clear_next),
     .clear_en       (bin_clear_en),
     .clear_addr     (bin_clear_addr)
   );
@@ -242,10 +250,12 @@ module tauranga_dre #(
     .qhi            (fold_pct_high),
     .busy           (fold_busy),
     .init_busy      (init_busy),
+    .bin_read_next  (bin_read_next),
     .bin_read_en    (bin_read_en),
     .bin_read_addr  (bin_read_addr),
     .even_read_data (even_read_data),
     .odd_read_data  (odd_read_data),
+    .bin_clear_next (bin_clear_next),
     .bin_clear_en   (bin_clear_en),
     .bin_clear_addr (bin_clear_addr),
     .window_stream  (window_stream),
@@ -260,6 +270,9 @@ module tauranga_dre #(
   logic [5:0]  coarse_row;
   logic        coarse_done;
   logic [6:0]  bands_complete;
+  logic         bg_write_next;
+  logic         bg_write_next_slot;
+  logic         bg_write_next_odd_row;
   logic         bg_write_en;
   logic         bg_write_slot;
   logic         bg_write_odd_row;
@@ -285,69 +298,76 @@ module tauranga_dre #(
   );
 
   dre_boxfilter u_boxfilter (
-    .clk              (clk),
-    .rst              (rst),
-    .scan_en          (scan_en),
-    .frame_start      (frame_start),
-    .width_blocks     (frame_width_blocks),
-    .height_blocks    (frame_height_blocks),
-    .frame_slot       (frame_slot),
-    .coarse_valid     (coarse_valid),
-    .coarse_value     (coarse_value),
-    .coarse_col       (coarse_col),
-    .coarse_row       (coarse_row),
-    .coarse_done      (coarse_done),
-    .bands_complete   (bands_complete),
-    .bg_write_en      (bg_write_en),
-    .bg_write_slot    (bg_write_slot),
-    .bg_write_odd_row (bg_write_odd_row),
-    .bg_write_addr    (bg_write_addr),
-    .bg_write_data    (bg_write_data),
-    .bg_final         (bg_final),
-    .bg_final_slot    (bg_final_slot)
+    .clk                   (clk),
+    .rst                   (rst),
+    .scan_en               (scan_en),
+    .frame_start           (frame_start),
+    .width_blocks          (frame_width_blocks),
+    .height_blocks         (frame_height_blocks),
+    .frame_slot            (frame_slot),
+    .coarse_valid          (coarse_valid),
+    .coarse_value          (coarse_value),
+    .coarse_col            (coarse_col),
+    .coarse_row            (coarse_row),
+    .coarse_done           (coarse_done),
+    .bands_complete        (bands_complete),
+    .bg_write_next         (bg_write_next),
+    .bg_write_next_slot    (bg_write_next_slot),
+    .bg_write_next_odd_row (bg_write_next_odd_row),
+    .bg_write_en           (bg_write_en),
+    .bg_write_slot         (bg_write_slot),
+    .bg_write_odd_row      (bg_write_odd_row),
+    .bg_write_addr         (bg_write_addr),
+    .bg_write_data         (bg_write_data),
+    .bg_final              (bg_final),
+    .bg_final_slot         (bg_final_slot)
   );
 
   // equalization pass
   dre_equalizer #(
     .NUM_SEGMENTS (NUM_SEGMENTS)
   ) u_equalizer (
-    .clk                (clk),
-    .rst                (rst),
-    .init_busy          (init_busy),
-    .s_equ_tdata        (s_equ_tdata),
-    .s_equ_tvalid       (s_equ_tvalid),
-    .s_equ_tlast        (s_equ_tlast),
-    .s_equ_tuser        (s_equ_tuser),
-    .s_equ_tid          (s_equ_tid),
-    .s_equ_tready       (s_equ_tready),
-    .m_out_tdata        (m_out_tdata),
-    .m_out_tvalid       (m_out_tvalid),
-    .m_out_tlast        (m_out_tlast),
-    .m_out_tuser        (m_out_tuser),
-    .m_out_tid          (m_out_tid),
-    .m_out_tready       (m_out_tready),
-    .bg_write_en        (bg_write_en),
-    .bg_write_slot      (bg_write_slot),
-    .bg_write_odd_row   (bg_write_odd_row),
-    .bg_write_addr      (bg_write_addr),
-    .bg_write_data      (bg_write_data),
-    .slot_width_blocks  (slot_width_blocks),
-    .slot_height_blocks (slot_height_blocks),
-    .slot_bands         (slot_bands),
-    .slot_stream        (slot_stream),
-    .slot_frame         (slot_frame),
-    .slot_low           (slot_low),
-    .slot_gain          (slot_gain),
-    .slot_ana_short     (slot_ana_short),
-    .slot_ana_line      (slot_ana_line),
-    .slot_ana_dropped   (slot_ana_dropped),
-    .slot_cfg_ignored   (slot_cfg_ignored),
-    .slot_seg_start     (slot_seg_start),
-    .slot_seg_slope     (slot_seg_slope),
-    .slot_seg_offset    (slot_seg_offset),
-    .slot_final         (slot_final),
-    .equ_release        (equ_release),
-    .equ_release_slot   (equ_release_slot)
+    .clk                   (clk),
+    .rst                   (rst),
+    .scan_en               (scan_en),
+    .init_busy             (init_busy),
+    .s_equ_tdata           (s_equ_tdata),
+    .s_equ_tvalid          (s_equ_tvalid),
+    .s_equ_tlast           (s_equ_tlast),
+    .s_equ_tuser           (s_equ_tuser),
+    .s_equ_tid             (s_equ_tid),
+    .s_equ_tready          (s_equ_tready),
+    .m_out_tdata           (m_out_tdata),
+    .m_out_tvalid          (m_out_tvalid),
+    .m_out_tlast           (m_out_tlast),
+    .m_out_tuser           (m_out_tuser),
+    .m_out_tid             (m_out_tid),
+    .m_out_tready          (m_out_tready),
+    .bg_write_next         (bg_write_next),
+    .bg_write_next_slot    (bg_write_next_slot),
+    .bg_write_next_odd_row (bg_write_next_odd_row),
+    .bg_write_en           (bg_write_en),
+    .bg_write_slot         (bg_write_slot),
+    .bg_write_odd_row      (bg_write_odd_row),
+    .bg_write_addr         (bg_write_addr),
+    .bg_write_data         (bg_write_data),
+    .slot_width_blocks     (slot_width_blocks),
+    .slot_height_blocks    (slot_height_blocks),
+    .slot_bands            (slot_bands),
+    .slot_stream           (slot_stream),
+    .slot_frame            (slot_frame),
+    .slot_low              (slot_low),
+    .slot_gain             (slot_gain),
+    .slot_ana_short        (slot_ana_short),
+    .slot_ana_line         (slot_ana_line),
+    .slot_ana_dropped      (slot_ana_dropped),
+    .slot_cfg_ignored      (slot_cfg_ignored),
+    .slot_seg_start        (slot_seg_start),
+    .slot_seg_slope        (slot_seg_slope),
+    .slot_seg_offset       (slot_seg_offset),
+    .slot_final            (slot_final),
+    .equ_release           (equ_release),
+    .equ_release_slot      (equ_release_slot)
   );
 
 endmodule
