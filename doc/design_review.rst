@@ -8,7 +8,9 @@ was reviewed by one reviewer given the requirements, the plan and the
 project's records, and that review added R12 to R16. The plan of the
 compact derivative of release 2.1 was reviewed the same way, which added R17
 to R20, and so was the plan of release 2.2, which times every port and
-models it, and added R21 to R24. Each row gives the
+models it, and added R21 to R24. The plan of release 2.3, which gates the
+SRAM clocks and fixes the hold buffers at their cause, added R25 and R26.
+Each row gives the
 failing case, its severity, the fix that is now in place (in the
 specification unless the row names another document), and the bench run
 (``+case=...``) or flow run that covers it.
@@ -258,3 +260,35 @@ specification unless the row names another document), and the bench run
      - the read-back's ``rst_n`` row in both layouts at both grades (0.2 and
        0.4 ps below the netlist, run 26), and its rejection of a model whose
        ``rst_n`` arc counts the latency
+   * - R25
+     - The plan put the wrapper's ``ICGx2``, an RVT cell that repair cannot
+       resize, in place of the ``BUFx12f`` beside each SRAM. Into the 25 fF
+       clock pin it takes about 110 ps at SS and 47 ps at FF against the
+       buffer's 35 and 18 ps, and nine of the ten SRAMs already come 10 to
+       40 ps behind their aim. At FF their lead would fall to about -4 to
+       +11 ps against 58 ps of input hold with the uncertainty, and about
+       1,199 SRAM inputs would need delay cells.
+     - high
+     - The SRAM gates are ``ICGx8DC_ASAP7_75t_L`` (about 37 ps at SS and
+       19 ps at FF into 25.5 fF) through the wrapper ``dre_clock_gate_x8``
+       (commit e2025f9). Each is placed beside its pin where the
+       ``BUFx12f`` stood and hung on a tap through a ``BUFx8``, aiming at
+       the 75 ps lead as before. The 161 SRAM-input hold buffers of release
+       2.0's layout stay unless another lever gives those SRAMs an earlier
+       clock.
+     - the clock report's lead and edge at every SRAM clock pin at SS and
+       FF in both layouts, and the hold buffers by group (run 29)
+   * - R26
+     - Release 2.0's outline kept the ECO's hold-repair setup guard at 0,
+       because its layout had to rebuild unchanged. Rebuilt from the new
+       netlist, its ``m_out_tready`` group at +79.1 ps needs 25 to 30 ps of
+       hold delay at FF, and in four of seven trial layouts (runs 18 and 19)
+       repair put that delay on the trunk and left the group 20 to 35 ps
+       under the 75 ps margin.
+     - medium
+     - Release 2.0's outline takes the derivative's 75 ps setup guard in
+       the ECO's hold repair, and its spare rule (a spare of each type
+       within 14 um of every logic cell). The derivative's ``s_equ_tvalid``
+       endpoint at +73.6 ps is closed or listed again with its figure.
+     - the setup report by group at 909 ps in both layouts, held against
+       the 75 ps margin (run 29)

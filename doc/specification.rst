@@ -736,6 +736,87 @@ write at one edge. The macro's behaviour in that collision is never used: the
 written word is forwarded to the next pixel instead, and the half is selected
 after the forward multiplexer.
 
+SRAM clocks
+^^^^^^^^^^^
+
+From release 2.3 every SRAM clock pin has a clock gate of its own, inside
+the SRAM's wrapper. A single-port SRAM has one gate, and a bin file has two,
+``u_read_gate`` on ``rclk`` and ``u_write_gate`` on ``wclk``, so there are 12
+in all. They are the strong LVT gates of `Clock gates`_, and their test
+enable is on ``scan_en`` like that of every other gate, so in ``shift`` every
+SRAM is clocked in every cycle as before.
+
+A gate's enable is a register beside it (``gate_open``, or ``read_gate_open``
+and ``write_gate_open`` in a bin file), which the unit loads with the SRAM's
+accesses of the next cycle. The gate then passes the edge at the end of
+every cycle in which the SRAM is accessed. The enable is registered
+because the gate is clocked early. Its clock input lies ahead of the SRAM
+pin, which itself is clocked 75 ps ahead of the registers' mean (see `SRAM
+clock pins`_), so an enable straight from logic would have about 110 ps,
+plus the gate's setup time, less than a path between registers. The
+wrappers can also take the access strobe itself as the enable
+(``ENABLE_AHEAD`` = 0), for a unit whose placed path report shows room at
+909 ps with the 75 ps repair margin. No wrapper uses that form in release 2.3.
+
+Reset sets every enable register, so the gates are open while the reset lasts
+and in the first cycle after it. The bin memories are cleared from reset on
+(see `Clock, reset and modes`_), and the rest of that clear then opens the
+write gates like any other write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - SRAM (instance)
+     - Gate
+     - Enable, from the unit's accesses of the next cycle
+   * - ``u_pyramid.u_level1_ram``
+     - one
+     - the beat in stage 1, one stage before the beat that issues the
+       access: the write at beat 4k+3 of an even line, the read of word k+1
+       at beat 4k+1 of an odd line and the read-back of word 0 at beat 5
+   * - ``u_pyramid.u_shared_ram``
+     - one
+     - the next requests of levels 2 to 5 (``mem_request_next``) and of the
+       coarse read-back, each against its turn in the next slot of the
+       8-cycle rotation
+   * - ``u_boxfilter.u_row_ram``
+     - one
+     - the next step's pass-1 and pass-2 reads and write-backs, and any row
+       or frame start
+   * - ``u_hist_fold.u_histogram``
+     - one
+     - the read sequencer's next state (merge and search reads) and the
+       merge stage before the write
+   * - ``u_equalizer.u_bg_store.g_slot[s].g_row[p].u_sram`` (four)
+     - one each
+     - the box filter's next write, with its slot and row parity
+       (``bg_write_next``, ``bg_write_next_slot``,
+       ``bg_write_next_odd_row``), and the interpolation's next read of the
+       even or odd row (``read_next_even``, ``read_next_odd``) in the
+       frame's next slot (``frame_slot_next``)
+   * - ``u_hist_bin_even.u_sram``, ``u_hist_bin_odd.u_sram``
+     - read
+     - a pixel entering the counter (``count_valid``), or the fold's next
+       read (``bin_read_next``)
+   * - ``u_hist_bin_even.u_sram``, ``u_hist_bin_odd.u_sram``
+     - write
+     - a pixel in the request stage, whose update is written next, or the
+       fold's next clear (``bin_clear_next``), which after a reset is the
+       next word of the clear
+
+Outside reset every gate is open in its SRAM's access cycles only, except
+the box filter's. That one opens at every row or frame start without
+decoding the new row's set-up, which costs at most one cycle at each start.
+Decoding the set-up a cycle ahead put the enable on the longest path in
+synthesis.
+
+Each wrapper checks at every rising edge of ``clk`` that an access (the
+chip enable, or a bin file's read or write enable) meets an open gate. An
+access with the enable register low fails the simulation with an error from
+the wrapper's assertion (``access_with_gate_open``, or
+``read_with_gate_open`` and ``write_with_gate_open`` in a bin file).
+
 Sizing
 ------
 
@@ -811,6 +892,59 @@ RTL passes it. Release 2.0 has no other RTL change, since the layout met
 909 ps without one (run 17). The patches and the fix's scripts of release 1.2
 are no longer in the tree, and release 1.2 is rebuilt from its commit,
 38a1478.
+
+Release 2.3 makes the second change, in commit e2025f9: a clock gate at every
+SRAM clock pin (see `SRAM clocks`_). Its reason is the power report of
+release 2.2's two layouts (run record "Run 28: power of release 2.2's
+layouts, before the SRAM clock gates", sections "Power by group" and
+"Accesses at the SRAM clock pins"). On the workload at 1.0 GHz release 2.0's
+layout draws 74.60 mW, and 33.65 mW of it is the SRAMs' typical-view power.
+Those views charge 1.345 pJ at every rising and falling edge of each of the
+12 SRAM clock pins, whether the SRAM is accessed or not, while the pins are
+accessed in 0.16% (the box-filter rows) to 79.7% (the bin files) of the
+workload's cycles.
+
+Each SRAM wrapper now holds its gates and their enable registers. To give
+the enables the accesses a cycle ahead, the registers that issue the SRAM
+accesses were rewritten as a next-state value and a register that loads it,
+with the same functions: the fold's read sequencer and bin clear, the
+pyramid levels' requests, the coarse read-back's request, the pyramid's
+rotation slot and frame width, the box filter's slot, the interpolation's
+read enables and the equalization receiver's frame slot. The next-state
+values reach the wrappers over new ports between units only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - New ports
+   * - ``dre_hist_fold``
+     - ``bin_read_next``, ``bin_clear_next``
+   * - ``dre_hist_bin``
+     - ``fold_read_next``, ``clear_next``, ``scan_en``
+   * - ``dre_pyramid_level``
+     - ``mem_request_next``
+   * - ``dre_boxfilter``
+     - ``bg_write_next``, ``bg_write_next_slot``, ``bg_write_next_odd_row``
+   * - ``dre_interp``
+     - ``read_next_even``, ``read_next_odd``
+   * - ``dre_equ_rx``
+     - ``frame_slot_next``
+   * - ``dre_equalizer``
+     - ``scan_en`` and the three ``bg_write_next`` ports
+   * - ``dre_bg_store``
+     - ``rst``, ``scan_en``, the three ``bg_write_next`` ports,
+       ``read_slot_next``, ``read_next_even``, ``read_next_odd``
+   * - SRAM wrappers
+     - ``rst``, ``scan_en``, ``gate_enable`` (``read_gate_enable`` and
+       ``write_gate_enable`` in a bin file)
+
+The ports of ``tauranga_dre`` do not change, nor does the equalization
+latency of 16 cycles or the throughput, so the interface description is
+unchanged. The wrappers' assertion fails the simulation when an access meets
+a closed gate, and the bench, which is unchanged, must pass every case on the
+RTL and on the gate-level netlist, with equivalence, coverage and the mutant
+bars as before. The outline stays as derived at the freeze.
 
 The floorplan inside this outline is derived in `Floorplan`_.
 
@@ -1339,10 +1473,12 @@ distant branches, and more hold buffers.
 Clock gates
 ^^^^^^^^^^^
 
-There are 120 clock gates (``ICGx2``), 3 to 5 buffers from the port, and
-9,477 registers (70.7%) are behind one. The placer puts each gate with its
-registers. Every gate's test enable is on ``scan_en``, so all gates are
-transparent in ``shift``.
+There are 132 clock gates. The units have 120 of them (``ICGx2``, through
+the wrapper ``dre_clock_gate``), 3 to 5 buffers from the port, and 9,477
+registers (70.7%) are behind one. The placer puts each with its registers.
+The other 12 sit at the SRAM clock pins (``ICGx8DC_ASAP7_75t_L``, through
+``dre_clock_gate_x8``, see `SRAM clocks`_). Every gate's test enable is on
+``scan_en``, so all gates are transparent in ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -1371,21 +1507,40 @@ transparent in ``shift``.
      - 6
      - level 1, levels 2 to 5, coarse-row output
      - 27 to 68, 86 to 108
+   * - SRAM wrappers
+     - 12
+     - the clock pin of one SRAM, or the read or the write pin of a bin file
+     - beside the pin (from release 2.3)
+
+The SRAM gates are a strong LVT cell because each one drives a 25 fF SRAM
+clock pin in the place of the ``BUFx12f`` that stood beside the SRAM up to
+release 2.2. The units' ``ICGx2`` is an RVT cell that synthesis keeps and
+repair cannot resize. Into that pin it takes about 110 ps at SS and 47 ps at
+FF, with an edge of about 185 ps, against the buffer's 35 and 18 ps. No tap
+could give the SRAMs those 75 ps back, since nine of the ten already come 10
+to 40 ps behind their aim in release 2.0's layout. At FF their lead over the
+registers would fall from 25 to 40 ps to about -4 to +11 ps, against 58 ps of
+SRAM input hold with the uncertainty, and about 1,199 SRAM inputs would need
+delay cells. ``ICGx8DC_ASAP7_75t_L`` takes about 37 ps at SS and 19 ps at FF
+into 25.5 fF, close to the buffer, so the taps, the 75 ps lead and the SRAMs'
+hold stay as they were (design review, R25).
 
 SRAM clock pins
 ^^^^^^^^^^^^^^^
 
 Left alone, the tree builder would balance the SRAMs on a macro tree of their
 own. Their 12 clock pins (one per single-port SRAM, the read and write clocks
-of each bin file) are taken off the clock net before the tree is built and
-hung on it afterwards. Each SRAM gets two buffers of its own: a ``BUFx8`` at
-a tap of the tree ahead of every clock gate, so that the tree sees one small
-load, and a ``BUFx12f`` beside the SRAM for a sharp edge at its 25 fF clock
-pin. The tap is chosen to clock the SRAM 75 ps ahead of the registers' mean
-arrival at SS, aiming within 10 ps, and no tap serves more than three SRAMs.
+of each bin file) are each driven by a clock gate (see `SRAM clocks`_), and
+the gates' clock inputs are taken off the clock net before the tree is built
+and hung on it afterwards. Each gate is placed beside its pin, where up to
+release 2.2 a ``BUFx12f`` gave the 25 fF pin a sharp edge, and it is fed from
+a tap of the tree ahead of every unit clock gate through a ``BUFx8`` placed at
+the tap, so that the tree sees one small load. The tap is chosen to clock the
+SRAM 75 ps ahead of the registers' mean arrival at SS, aiming within 10 ps.
 The early clock covers the 50 ps hold of the SRAM inputs at FF without delay
 chains. Paths into the SRAMs had more setup slack at placement than paths out
-of them, so they pay for it.
+of them, so they pay for it. The flow's clock report gives the lead and the
+edge at every SRAM clock pin at SS and FF.
 
 The tap is taken from the twelve best forecasts, and the taps near the aim
 are few. In release 1.1 the SRAMs were clocked 42.9 to 68.9 ps ahead of the
@@ -1806,9 +1961,10 @@ chain of even length delivers the data of ``scan_in`` true at ``scan_out``,
 and a chain of odd length inverted. The scan shift simulation expects that.
 
 The scan-enable tree is built after global placement. The buffers that
-placement put on ``scan_en`` are removed, and its 13,515 loads (the scan
-enable of every scan flop and the test enable of every clock gate) are split
-by location into groups of at most 24, each behind a ``BUFx4`` at its centre.
+placement put on ``scan_en`` are removed, and its loads (the scan enable of
+every scan flop and the test enable of every clock gate, 13,515 in release
+1.1) are split by location into groups of at most 24, each behind a
+``BUFx4`` at its centre.
 The buffers are grouped the same way up to one buffer at the port. Repair
 leaves the tree as built (run 6).
 
@@ -2056,9 +2212,11 @@ Compact outline
 From release 2.1 the block also comes as a compact derivative for chips that
 can give it less area. It is a second layout of the frozen netlist, with the
 same RTL, SRAMs, pin order, grid layers, speed grades and latency, in a
-smaller 2:1 outline derived at 65% starting utilization. The layout of
-release 2.0 stays as it is and must rebuild unchanged, since a metal fix on
-it depends on its base layers (design review, R19).
+smaller 2:1 outline derived at 65% starting utilization. In releases 2.1
+and 2.2 the layout of release 2.0 stayed as it was and rebuilt unchanged,
+since a metal fix on it depends on its base layers (design review, R19).
+Release 2.3 changes the netlist, so both layouts get new base layers, and
+a metal fix on an earlier layout is made from that release's commit.
 
 .. figure:: images/layout_compact.png
    :width: 100%
@@ -2419,8 +2577,12 @@ at SS remain, the repair margin of `Setup margin`_. The 48 registers behind
 Without the guard the ECO put that delay on the trunk behind the port's
 input buffer, and the group fell from +71.9 to +47.6 ps of setup at SS. With
 it the padding goes onto the branches, the group ends at +79.6 ps, and the
-ECO's own hold at FF stays +13.9 ps (run 24). Release 2.0 was built without
-the guard and keeps it so, since its layout must rebuild unchanged.
+ECO's own hold at FF stays +13.9 ps (run 24). Release 2.0's layout was
+built without the guard, and kept it while it had to rebuild unchanged. From
+release 2.3 its outline takes the guard as well. Without it, repair put the
+``m_out_tready`` port's hold delay on the trunk in four of seven trial
+layouts and left that group 20 to 35 ps under the margin (runs 18 and 19,
+design review, R26).
 
 Spare islands
 ^^^^^^^^^^^^^
@@ -2473,9 +2635,11 @@ islands, and every logic cell has a spare of each type within 12.1 to
 13.0 um, in the placed and the final layout alike.
 
 ``make check-spares`` holds every logic cell within the outline's reach of
-a spare of each type, 14 um for the derivative and 27 um for release 2.0,
-whose islands were built to the older rule. CI runs it on the placed design
-of both outlines, and ``make signoff`` on both final layouts.
+a spare of each type. Up to release 2.2 that was 14 um for the derivative
+and 27 um for release 2.0, whose islands were built to the older rule. From
+release 2.3 the outline of release 2.0 takes the derivative's rule, with the
+reach of 14 um (design review, R26). CI runs the check on the placed design of
+both outlines, and ``make signoff`` on both final layouts.
 
 Sign-off of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
