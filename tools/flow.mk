@@ -137,15 +137,47 @@ BENCH_TOP := tauranga_dre_tb
 BENCH_FILES := tb/tauranga_dre_tb.sv
 
 .PHONY: sram-access
-sram-access:
+sram-access: $(LVT_GATE_MODEL)
 	@mkdir -p $(SRAM_ACCESS_DIR)
 	$(PYTHON) flow/sram_access.py monitor $(addprefix --macro ,$(SRAM_ACCESS_MACROS)) \
 	  --out $(SRAM_ACCESS_DIR)/counters.sv --pins $(SRAM_ACCESS_DIR)/counters.tsv $(RTL_FILES)
 	$(POPPY) sim --threads $(SRAM_ACCESS_THREADS) --build-threads 1 --seed $(SIM_SEED) --top $(BENCH_TOP) \
-	  -v $(KIT_GATE_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(SRAM_ACCESS_DIR)/counters.sv \
+	  -v $(KIT_GATE_MODELS) $(LVT_GATE_MODEL) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(SRAM_ACCESS_DIR)/counters.sv \
 	  $(SRAM_ACCESS_RUN) > $(SRAM_ACCESS_DIR)/run.log 2>&1 || { tail -n 20 $(SRAM_ACCESS_DIR)/run.log; exit 1; }
 	$(PYTHON) flow/sram_access.py table --pins $(SRAM_ACCESS_DIR)/counters.tsv --log $(SRAM_ACCESS_DIR)/run.log \
-	  --scope $(BENCH_TOP).dut | tee $(SRAM_ACCESS_DIR)/table.txt
+	  --scope $(BENCH_TOP).dut $(if $(SRAM_OPEN_BOUND),--open-bound $(SRAM_OPEN_BOUND)) | tee $(SRAM_ACCESS_DIR)/table.txt
+
+# SRAM clock gates held closed
+# Each run holds one gate's enable low from the start of the errors case, one
+# gate of each wrapper, and must end at its first error on that wrapper's
+# assertion: an ERROR line with the message of a closed gate, then the
+# assertion's scope. A run that passes, or ends on anything else, fails the
+# target. CLOSED_GATES=none runs the bench with nothing held, which passes and
+# so fails the target.
+CLOSED_GATE_TOP := gate_closed_tb
+CLOSED_GATE_DIR := $(SIM_DIR)/gate_closed
+CLOSED_GATES ?= row:u_boxfilter.u_row_ram.access_with_gate_open level1:u_pyramid.u_level1_ram.access_with_gate_open \
+  histogram:u_hist_fold.u_histogram.access_with_gate_open bin_read:u_hist_bin_even.u_sram.read_with_gate_open \
+  bin_write:u_hist_bin_odd.u_sram.write_with_gate_open
+
+.PHONY: gate-closed
+gate-closed: $(LVT_GATE_MODEL)
+	@mkdir -p $(CLOSED_GATE_DIR)
+	@for entry in $(CLOSED_GATES); do \
+	  gate=$${entry%%:*}; scope=$(CLOSED_GATE_TOP).bench.dut.$${entry#*:}; log=$(CLOSED_GATE_DIR)/$$gate.log; \
+	  echo "gate-closed: $$gate held closed, expecting $$scope"; \
+	  if $(SIM) --stop-after-errors 1 --top $(CLOSED_GATE_TOP) -v $(KIT_GATE_MODELS) $(LVT_GATE_MODEL) $(SRAM_MODELS) \
+	    $(RTL_FILES) tb/tauranga_dre_tb.sv tests/$(CLOSED_GATE_TOP).sv +case=errors +closed_gate=$$gate > $$log 2>&1; then \
+	    echo "gate-closed: FAIL: the run with $$gate held closed ended with exit status 0:"; tail -n 2 $$log; exit 1; \
+	  fi; \
+	  if ! awk -v want="Scope: $$scope" ' \
+	    seen { print; found = closed && substr($$0, length($$0) - length(want) + 1) == want; exit } \
+	    /^(ERROR|FATAL): |^BENCH (PASS|FAIL)/ { seen = 1; closed = $$0 ~ /with its clock gate closed$$/; print } \
+	    END { exit !found }' $$log; then \
+	    echo "gate-closed: FAIL: the run with $$gate held closed did not stop at its assertion (log $$log)"; exit 1; \
+	  fi; \
+	done
+	@echo "gate-closed: every closed gate stopped its run at its own assertion"
 
 # scan shift simulation
 # The simulator runs a thread of its own beside its workers, so three workers
