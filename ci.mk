@@ -1,6 +1,6 @@
 # Continuous integration: model tests, generated cases, sign-off's function groups, both layouts through placement
 # with their floorplan and spare checks, the release 2.0 floorplan against its record, equivalence of the placed
-# netlist, and the early sign-off run of every configuration.
+# netlist, the early sign-off run of every configuration, and the SRAM wrappers' assertions against a closed gate.
 
 SIGNOFF_CONFIG := signoff/tauranga_dre.toml
 SIGNOFF_CONFIGS := tauranga_dre tauranga_dre_1100 tauranga_dre_compact tauranga_dre_compact_1100
@@ -9,7 +9,7 @@ CI_DIR := $(BUILD)/ci
 .PHONY: ci ci-model ci-cases ci-function ci-early ci-outlines check-feed-points check-floorplan-record
 
 ci: ci-model ci-cases check-feed-points ci-function ci-outlines check-floorplan-record check-spares-taken-bad equiv \
-	ci-early scan-shift check-vt fourstate fourstate-netlist
+	ci-early scan-shift check-vt fourstate fourstate-netlist gate-closed
 	@echo "ci: every step passed"
 
 ci-model:

@@ -96,7 +96,9 @@ for the derivative against 2.0, and runs/README.rst for every run.
 committed cases and feed points equal their generators' output, runs sign-off's lock, design, bench, coverage and
 mutant groups, places both outlines at 909 ps with their floorplan and spare checks (and the checks' rejection of a bad
 input), compares release 2.0's macros, pins and grid with their record, proves the placed netlist equal to the RTL, runs
-sign-off's early check of all four configurations, and the scan shift, Vt and four-state runs.
+sign-off's early check of all four configurations, and the scan shift, Vt and four-state runs. It also runs the testbench
+with one SRAM clock gate's enable held low, a gate of each SRAM wrapper in turn, and passes only where the run stops at
+that wrapper's assertion.
 
 `make signoff` rebuilds both layouts from the RTL to their views (`build/views/`, `build/compact/views/`), runs the
 whole sign-off of the four configurations (`tauranga_dre`, `tauranga_dre_1100`, `tauranga_dre_compact`,
