@@ -9,7 +9,7 @@ CI_DIR := $(BUILD)/ci
 .PHONY: ci ci-model ci-cases ci-function ci-early ci-outlines check-feed-points check-floorplan-record
 
 ci: ci-model ci-cases check-feed-points ci-function ci-outlines check-floorplan-record check-spares-taken-bad equiv \
-	ci-early scan-shift check-vt fourstate fourstate-netlist gate-closed
+	ci-early scan-shift check-vt fourstate fourstate-netlist gate-closed check-gate-open
 	@echo "ci: every step passed"
 
 ci-model:
@@ -306,3 +306,23 @@ power-report:
 	mkdir -p $(POWER_DIR)
 	$(PYTHON) flow/power_report.py $(POWER_SIGNOFF) --lef $(LEFS) --liberty $(call VIEW_CELL_LIBS,TT) \
 	  --hold-buffers $(HOLD_BUFFERS) --def $(FINAL_DEF) --out $(POWER_DIR)/$(notdir $(POWER_SIGNOFF)).txt
+
+# ---------------------------------------------------------------------------
+# SRAM clock gates open no wider than their accesses on the workload
+# Each enable looks one cycle ahead and every gate is open through reset, so a
+# gate may open without an access only in the reset cycles and the cycle after
+# (and at the box filter's row starts, none on the workload). A gate that
+# stays open, as the free-running clock did, fails the bound. The bound must
+# also reject a count with one gate open in every cycle.
+GATE_OPEN_BOUND := 8
+
+.PHONY: check-gate-open
+check-gate-open:
+	$(MAKE) --no-print-directory sram-access SRAM_OPEN_BOUND=$(GATE_OPEN_BOUND)
+	awk '!done && /^sram_pin / && $$10 >= 0 { $$10 = $$4; done = 1 } { print }' $(SRAM_ACCESS_DIR)/run.log \
+	  > $(SRAM_ACCESS_DIR)/run_open.log
+	if $(PYTHON) flow/sram_access.py table --pins $(SRAM_ACCESS_DIR)/counters.tsv --log $(SRAM_ACCESS_DIR)/run_open.log \
+	  --scope $(BENCH_TOP).dut --open-bound $(GATE_OPEN_BOUND) > $(SRAM_ACCESS_DIR)/run_open.txt; then \
+	  echo "check-gate-open: a gate open in every cycle passed the bound"; exit 1; fi
+	grep -q "^FAIL .* open without an access in" $(SRAM_ACCESS_DIR)/run_open.txt
+	@echo "check-gate-open: every gate within $(GATE_OPEN_BOUND) cycles of its accesses, and a gate open in every cycle is rejected"

@@ -182,11 +182,24 @@ def table(args):
     for line in [header] + lines:
         out.append("  " + "  ".join(cell.ljust(width) if index < 2 else cell.rjust(width)
                                     for index, (cell, width) in enumerate(zip(line, widths))))
+    failed = False
     if gated and sum(row[6] or 0 for row in rows):
         out.append("")
         out.append("FAIL an access met a closed gate")
+        failed = True
+    if args.open_bound is not None:
+        if not gated:
+            raise AccessError(f"{args.log}: no gated pin to hold to --open-bound")
+        wide = [row for row in rows if row[5] is None or row[5] - row[3] > args.open_bound]
+        out.append("")
+        for pin, _, _, accesses, _, opened, _ in wide:
+            extra = "no gate" if opened is None else f"{opened - accesses} cycles"
+            out.append(f"FAIL {pin} open without an access in {extra}, more than {args.open_bound}")
+            failed = True
+        if not wide:
+            out.append(f"every gate open without an access in at most {args.open_bound} cycles")
     print("\n".join(out))
-    return 1 if gated and sum(row[6] or 0 for row in rows) else 0
+    return 1 if failed else 0
 
 
 def main():
@@ -201,6 +214,7 @@ def main():
     counts.add_argument("--pins", required=True, help="the table of counters that monitor wrote")
     counts.add_argument("--log", required=True, help="log of the testbench run")
     counts.add_argument("--scope", required=True, help="hierarchical name of the design in the testbench")
+    counts.add_argument("--open-bound", type=int, help="most cycles a gate may be open without an access")
     args = parser.parse_args()
 
     try:
