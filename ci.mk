@@ -96,10 +96,22 @@ check-vt: place
 
 FINAL_NETLIST := $(LAYOUT_DIR)/views/tauranga_dre.v
 
-.PHONY: check-clock signoff
+.PHONY: check-clock check-clock-bad signoff
 
 check-clock: finish
 	$(PYTHON) flow/check_clock.py $(LAYOUT_DIR)/finish/6_clock.txt
+
+# The check must reject a report that lacks one SRAM clock pin at the fast
+# corner.
+check-clock-bad: finish
+	awk '/^fast +SRAM / && !dropped { dropped = 1; next } { print }' $(LAYOUT_DIR)/finish/6_clock.txt \
+	  > $(LAYOUT_DIR)/finish/clock_missing_sram.txt
+	! cmp -s $(LAYOUT_DIR)/finish/6_clock.txt $(LAYOUT_DIR)/finish/clock_missing_sram.txt
+	if $(PYTHON) flow/check_clock.py $(LAYOUT_DIR)/finish/clock_missing_sram.txt \
+	  > $(LAYOUT_DIR)/finish/clock_missing_sram.log; then \
+	  echo "check_clock.py passed a report without one SRAM pin's figures"; exit 1; fi
+	grep -q "^FAIL SRAM clock pin .* has no lead and edge at the fast corner" $(LAYOUT_DIR)/finish/clock_missing_sram.log
+	echo "check_clock.py rejects the report without one SRAM pin's figures"
 
 # Both layouts, every configuration and the project's own checks of each
 # layout. Each step runs even when an earlier one fails, and the target fails
@@ -110,7 +122,7 @@ layouts:
 
 layout-checks:
 	status=0; \
-	$(MAKE) --no-print-directory check-floorplan check-vt check-clock || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-vt check-clock check-clock-bad || status=1; \
 	$(MAKE) --no-print-directory check-spares check-spares-bad check-spares-final check-spares-taken-bad || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-bad || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \

@@ -1,20 +1,40 @@
-# Clock arrival at the register and SRAM clock pins, by corner, into CLOCK_REPORT
+# Clock arrival and edge at the register and SRAM clock pins, by corner, into CLOCK_REPORT
 
-proc clock_pin_arrivals {scene} {
+proc early_late {scene pin} {
+  with_output_to_variable text {report_arrival -scene $scene $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return {}
+  }
+  return [list $early $late]
+}
+
+proc register_arrivals {scene} {
   set registers {}
-  set srams {}
   foreach pin [all_registers -clock_pins] {
-    with_output_to_variable text {report_arrival -scene $scene $pin}
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    if {[get_property [$pin instance] is_memory]} {
       continue
     }
-    if {[get_property [$pin instance] is_memory]} {
-      lappend srams [get_full_name $pin] $early $late
-    } else {
-      lappend registers [get_full_name $pin] $early $late
+    set arrival [early_late $scene $pin]
+    if {[llength $arrival] > 0} {
+      lappend registers [get_full_name $pin] {*}$arrival
     }
   }
-  return [list $registers $srams]
+  return $registers
+}
+
+# every clock pin of every SRAM, the read and write clocks of the bin files
+# included
+set sram_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+      lappend sram_pins [get_pins -of_objects [get_cells [$inst getName]] \
+        -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
+    }
+  }
 }
 
 # input port registers: the loads of the buffers that post_cts.tcl added
@@ -33,7 +53,7 @@ foreach net [[ord::get_db_block] getNets] {
 
 set report [open $::env(CLOCK_REPORT) w]
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
-  lassign [clock_pin_arrivals $scene] registers srams
+  set registers [register_arrivals $scene]
 
   # Latency is the midpoint of early and late arrival, as sign-off takes it.
   set low Inf
@@ -65,10 +85,21 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
   }
   puts $report [format "%-6s input port registers %d  from %+.1f to %+.1f ps against the mean" \
     $scene [dict size $port_pins] $port_low $port_high]
-  foreach {pin early late} $srams {
+
+  # The edge is the rising transition at the pin, the slower of its early
+  # and late figures.
+  foreach pin $sram_pins {
+    set name [get_full_name $pin]
+    set arrival [early_late $scene $pin]
+    with_output_to_variable text {report_slews -scenes $scene $pin}
+    if {[llength $arrival] == 0 || ![regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> edge]} {
+      puts $report [format "%-6s SRAM %s  not clocked" $scene $name]
+      continue
+    }
+    lassign $arrival early late
     set middle [expr {($early + $late) / 2}]
-    puts $report [format "%-6s SRAM %s  latency %.1f ps  ahead of the mean by %.1f ps" \
-      $scene $pin $middle [expr {$mean - $middle}]]
+    puts $report [format "%-6s SRAM %s  latency %.1f ps  ahead of the mean by %.1f ps  edge %.1f ps" \
+      $scene $name $middle [expr {$mean - $middle}] $edge]
   }
 }
 

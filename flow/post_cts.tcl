@@ -1,10 +1,10 @@
-# SRAM clock pins on the register tree, then timing repair with the port
+# SRAM clock gates on the register tree, then timing repair with the port
 # budgets taken from the built tree
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM clock pins
+# SRAM clock gates
 # Each SRAM is clocked ahead of the registers' mean late arrival at SS by
 # about this much, which covers the 50 ps hold of its inputs at FF without
 # delay chains. Paths into the SRAMs had more setup slack at placement than
@@ -12,11 +12,10 @@ set dbu [$block getDbUnitsPerMicron]
 set sram_offset 75
 set offset_tolerance 10
 
-# Each SRAM gets two buffers of its own: one at the tap, so that the
-# register tree sees one small pin load, and a strong one beside the SRAM
-# for a sharp edge at its 25 fF clock pin.
-set ::tap_buffer BUFx8_ASAP7_75t_L
-set sram_buffer BUFx12f_ASAP7_75t_L
+# A gate is fed from its tap through a buffer placed there, so that the
+# register tree sees one small pin load, or from another gate's buffer. The
+# gate itself drives the SRAM's 25 fF clock pin.
+set tap_buffer BUFx8_ASAP7_75t_L
 
 # Taps are the nets of the tree ahead of every clock gate, found from the
 # clock port through buffers alone.
@@ -73,69 +72,52 @@ proc tap_nearest {net x y} {
   return [list $distance $place]
 }
 
-# Hangs the clock pins on a tap through a buffer beside them, and one at the
-# tap if tap_buffer names a cell, and returns their mean arrival.
-proc hang {iterms tap tap_location location near_buffer tap_buffer name} {
-  set load_pins {}
-  foreach iterm $iterms {
-    $iterm connect $tap
-    set cell [get_cells [[$iterm getInst] getName]]
-    lappend load_pins [get_pins -of_objects $cell -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
-  }
-  set near [insert_buffer -buffer_cell $near_buffer -load_pins $load_pins -location $location \
-    -buffer_name ${name}_clkbuf -net_name ${name}_clk]
-  if {$tap_buffer ne ""} {
-    set input [get_pins -of_objects $near -filter "direction == input"]
-    insert_buffer -buffer_cell $tap_buffer -load_pins [list $input] -location $tap_location \
-      -buffer_name ${name}_clktap -net_name ${name}_clktap
+proc sta_pin {iterm} {
+  get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "lib_pin_name == [[$iterm getMTerm] getName]"
+}
+
+# Hangs the gate's clock input on the tap, and returns the arrival at the
+# SRAM pin that the gate drives. A tap of the tree gets a buffer of the
+# gate's own placed there. The net of another gate's tap buffer is joined
+# directly, so that gates side by side can share one buffer.
+proc hang {gate sram_pin tap tap_location tap_buffer} {
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin connect $tap
+  if {![string match sram_clktap* [$tap getName]]} {
+    insert_buffer -buffer_cell $tap_buffer -load_pins [list [sta_pin $clock_pin]] -location $tap_location \
+      -buffer_name sram_clktap -net_name sram_clktap
   }
   estimate_parasitics -placement
-  set sum 0.0
-  foreach pin $load_pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $load_pins]}]
+  return [get_property [sta_pin $sram_pin] arrival_max_rise]
 }
 
-# the buffers and nets that hang added, from the pins up to the tap
-proc hung_cells {iterms tap_buffer} {
-  set near_net [[lindex $iterms 0] getNet]
-  set near [[$near_net getFirstOutput] getInst]
-  set cells [list $near $near_net]
-  if {$tap_buffer ne ""} {
-    set tap_net [[$near findITerm A] getNet]
-    lappend cells [[$tap_net getFirstOutput] getInst] $tap_net
-  }
-  return $cells
-}
-
-proc unhang {iterms tap_buffer} {
-  set cells [hung_cells $iterms $tap_buffer]
-  foreach iterm $iterms {
-    $iterm disconnect
-  }
-  foreach {inst net} $cells {
-    odb::dbInst_destroy $inst
+# A tap buffer left without a load goes with its net.
+proc unhang {gate} {
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  $clock_pin disconnect
+  if {[string match sram_clktap* [$net getName]] && [$net getITermCount] == 1} {
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
     odb::dbNet_destroy $net
   }
 }
 
-# Clocks the pins from the tap and near buffer that bring them closest to
-# the target. near_buffers pairs each cell that may drive the pins with a
-# rough delay of the buffers that hang them. Taps are ranked by a rough
-# forecast (that delay and 0.25 ps per um of wire to the pins), each tap
-# serving three groups at most, and the twelve best are tried until one
-# comes within the tolerance. Only taps within reach um of the pins are
-# tried. Returns the arrival, its error, the tap, the length and the cell.
-proc clock_from_tap {iterms location near_buffers tap_buffer name target tolerance reach} {
+# Clocks the gate from the tap that brings its SRAM pin closest to the
+# target. Taps are ranked by a rough forecast: the tap's arrival, then
+# buffer_delay for a buffer at a tap of the tree, gate_delay for the gate,
+# and 0.25 ps per um of wire. Each tap serves four gates at most, and the 24
+# best are tried until one comes within the tolerance. Only taps within
+# reach um of the gate are tried. Returns the arrival, its error, the tap
+# and the length.
+proc clock_from_tap {gate sram_pin buffer_delay gate_delay tap_buffer target tolerance reach} {
   global taps tap_uses
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign $location x y
-  set x [expr {round($x * $dbu)}]
-  set y [expr {round($y * $dbu)}]
+  set box [$gate getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set ranked {}
   foreach tap $taps {
-    if {[llength [lsearch -all -exact $tap_uses $tap]] >= 3} {
+    if {[llength [lsearch -all -exact $tap_uses $tap]] >= 4} {
       continue
     }
     lassign [tap_nearest $tap $x $y] distance place
@@ -144,60 +126,55 @@ proc clock_from_tap {iterms location near_buffers tap_buffer name target toleran
       continue
     }
     set tap_location [lmap coordinate $place {expr {double($coordinate) / $dbu}}]
-    foreach {near_buffer buffer_delay} $near_buffers {
-      set forecast [expr {[tap_arrival $tap] + $buffer_delay + 0.25 * $length}]
-      lappend ranked [list $forecast $tap $tap_location $length $near_buffer]
-    }
+    set delay [expr {[string match sram_clktap* [$tap getName]] ? $gate_delay : $buffer_delay + $gate_delay}]
+    set forecast [expr {[tap_arrival $tap] + $delay + 0.25 * $length}]
+    lappend ranked [list [expr {abs($forecast - $target)}] $tap $tap_location $length]
   }
   if {[llength $ranked] == 0} {
-    error "No clock tap lies within $reach um of $name."
+    error "No clock tap lies within $reach um of [$gate getName]."
   }
   set best {}
   set best_error Inf
-  foreach candidate [lrange [lsort -real -index 0 [lmap candidate $ranked {
-    linsert $candidate 0 [expr {abs([lindex $candidate 0] - $target)}]
-  }]] 0 11] {
-    lassign $candidate forecast_error forecast tap tap_location length near_buffer
-    set arrival [hang $iterms $tap $tap_location $location $near_buffer $tap_buffer $name]
-    unhang $iterms $tap_buffer
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 23] {
+    lassign $candidate forecast_error tap tap_location length
+    set arrival [hang $gate $sram_pin $tap $tap_location $tap_buffer]
+    unhang $gate
     set error [expr {abs($arrival - $target)}]
     if {$error < $best_error} {
-      set best [list $forecast $tap $tap_location $length $near_buffer]
+      set best [list $tap $tap_location $length]
       set best_error $error
     }
     if {$error <= $tolerance} {
       break
     }
   }
-  lassign $best forecast tap tap_location length near_buffer
-  set arrival [hang $iterms $tap $tap_location $location $near_buffer $tap_buffer $name]
+  lassign $best tap tap_location length
+  set arrival [hang $gate $sram_pin $tap $tap_location $tap_buffer]
   lappend tap_uses $tap
-  foreach {inst net} [hung_cells $iterms $tap_buffer] {
-    $net setSigType CLOCK
+  set net [[$gate findITerm CLK] getNet]
+  if {![string match sram_clktap* [$tap getName]]} {
+    lappend taps $net
+    lappend tap_uses $net
+  }
+  foreach sram_net [list $net [$sram_pin getNet]] {
+    $sram_net setSigType CLOCK
+  }
+  foreach inst [list [[$net getFirstOutput] getInst] $gate] {
     set_dont_touch [get_cells [$inst getName]]
   }
-  return [list $arrival [expr {$arrival - $target}] $tap $length $near_buffer]
+  return [list $arrival [expr {$arrival - $target}] $tap $length]
 }
 
 set ::taps $taps
 set ::tap_uses {}
 
-# SRAMs
-set sram_pins {}
-foreach entry $::sram_clock_pins {
-  lassign $entry inst pin
-  dict lappend sram_pins $inst [$inst findITerm $pin]
-}
-dict for {inst iterms} $sram_pins {
-  set box [[lindex $iterms 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set side [expr {[$inst getOrient] eq "R0" ? -1.5 : 1.5}]
-  set location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu - 1.0}]]
-  lassign [clock_from_tap $iterms $location [list $sram_buffer 50] $::tap_buffer sram \
-    $target $offset_tolerance Inf] arrival error tap length
-  utl::info FLW 932 [format "%s clocked from %s at %.1f ps, %.1f ps from the aim, over %.0f um." \
-    [$inst getName] [$tap getName] $arrival $error $length]
+# Each gate picks its tap on its own, the two of a bin file too.
+foreach entry $::sram_gates {
+  lassign $entry gate sram_pin
+  lassign [clock_from_tap $gate $sram_pin 18 37 $tap_buffer $target $offset_tolerance Inf] arrival error tap length
+  utl::info FLW 932 [format "%s/%s clocked through %s from %s at %.1f ps, %.1f ps from the aim, over %.0f um." \
+    [[$sram_pin getInst] getName] [[$sram_pin getMTerm] getName] [$gate getName] [$tap getName] $arrival $error \
+    $length]
 }
 
 # scan chains along the built tree, ahead of hold repair

@@ -1,14 +1,15 @@
-# Clock tree set-up: clock wire values, SRAM clock pins off the net
+# Clock tree set-up: clock wire values, SRAM clock gates off the net
 
 # The platform's clock wire value is that of the thin layers. The tree is
 # routed on M4 and above, so it is estimated with M5's.
 set_wire_rc -clock -layer M5
 
-# The tree builder would give the SRAMs a macro tree of their own, balanced
-# apart from the registers. Their clock pins leave the net here and are hung
-# on the register tree after it is built (post_cts.tcl).
+# Every SRAM clock pin has a clock gate of its own beside it (sram_gates.tcl).
+# The SRAMs must be clocked ahead of the registers, which the tree builder
+# does not do, so the gates' clock inputs leave the net here and are hung on
+# taps of the register tree after it is built (post_cts.tcl).
 set block [ord::get_db_block]
-set ::sram_clock_pins {}
+set ::sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -18,11 +19,16 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk rclk wclk}} {
       continue
     }
-    lappend ::sram_clock_pins [list $inst [[$iterm getMTerm] getName] $net]
-    $iterm disconnect
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "SRAM clock pin [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate."
+    }
+    set gate [$driver getInst]
+    lappend ::sram_gates [list $gate $iterm]
+    [$gate findITerm CLK] disconnect
   }
 }
-utl::info FLW 921 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock net."
+utl::info FLW 921 "[llength $::sram_gates] SRAM clock gates taken off the clock net."
 
 # options of the router's tree builder
 source $::env(CTS_OPTIONS_TCL)
