@@ -36,9 +36,9 @@ ci-function:
 ci-outlines:
 	for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline ci-flow; done
 
-# The release 2.0 layout must rebuild unchanged, since a metal fix on it
-# depends on its base layers: its macros, pins and grid against the record of
-# release 2.0's placed design.
+# Release 2.0's layout is rebuilt from each new netlist with its macros, pins
+# and grid as release 2.0 placed them, so that it stays a drop-in for the
+# chips that use it. They are compared with that placed design's record.
 FLOORPLAN_RECORD := flow/outlines/full.floorplan
 FLOORPLAN_DIGEST = $(PYTHON) flow/floorplan_digest.py $(addprefix --macro ,fakeram_256x64 fakeram_256x128 fakeram7_128x64 \
 	fakeregfile_128x64)
