@@ -39,16 +39,21 @@ while {[llength $pending] > 0} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The mean of the early arrivals, those at FF, ranks the taps that meet the
+# aim at SS.
 set sum 0.0
+set early_sum 0.0
 set count 0
 foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   if {![get_property [$pin instance] is_memory] && [string is double -strict $arrival] && abs($arrival) < 1e6} {
     set sum [expr {$sum + $arrival}]
+    set early_sum [expr {$early_sum + [get_property $pin arrival_min_rise]}]
     incr count
   }
 }
 set target [expr {$sum / $count - $sram_offset}]
+set ::early_mean [expr {$early_sum / $count}]
 utl::info FLW 931 [format "Registers are clocked at %.1f ps on average at SS, SRAMs aim at %.1f ps." \
   [expr {$sum / $count}] $target]
 
@@ -76,8 +81,8 @@ proc sta_pin {iterm} {
   get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "lib_pin_name == [[$iterm getMTerm] getName]"
 }
 
-# Hangs the gate's clock input on the tap, and returns the arrival at the
-# SRAM pin that the gate drives. A tap of the tree gets a buffer of the
+# Hangs the gate's clock input on the tap, and returns the late and the
+# early arrival at the SRAM pin that the gate drives. A tap of the tree gets a buffer of the
 # gate's own placed there. The net of another gate's tap buffer is joined
 # directly, so that gates side by side can share one buffer.
 proc hang {gate sram_pin tap tap_location tap_buffer} {
@@ -88,7 +93,8 @@ proc hang {gate sram_pin tap tap_location tap_buffer} {
       -buffer_name sram_clktap -net_name sram_clktap
   }
   estimate_parasitics -placement
-  return [get_property [sta_pin $sram_pin] arrival_max_rise]
+  set pin [sta_pin $sram_pin]
+  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 
 # A tap buffer left without a load goes with its net.
@@ -102,13 +108,15 @@ proc unhang {gate} {
   }
 }
 
-# Clocks the gate from the tap that brings its SRAM pin closest to the
-# target. Taps are ranked by a rough forecast: the tap's arrival, then
-# buffer_delay for a buffer at a tap of the tree, gate_delay for the gate,
-# and 0.25 ps per um of wire. Each tap serves four gates at most, and the 24
-# best are tried until one comes within the tolerance. Only taps within
-# reach um of the gate are tried. Returns the arrival, its error, the tap
-# and the length.
+# Clocks the gate from a tap that brings its SRAM pin within the tolerance
+# of the target at SS, or else closest to it. Taps are ranked by a rough
+# forecast: the tap's arrival, then buffer_delay for a buffer at a tap of
+# the tree, gate_delay for the gate, and 0.25 ps per um of wire. Each tap
+# serves four gates at most, and the 24 best are tried. Of those within the
+# tolerance, the one with the largest lead on the registers at FF is taken:
+# a long wire to the gate costs more of the lead at FF than at SS, and the
+# SRAM's input hold is checked at FF. Only taps within reach um of the gate
+# are tried. Returns the arrival, its error, the tap and the length.
 proc clock_from_tap {gate sram_pin buffer_delay gate_delay tap_buffer target tolerance reach} {
   global taps tap_uses
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -135,21 +143,21 @@ proc clock_from_tap {gate sram_pin buffer_delay gate_delay tap_buffer target tol
   }
   set best {}
   set best_error Inf
+  set best_lead -Inf
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 23] {
     lassign $candidate forecast_error tap tap_location length
-    set arrival [hang $gate $sram_pin $tap $tap_location $tap_buffer]
+    lassign [hang $gate $sram_pin $tap $tap_location $tap_buffer] arrival early
     unhang $gate
     set error [expr {abs($arrival - $target)}]
-    if {$error < $best_error} {
+    set lead [expr {$::early_mean - $early}]
+    if {$error <= $tolerance ? $best_error > $tolerance || $lead > $best_lead : $error < $best_error} {
       set best [list $tap $tap_location $length]
       set best_error $error
-    }
-    if {$error <= $tolerance} {
-      break
+      set best_lead $lead
     }
   }
   lassign $best tap tap_location length
-  set arrival [hang $gate $sram_pin $tap $tap_location $tap_buffer]
+  set arrival [lindex [hang $gate $sram_pin $tap $tap_location $tap_buffer] 0]
   lappend tap_uses $tap
   set net [[$gate findITerm CLK] getNet]
   if {![string match sram_clktap* [$tap getName]]} {
