@@ -54,7 +54,7 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sram_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/post_place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # Spare islands, one a lattice point (the pitch is the outline's): the mix

@@ -227,6 +227,7 @@ def write_outputs(result, settings, out):
         f"export ECO_HOLD_SETUP_GUARD = {settings['eco']['hold_setup_guard']}\n"
         f"export SPARE_PITCH = {spares['pitch']}\n"
         f"export SPARE_COVER = {spares['cover']}\n"
+        f"export SPARE_REACH = {spares['reach']}\n"
         f"export MESH_PITCH = {grid['mesh_pitch']}\n"
         f"export MESH_SPACING = {grid['mesh_spacing']}\n"
         f"export MESH_OFFSET = {grid['mesh_offset']}\n")

@@ -20,7 +20,8 @@ set lines [expr {[$core dy] / $pitch + 1}]
 set logic {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED" ||
+      [string match spare_* [$inst getName]]} {
     continue
   }
   lappend logic [$inst getLocation]
@@ -34,32 +35,6 @@ proc on_rows {block x y} {
     }
   }
   return 0
-}
-
-set nearest {}
-for {set i 0} {$i <= $columns} {incr i} {
-  for {set j [expr {$i % 2}]} {$j <= $lines} {incr j 2} {
-    set x [expr {$x0 + $i * $pitch}]
-    set y [expr {$y0 + $j * $pitch}]
-    set reach [expr {[on_rows $block $x $y] ? $pitch : $pitch / 2}]
-    set best {}
-    set best_distance Inf
-    foreach location $logic {
-      lassign $location cx cy
-      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best $location
-      }
-    }
-    if {$best_distance > $reach} {
-      continue
-    }
-    if {$reach == $pitch} {
-      set best [list $x $y]
-    }
-    dict set nearest "$i $j" [list $best_distance {*}$best]
-  }
 }
 
 # Each island starts at its place in two rows and is legalized with the
@@ -97,29 +72,126 @@ proc island_place {core x y pitch row_height site_width} {
   return [list $x $y]
 }
 
+# The placement repair can move logic out of the islands' reach. After it,
+# the islands built stand in for the lattice, each at its gate tie cell, and
+# only the cover step below runs again.
+set again [expr {[info exists ::spares_after_repair] && $::spares_after_repair}]
 set places {}
-foreach key [lsort -dictionary [dict keys $nearest]] {
-  lassign [dict get $nearest $key] distance x y
-  dict set places $key [island_place $core $x $y $pitch $row_height $site_width]
+if {$again} {
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_(\d+)_tie_gates$} [$inst getName] -> i j]} {
+      dict set places "[scan $i %d] [scan $j %d]" [$inst getLocation]
+    }
+  }
+  if {[dict size $places] == 0} {
+    error "No spare islands found to extend."
+  }
+} else {
+  set nearest {}
+  for {set i 0} {$i <= $columns} {incr i} {
+    for {set j [expr {$i % 2}]} {$j <= $lines} {incr j 2} {
+      set x [expr {$x0 + $i * $pitch}]
+      set y [expr {$y0 + $j * $pitch}]
+      set reach [expr {[on_rows $block $x $y] ? $pitch : $pitch / 2}]
+      set best {}
+      set best_distance Inf
+      foreach location $logic {
+        lassign $location cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $location
+        }
+      }
+      if {$best_distance > $reach} {
+        continue
+      }
+      if {$reach == $pitch} {
+        set best [list $x $y]
+      }
+      dict set nearest "$i $j" [list $best_distance {*}$best]
+    }
+  }
+
+  foreach key [lsort -dictionary [dict keys $nearest]] {
+    lassign [dict get $nearest $key] distance x y
+    dict set places $key [island_place $core $x $y $pitch $row_height $site_width]
+  }
 }
+set built [dict keys $places]
 
 # Along the SRAMs and in the channels between them the lattice leaves logic
 # farther from an island than its pitch. Where the outline asks for it, an
 # island goes to the logic farthest from any island, at the middle of the
 # logic it would serve there, until no logic lies farther than the cover.
 set cover [expr {round($::env(SPARE_COVER) * $dbu)}]
+
+# After the repair the islands are legalized, so a logic cell counts as
+# served only with a spare of every type within the reach, as the spare
+# check counts it. The spares are kept by type in squares of the reach's
+# side, and only the nine squares around a cell are searched.
+proc served {buckets types side reach x y} {
+  set column [expr {$x / $side}]
+  set line [expr {$y / $side}]
+  foreach type $types {
+    set found 0
+    foreach dx {0 -1 1} {
+      foreach dy {0 -1 1} {
+        set key "$type [expr {$column + $dx}] [expr {$line + $dy}]"
+        if {![dict exists $buckets $key]} {
+          continue
+        }
+        foreach location [dict get $buckets $key] {
+          lassign $location sx sy
+          if {abs($sx - $x) + abs($sy - $y) <= $reach} {
+            set found 1
+            break
+          }
+        }
+        if {$found} {
+          break
+        }
+      }
+      if {$found} {
+        break
+      }
+    }
+    if {!$found} {
+      return 0
+    }
+  }
+  return 1
+}
+
 if {$cover > 0} {
   set gaps {}
-  foreach location $logic {
-    lassign $location cx cy
-    set gap Inf
-    dict for {key place} $places {
-      lassign $place x y
-      set gap [expr {min($gap, abs($cx - $x) + abs($cy - $y))}]
+  if {$again} {
+    set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
+    set buckets {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_\d+_\d+_(\w+)_\d+$} [$inst getName] -> type]} {
+        lassign [$inst getLocation] x y
+        dict lappend buckets "$type [expr {$x / $reach}] [expr {$y / $reach}]" [list $x $y]
+      }
     }
-    lappend gaps $gap
+    set types [lsort -unique [lmap key [dict keys $buckets] {lindex $key 0}]]
+    foreach location $logic {
+      lassign $location cx cy
+      lappend gaps [expr {[served $buckets $types $reach $reach $cx $cy] ? 0 : Inf}]
+    }
+  } else {
+    foreach location $logic {
+      lassign $location cx cy
+      set gap Inf
+      dict for {key place} $places {
+        lassign $place x y
+        set gap [expr {min($gap, abs($cx - $x) + abs($cy - $y))}]
+      }
+      lappend gaps $gap
+    }
   }
-  set added 0
+  set added [llength [lsearch -all -regexp $built {^(8\d|9\d) }]]
+  set first_added $added
   while {1} {
     set worst -1
     set far 0
@@ -156,13 +228,18 @@ if {$cover > 0} {
     set gaps $updated
     incr added
   }
-  utl::info FLW 953 [format "Spare cells: %d islands added where the lattice leaves logic over %.2f um away." \
-    $added [expr {double($cover) / $dbu}]]
+  if {!$again} {
+    utl::info FLW 953 [format "Spare cells: %d islands added where the lattice leaves logic over %.2f um away." \
+      [expr {$added - $first_added}] [expr {double($cover) / $dbu}]]
+  }
 }
 
 set islands 0
 set spares 0
 foreach key [lsort -dictionary [dict keys $places]] {
+  if {$again && $key in $built} {
+    continue
+  }
   lassign $key i j
   lassign [dict get $places $key] x y
   set prefix [format "spare_%02d_%02d" $i $j]
@@ -221,5 +298,9 @@ foreach key [lsort -dictionary [dict keys $places]] {
 }
 
 global_connect
-utl::info FLW 951 [format "Spare cells: %d in %d islands on a %.2f um lattice, %d tie cells." \
-  $spares $islands [expr {double($pitch) / $dbu}] [expr {2 * $islands}]]
+if {$again} {
+  utl::info FLW 954 "Spare cells: $spares in $islands islands added after the placement repair."
+} else {
+  utl::info FLW 951 [format "Spare cells: %d in %d islands on a %.2f um lattice, %d tie cells." \
+    $spares $islands [expr {double($pitch) / $dbu}] [expr {2 * $islands}]]
+}
