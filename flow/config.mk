@@ -104,6 +104,7 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # ECO's buffers are routed after it, so 14 ps leaves sign-off above 10 ps.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 14
+export ECO_ROUNDS = 3
 
 # The ECO's route keeps to four threads whatever NUM_CORES is, so that it
 # stays within its share of a shared machine. One thread gave the same wires.

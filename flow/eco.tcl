@@ -122,12 +122,23 @@ read_parasitics $::env(OBJECTS_DIR)/5_4_eco_before.spef
 set before [measure]
 log_figures before $before
 
-set to_repair [tcl::mathop::+ {*}[lmap class $classes { dict get $before $class }]]
-if {$to_repair == 0} {
+# Each round repairs on the extraction of the round before. A round routes
+# its buffers only after the repair has timed them, which once left input
+# port paths 8 ps under the hold margin. Another round then repairs what is
+# left, while the rounds leave fewer endpoints open.
+proc open_count {figures} {
+  tcl::mathop::+ {*}[lmap class $::classes { dict get $figures $class }]
+}
+
+set after $before
+set round 0
+if {[open_count $before] == 0} {
   puts "ECO: nothing to repair"
   file copy -force $routed $::env(RESULTS_DIR)/5_4_eco.odb
-  set after $before
-} else {
+}
+while {[open_count $after] > 0 && $round < $::env(ECO_ROUNDS)} {
+  incr round
+  set current $after
   remove_fillers
   set masters {}
   foreach inst [$block getInsts] {
@@ -138,7 +149,7 @@ if {$to_repair == 0} {
   # Limits first, then setup, then hold, each on what the one before left.
   # Logic keeps its form, so that only sizes, Vt and buffers change.
   global_route -start_incremental
-  set now $before
+  set now $current
   if {[dict get $now slew] + [dict get $now capacitance] + [dict get $now fanout] > 0} {
     repair_design
     set now [measure]
@@ -228,9 +239,13 @@ if {$to_repair == 0} {
   global_connect
   write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
-  read_parasitics $::env(OBJECTS_DIR)/5_4_eco_after.spef
+  read_parasitics $::env(OBJECTS_DIR)/5_4_eco_round$round.spef
   set after [measure]
-  log_figures after $after
+  log_figures "after round $round" $after
+
+  if {[open_count $after] >= [open_count $current]} {
+    break
+  }
 }
 
 # summary, and the classes that got worse
