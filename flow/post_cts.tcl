@@ -14,8 +14,9 @@ set offset_tolerance 10
 
 # A gate is fed from its tap through a buffer placed there, so that the
 # register tree sees one small pin load, or from another gate's buffer. The
-# gate itself drives the SRAM's 25 fF clock pin.
-set tap_buffer BUFx8_ASAP7_75t_L
+# gate itself drives the SRAM's 25 fF clock pin. Where the wire to the gate
+# is long, a pair of stronger buffers keeps the edge at the gate sharp.
+set buffer_chains [list BUFx8_ASAP7_75t_L [lrepeat 2 BUFx12f_ASAP7_75t_L]]
 
 # Taps are the nets of the tree ahead of every clock gate, found from the
 # clock port through buffers alone.
@@ -82,42 +83,73 @@ proc sta_pin {iterm} {
 }
 
 # Hangs the gate's clock input on the tap, and returns the late and the
-# early arrival at the SRAM pin that the gate drives. A tap of the tree gets a buffer of the
-# gate's own placed there. The net of another gate's tap buffer is joined
-# directly, so that gates side by side can share one buffer.
-proc hang {gate sram_pin tap tap_location tap_buffer} {
+# early arrival at the SRAM pin that the gate drives and the edge at the
+# gate's clock input. A tap of the tree gets the buffers listed, the first
+# placed at the tap and the others spread evenly on the way to the gate, so
+# that a long wire keeps a sharp edge. The net of another gate's buffer is
+# joined directly, so that gates side by side can share one.
+proc hang {gate sram_pin tap tap_location buffers} {
   set clock_pin [$gate findITerm CLK]
   $clock_pin connect $tap
-  if {![string match sram_clktap* [$tap getName]]} {
-    insert_buffer -buffer_cell $tap_buffer -load_pins [list [sta_pin $clock_pin]] -location $tap_location \
-      -buffer_name sram_clktap -net_name sram_clktap
+  if {![string match sram_clk* [$tap getName]]} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set gate_location [lmap coordinate [$gate getLocation] {expr {double($coordinate) / $dbu}}]
+    set step 0
+    foreach buffer $buffers {
+      set location [lmap start $tap_location end $gate_location {
+        expr {$start + ($end - $start) * $step / [llength $buffers]}
+      }]
+      insert_buffer -buffer_cell $buffer -load_pins [list [sta_pin $clock_pin]] -location $location \
+        -buffer_name [expr {$step == 0 ? "sram_clktap" : "sram_clkway"}] \
+        -net_name [expr {$step == 0 ? "sram_clktap" : "sram_clkway"}]
+      incr step
+    }
   }
   estimate_parasitics -placement
   set pin [sta_pin $sram_pin]
-  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
+    [get_property [sta_pin $clock_pin] slew_max_rise]]
 }
 
-# A tap buffer left without a load goes with its net.
+# Buffers that hang left without a load go with their nets.
 proc unhang {gate} {
-  set clock_pin [$gate findITerm CLK]
-  set net [$clock_pin getNet]
-  $clock_pin disconnect
-  if {[string match sram_clktap* [$net getName]] && [$net getITermCount] == 1} {
-    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+  set iterm [$gate findITerm CLK]
+  set net [$iterm getNet]
+  $iterm disconnect
+  while {[string match sram_clk* [$net getName]] && [$net getITermCount] == 1} {
+    set buffer [[$net getFirstOutput] getInst]
+    set input [$buffer findITerm A]
+    set next [$input getNet]
+    $input disconnect
+    odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
+    set net $next
   }
 }
 
+# Trials are ranked by a slow edge, then by a miss of the tolerance, then by
+# the error or, within the tolerance, by the lead at FF.
+proc ranks_before {key other} {
+  foreach a $key b $other {
+    if {$a != $b} {
+      return [expr {$a < $b}]
+    }
+  }
+  return 0
+}
+
 # Clocks the gate from a tap that brings its SRAM pin within the tolerance
-# of the target at SS, or else closest to it. Taps are ranked by a rough
+# of the target at SS, or else closest to it, with an edge at the gate's
+# clock input no slower than the tree's aim. Taps are ranked by a rough
 # forecast: the tap's arrival, then buffer_delay for a buffer at a tap of
 # the tree, gate_delay for the gate, and 0.25 ps per um of wire. Each tap
-# serves four gates at most, and the 24 best are tried. Of those within the
-# tolerance, the one with the largest lead on the registers at FF is taken:
-# a long wire to the gate costs more of the lead at FF than at SS, and the
-# SRAM's input hold is checked at FF. Only taps within reach um of the gate
-# are tried. Returns the arrival, its error, the tap and the length.
-proc clock_from_tap {gate sram_pin buffer_delay gate_delay tap_buffer target tolerance reach} {
+# serves four gates at most, and the 24 best are tried, with each chain of
+# buffers in turn while the edge is slow. Of those within the tolerance, the
+# one with the largest lead on the registers at FF is taken: a long wire to
+# the gate costs more of the lead at FF than at SS, and the SRAM's input
+# hold is checked at FF. Only taps within reach um of the gate are tried.
+# Returns the arrival, its error, the tap, the length and the edge.
+proc clock_from_tap {gate sram_pin buffer_delay gate_delay chains target tolerance reach slew} {
   global taps tap_uses
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$gate getBBox]
@@ -134,43 +166,52 @@ proc clock_from_tap {gate sram_pin buffer_delay gate_delay tap_buffer target tol
       continue
     }
     set tap_location [lmap coordinate $place {expr {double($coordinate) / $dbu}}]
-    set delay [expr {[string match sram_clktap* [$tap getName]] ? $gate_delay : $buffer_delay + $gate_delay}]
+    set delay [expr {[string match sram_clk* [$tap getName]] ? $gate_delay : $buffer_delay + $gate_delay}]
     set forecast [expr {[tap_arrival $tap] + $delay + 0.25 * $length}]
     lappend ranked [list [expr {abs($forecast - $target)}] $tap $tap_location $length]
   }
   if {[llength $ranked] == 0} {
     error "No clock tap lies within $reach um of [$gate getName]."
   }
+
   set best {}
-  set best_error Inf
-  set best_lead -Inf
+  set best_key {}
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 23] {
     lassign $candidate forecast_error tap tap_location length
-    lassign [hang $gate $sram_pin $tap $tap_location $tap_buffer] arrival early
-    unhang $gate
-    set error [expr {abs($arrival - $target)}]
-    set lead [expr {$::early_mean - $early}]
-    if {$error <= $tolerance ? $best_error > $tolerance || $lead > $best_lead : $error < $best_error} {
-      set best [list $tap $tap_location $length]
-      set best_error $error
-      set best_lead $lead
+    foreach buffers $chains {
+      lassign [hang $gate $sram_pin $tap $tap_location $buffers] arrival early edge
+      unhang $gate
+      set error [expr {abs($arrival - $target)}]
+      set key [list [expr {$edge > $slew}] [expr {$error > $tolerance}] \
+        [expr {$error > $tolerance ? $error : $early - $::early_mean}]]
+      if {$best_key eq "" || [ranks_before $key $best_key]} {
+        set best [list $tap $tap_location $length $buffers]
+        set best_key $key
+      }
+      if {$edge <= $slew || [string match sram_clk* [$tap getName]]} {
+        break
+      }
     }
   }
-  lassign $best tap tap_location length
-  set arrival [lindex [hang $gate $sram_pin $tap $tap_location $tap_buffer] 0]
+  lassign $best tap tap_location length buffers
+  lassign [hang $gate $sram_pin $tap $tap_location $buffers] arrival early edge
   lappend tap_uses $tap
   set net [[$gate findITerm CLK] getNet]
-  if {![string match sram_clktap* [$tap getName]]} {
+  if {![string match sram_clk* [$tap getName]]} {
     lappend taps $net
     lappend tap_uses $net
   }
   foreach sram_net [list $net [$sram_pin getNet]] {
     $sram_net setSigType CLOCK
   }
-  foreach inst [list [[$net getFirstOutput] getInst] $gate] {
-    set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_cells [$gate getName]]
+  while {[string match sram_clk* [$net getName]]} {
+    set buffer [[$net getFirstOutput] getInst]
+    $net setSigType CLOCK
+    set_dont_touch [get_cells [$buffer getName]]
+    set net [[$buffer findITerm A] getNet]
   }
-  return [list $arrival [expr {$arrival - $target}] $tap $length]
+  return [list $arrival [expr {$arrival - $target}] $tap $length $edge]
 }
 
 set ::taps $taps
@@ -179,10 +220,11 @@ set ::tap_uses {}
 # Each gate picks its tap on its own, the two of a bin file too.
 foreach entry $::sram_gates {
   lassign $entry gate sram_pin
-  lassign [clock_from_tap $gate $sram_pin 18 37 $tap_buffer $target $offset_tolerance Inf] arrival error tap length
-  utl::info FLW 932 [format "%s/%s clocked through %s from %s at %.1f ps, %.1f ps from the aim, over %.0f um." \
-    [[$sram_pin getInst] getName] [[$sram_pin getMTerm] getName] [$gate getName] [$tap getName] $arrival $error \
-    $length]
+  lassign [clock_from_tap $gate $sram_pin 18 37 $buffer_chains $target $offset_tolerance Inf $::env(CTS_MAX_SLEW)] \
+    arrival error tap length edge
+  utl::info FLW 932 [format "%s/%s clocked through %s from %s at %.1f ps, %.1f ps from the aim, over %.0f um,\
+    edge %.1f ps at the gate." [[$sram_pin getInst] getName] [[$sram_pin getMTerm] getName] [$gate getName] \
+    [$tap getName] $arrival $error $length $edge]
 }
 
 # scan chains along the built tree, ahead of hold repair
