@@ -6,14 +6,5 @@
 # island (an inverter 26 um from the nearest spare in one layout).
 set ::spares_after_repair 1
 source $::env(FLOW_DIR)/spares.tcl
-if {$islands > 0} {
-  detailed_placement
-  check_placement
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      $inst setPlacementStatus FIRM
-    }
-  }
-}
 
 source $::env(FLOW_DIR)/place_report.tcl

@@ -73,8 +73,9 @@ proc island_place {core x y pitch row_height site_width} {
 }
 
 # The placement repair can move logic out of the islands' reach. After it,
-# the islands built stand in for the lattice, each at its gate tie cell, and
-# only the cover step below runs again.
+# the islands built stand in for the lattice, each at its gate tie cell,
+# only the cover step below runs again, and the new islands are legalized
+# and fixed here.
 set again [expr {[info exists ::spares_after_repair] && $::spares_after_repair}]
 set places {}
 if {$again} {
@@ -300,6 +301,15 @@ foreach key [lsort -dictionary [dict keys $places]] {
 global_connect
 if {$again} {
   utl::info FLW 954 "Spare cells: $spares in $islands islands added after the placement repair."
+  if {$islands > 0} {
+    detailed_placement
+    check_placement
+    foreach inst [$block getInsts] {
+      if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+      }
+    }
+  }
 } else {
   utl::info FLW 951 [format "Spare cells: %d in %d islands on a %.2f um lattice, %d tie cells." \
     $spares $islands [expr {double($pitch) / $dbu}] [expr {2 * $islands}]]
