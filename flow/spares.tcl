@@ -127,6 +127,22 @@ set built [dict keys $places]
 # logic it would serve there, until no logic lies farther than the cover.
 set cover [expr {round($::env(SPARE_COVER) * $dbu)}]
 
+# Repair after the islands are built puts buffers on rows that held no logic
+# at placement, beside the SRAMs above all. Points along every fourth row,
+# one each half pitch, are covered as if they were logic, so that such a
+# buffer finds a spare of each type within the reach as well.
+set spots $logic
+set row_step 0
+foreach row [$block getRows] {
+  if {[incr row_step] % 4 != 1} {
+    continue
+  }
+  set box [$row getBBox]
+  for {set x [$box xMin]} {$x < [$box xMax]} {incr x [expr {$pitch / 2}]} {
+    lappend spots [list $x [$box yMin]]
+  }
+}
+
 # After the repair the islands are legalized, so a logic cell counts as
 # served only with a spare of every type within the reach, as the spare
 # check counts it. The spares are kept by type in squares of the reach's
@@ -176,12 +192,12 @@ if {$cover > 0} {
       }
     }
     set types [lsort -unique [lmap key [dict keys $buckets] {lindex $key 0}]]
-    foreach location $logic {
+    foreach location $spots {
       lassign $location cx cy
       lappend gaps [expr {[served $buckets $types $reach $reach $cx $cy] ? 0 : Inf}]
     }
   } else {
-    foreach location $logic {
+    foreach location $spots {
       lassign $location cx cy
       set gap Inf
       dict for {key place} $places {
@@ -207,10 +223,10 @@ if {$cover > 0} {
     if {$far <= $cover} {
       break
     }
-    lassign [lindex $logic $worst] fx fy
+    lassign [lindex $spots $worst] fx fy
     set xs {}
     set ys {}
-    foreach location $logic gap $gaps {
+    foreach location $spots gap $gaps {
       lassign $location cx cy
       if {$gap > $cover && abs($cx - $fx) + abs($cy - $fy) <= $cover} {
         lappend xs $cx
@@ -222,7 +238,7 @@ if {$cover > 0} {
     lassign [island_place $core $x $y $pitch $row_height $site_width] x y
     dict set places "[expr {80 + $added / 100}] [expr {$added % 100}]" [list $x $y]
     set updated {}
-    foreach location $logic gap $gaps {
+    foreach location $spots gap $gaps {
       lassign $location cx cy
       lappend updated [expr {min($gap, abs($cx - $x) + abs($cy - $y))}]
     }
