@@ -248,17 +248,24 @@ gap-report: finish
 	cat $(PATHS_DIR)/gap_*.txt
 
 # ---------------------------------------------------------------------------
-# Functional hold buffers of the final layout traced to their launch and
-# capture registers and the clock branches between them, at FF in func
+# Functional hold buffers traced to their launch and capture registers and
+# the clock branches between them, at FF in func. HOLD_TRACE_STAGE=cts reads
+# the database after the tree and its repair, on placement parasitics.
+
+HOLD_TRACE_STAGE ?= final
+HOLD_TRACE_DB = $(RESULTS)/$(if $(filter cts,$(HOLD_TRACE_STAGE)),4_cts.odb,6_final.odb)
+HOLD_TRACE_SPEF = $(if $(filter cts,$(HOLD_TRACE_STAGE)),,$(RESULTS)/6_final.spef)
+HOLD_TRACE_NAME = hold_trace$(if $(filter cts,$(HOLD_TRACE_STAGE)),_cts)
 
 .PHONY: hold-trace
-hold-trace: finish
+hold-trace: $(if $(filter cts,$(HOLD_TRACE_STAGE)),cts,finish)
 	mkdir -p $(PATHS_DIR)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_trace.tcl CORNERS=fast HOLD_TRACE_DB=$(RESULTS)/6_final.odb \
-	  HOLD_TRACE_SDC=$(CURDIR)/constraints/func.sdc HOLD_TRACE_SPEF=$(RESULTS)/6_final.spef \
-	  HOLD_TRACE_OUT=$(abspath $(PATHS_DIR))/hold_trace.txt HOLD_TRACE_BUFFERS=$(abspath $(PATHS_DIR))/hold_buffers.tsv \
-	  RUN_LOG_NAME_STEM=8_hold_trace > $(PATHS_DIR)/hold_trace.log
-	sed -n '/^by cause/,/^$$/p' $(PATHS_DIR)/hold_trace.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_trace.tcl CORNERS=fast HOLD_TRACE_DB=$(HOLD_TRACE_DB) \
+	  HOLD_TRACE_SDC=$(CURDIR)/constraints/func.sdc HOLD_TRACE_SPEF=$(HOLD_TRACE_SPEF) \
+	  HOLD_TRACE_OUT=$(abspath $(PATHS_DIR))/$(HOLD_TRACE_NAME).txt \
+	  HOLD_TRACE_BUFFERS=$(abspath $(PATHS_DIR))/$(HOLD_TRACE_NAME)_buffers.tsv RUN_LOG_NAME_STEM=8_$(HOLD_TRACE_NAME) \
+	  > $(PATHS_DIR)/$(HOLD_TRACE_NAME).log
+	sed -n '/^by cause$$/,/^$$/p;/^configuration copies/,$$p' $(PATHS_DIR)/$(HOLD_TRACE_NAME).txt
 
 # ---------------------------------------------------------------------------
 # Worst paths of the final layout: hold at FF in each mode, setup at SS in func, and the hold buffers by class
@@ -311,7 +318,7 @@ port-report: finish
 
 POWER_SIGNOFF ?= $(BUILD)/signoff/$(TOP)$(if $(filter compact,$(OUTLINE)),_compact)
 POWER_DIR ?= $(LAYOUT_DIR)/power
-HOLD_BUFFERS ?= $(PATHS_DIR)/hold_buffers.tsv
+HOLD_BUFFERS ?= $(PATHS_DIR)/hold_trace_buffers.tsv
 
 .PHONY: power-report
 power-report:

@@ -458,4 +458,61 @@ summary_table $out "by split and the first cell of each branch below it, launch 
   branches 20
 summary_table $out "by unit pair, launch -> capture" $rows {launch_unit capture_unit}
 summary_table $out "by sub-unit pair, launch -> capture (20 largest)" $rows {launch_subunit capture_subunit} 20
+
+# Configuration copies
+# Every copy from the pending set into a frame slot, with or without hold
+# buffers, by the last cell that its two clock paths share, so that the
+# margin of the copies shows on a layout that has not been padded yet.
+set copies {}
+set ends [get_pins -quiet {u_config.g_slot*.seg_*/D}]
+foreach path [find_timing_paths -to $ends -path_delay min -group_path_count [llength $ends] -endpoint_path_count 1] {
+  set launch_pin [register_clock_pin [get_property $path startpoint]]
+  set capture_pin [get_property $path endpoint_clock_pin]
+  if {$launch_pin eq "" || $capture_pin eq "" || $capture_pin eq "NULL"} {
+    continue
+  }
+  set buffer_delay 0.0
+  set previous ""
+  foreach point [lrange [get_property $path points] 1 end] {
+    set pin [get_property $point pin]
+    set time [get_property $point arrival]
+    if {[get_property $pin direction] eq "output" && [string match hold* [get_full_name [get_property $pin instance]]]} {
+      set buffer_delay [expr {$buffer_delay + $time - $previous}]
+    }
+    set previous $time
+  }
+  set launch_iterm [[$block findInst [get_full_name [get_property $launch_pin instance]]] \
+    findITerm [get_property $launch_pin name]]
+  set capture_iterm [[$block findInst [get_full_name [get_property $capture_pin instance]]] \
+    findITerm [get_property $capture_pin name]]
+  set launch_cells [clock_cells [$launch_iterm getNet]]
+  set capture_cells [clock_cells [$capture_iterm getNet]]
+  set common 0
+  while {$common < [llength $launch_cells] && $common < [llength $capture_cells] &&
+         [lindex $launch_cells $common] eq [lindex $capture_cells $common]} {
+    incr common
+  }
+  set split [expr {$common > 0 ? [string map {\\ {}} [lindex $launch_cells [expr {$common - 1}]]] : "the port"}]
+  lassign [tree_arrival [expr {$common > 0 ? [lindex $launch_cells [expr {$common - 1}]] : ""}]] split_early split_late
+  set nominal [expr {([get_property $capture_pin arrival_min_rise] + [get_property $capture_pin arrival_max_rise] -
+    [get_property $launch_pin arrival_min_rise] - [get_property $launch_pin arrival_max_rise]) / 2}]
+  dict lappend copies "$split (depth $common)" \
+    [list [expr {[get_property $path slack] - $buffer_delay}] $nominal [expr {$split_late - $split_early}] \
+      [expr {$buffer_delay > 0}]]
+}
+set all [concat {*}[dict values $copies]]
+set without [lmap copy $all {lindex $copy 0}]
+puts $out ""
+puts $out [format "configuration copies %d, %d with hold buffers; without them %d hold by less than the margin,\
+  least %s ps" [llength $all] [llength [lmap copy $all {expr {[lindex $copy 3] ? 1 : [continue]}}]] \
+  [llength [lmap value $without {expr {$value < $margin ? 1 : [continue]}}]] \
+  [expr {[llength $without] ? [format %.1f [tcl::mathfunc::min {*}$without]] : "-"}]]
+puts $out [format "  %-56s %6s %8s %8s %10s %8s" "last shared clock cell" copies buffered without nominal pessimism]
+foreach entry [lsort -integer -decreasing -index 1 [lmap {split members} $copies {list $split [llength $members]}]] {
+  set members [dict get $copies [lindex $entry 0]]
+  puts $out [format "  %-56s %6d %8d %8s %10s %8s" [lindex $entry 0] [llength $members] \
+    [llength [lmap copy $members {expr {[lindex $copy 3] ? 1 : [continue]}}]] \
+    [median [lmap copy $members {lindex $copy 0}]] [median [lmap copy $members {lindex $copy 1}]] \
+    [median [lmap copy $members {lindex $copy 2}]]]
+}
 close $out
