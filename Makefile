@@ -76,7 +76,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) $(FUNC_SDC) flow/floorplan.py $
 PLACE_INPUTS := $(STAMPS)/floorplan.inputs flow/sram_gates.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl \
 	flow/post_detail_place.tcl flow/post_place_repair.tcl flow/place_report.tcl flow/check_constraints.tcl
 CTS_INPUTS := $(STAMPS)/place.inputs flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/clock_report.tcl \
-	flow/stage_report.tcl flow/gate_groups.tcl $(CTS_OPTIONS_TCL) $(REPAIR_OPTIONS_TCL)
+	flow/stage_report.tcl $(CTS_OPTIONS_TCL) $(REPAIR_OPTIONS_TCL)
 GRT_INPUTS := $(STAMPS)/cts.inputs flow/pre_global_route.tcl flow/post_global_route.tcl
 ROUTE_INPUTS := $(STAMPS)/grt.inputs
 FINISH_INPUTS := $(STAMPS)/eco.inputs flow/layer_rc.tcl flow/post_final_report.tcl

@@ -227,8 +227,6 @@ foreach entry $::sram_gates {
     [$tap getName] $arrival $error $length $edge]
 }
 
-source $::env(FLOW_DIR)/gate_groups.tcl
-
 # scan chains along the built tree, ahead of hold repair
 source $::env(FLOW_DIR)/scan_order.tcl
 
