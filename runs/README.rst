@@ -395,3 +395,15 @@ figure that the stage does not give or that the run did not read.
      - \-
      - \-
      - \-
+   * - 29 `configuration copies held by the clock tree <29-config-gate-taps.rst>`__
+     - 1abc342 and 1ab327c, on release 2.2's netlist
+     - 31
+     - both layouts routed, sign-off's slack and clocks only
+     - +91.9 and +72.3 (at 909 ps)
+     - 0
+     - +10.9 and +6.5
+     - 0
+     - 0
+     - 8,940.0 and 8,986.2
+     - 51,180 and 51,818
+     - 11.1% and 7.3%
