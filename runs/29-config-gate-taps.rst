@@ -167,7 +167,7 @@ On the netlist with gated SRAM clocks
 
 The same file, sourced at the same point after the SRAM gates are hung
 (commit 1abc342), did not carry over to release 2.3's netlist. In the
-compact layout 470 copies kept a delay cell (621 before the taps) and the
+compact layout 470 copies kept a delay cell (719 without them) and the
 latest register, ``u_config.g_slot[1].seg_offset[17]``, was clocked at
 277.1 ps at SS, over the 272 ps limit, so the clock check failed. In release
 2.0's layout the functional hold buffers rose from 177 to 308, 198 of them on
