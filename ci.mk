@@ -128,10 +128,14 @@ layout-checks:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	exit $$status
 
+# A release is signed off with its bars, under which an open item fails;
+# SIGNOFF_FLAGS= gives the plain runs of day-to-day work.
+SIGNOFF_FLAGS ?= --release
+
 signoff: layouts
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config || status=1; \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
 	for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline layout-checks || status=1; done; \
 	$(MAKE) --no-print-directory check-base-bad check-floorplan-record || status=1; \
