@@ -271,13 +271,13 @@ specification unless the row names another document), and the bench run
      - high
      - The SRAM gates are ``ICGx8DC_ASAP7_75t_L`` (about 37 ps at SS and
        19 ps at FF into 25.5 fF) through the wrapper ``dre_clock_gate_x8``
-       (commit e2025f9). Each is placed beside its pin where the
+       (commit 4845dc1). Each is placed beside its pin where the
        ``BUFx12f`` stood and hung on a tap through a ``BUFx8``, aiming at
        the 75 ps lead as before. The 161 SRAM-input hold buffers of release
        2.0's layout stay unless another lever gives those SRAMs an earlier
        clock.
      - the clock report's lead and edge at every SRAM clock pin at SS and
-       FF in both layouts, and the hold buffers by group (run 29)
+       FF in both layouts, and the hold buffers by group (run 30)
    * - R26
      - Release 2.0's outline kept the ECO's hold-repair setup guard at 0,
        because its layout had to rebuild unchanged. Rebuilt from the new
@@ -291,4 +291,4 @@ specification unless the row names another document), and the bench run
        within 14 um of every logic cell). The derivative's ``s_equ_tvalid``
        endpoint at +73.6 ps is closed or listed again with its figure.
      - the setup report by group at 909 ps in both layouts, held against
-       the 75 ps margin (run 29)
+       the 75 ps margin (run 30)

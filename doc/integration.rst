@@ -9,13 +9,19 @@ stream switch, eight scan chains on the west edge, and its supply pins on M9.
 Release 2.0 is one layout (commit e77dd77), closed at 909 ps and signed off
 at both grades in run 20, and its views are in ``build/views/``. Release 2.1
 adds a compact derivative, a second layout of the same netlist on a die of
-237.60 x 120.96 um (see `Compact derivative`_). What the block does at its
-ports is in the interface description, and its floorplan, power grid and
-clock tree are derived in the specification.
+237.60 x 120.96 um (see `Compact derivative`_). Release 2.3 gates every
+SRAM clock by its accesses, which takes the power on the workload from
+74.60 to 51.76 mW at 1.0 GHz, and rebuilds both layouts from that netlist
+on the same outlines, pins and grid (run 30). Nothing changes at the ports.
+What the block does at its ports is in the interface description, and its
+floorplan, power grid and clock tree are derived in the specification.
 
-Where run 20 gives no figure, a table below keeps the figure of release 1.2
-(run 15, the layout of release 1.1 with its metal fix) and says so. The port
-figures of release 2.0 for each grade are in the views' port table.
+The figures below are those of release 2.3's layouts, from their sign-off,
+flow reports and views in run 30, wherever they moved. A figure that run 30
+did not measure again keeps its run of release 2.2 (runs 20, 24 and 26) or
+of release 1.2 (run 15, the layout of release 1.1 with its metal fix), and
+says so. Each layout's views carry their own reference and arrivals in the
+resolved SDCs' headers and in the port table.
 
 Speed grades
 ------------
@@ -39,23 +45,23 @@ holds a port table for each grade and for scan shift (``func_1000``,
    * - Grade
      - Functional SDC
      - Period
-     - Setup at SS (run 20)
+     - Setup at SS (run 30)
      - Power on the workload at TT
-     - Static IR drop
+     - Static IR drop, ``VDD`` and ``VSS``
    * - 1.0 GHz
      - ``tauranga_dre_func_1000.sdc``
      - 1,000 ps
-     - +173.3 ps
-     - 74.60 mW
-     - 2.03%
+     - +185.9 ps
+     - 51.76 mW
+     - 1.45% and 1.76%
    * - 1.1 GHz
      - ``tauranga_dre_func_1100.sdc``
      - 909 ps
-     - +82.3 ps
-     - 78.87 mW
-     - 2.16%
+     - +94.9 ps
+     - 53.78 mW
+     - 1.54% and 1.86%
 
-Hold at FF is +12.5 ps at both grades, in ``func`` and ``shift`` (run 20).
+Hold at FF is +12.2 ps at both grades, in ``func`` and ``shift`` (run 30).
 
 Views
 -----
@@ -236,8 +242,11 @@ it for the check that the bound serves. An input ``-max`` takes the late
 arrival at SS and an input ``-min`` the early one at FF. An output ``-max``
 takes the early arrival at SS and an output ``-min`` the late one at FF. The
 header of each resolved SDC gives the register and its arrivals. The two
-functional SDCs of release 2.0 share one reference, since the layout is one.
-The table gives that reference (run 20).
+functional SDCs of one layout share one reference, since the layout is one.
+The table gives that reference for release 2.3's layout of release 2.0's
+outline (run 30). A new layout picks its own, so a chip must take the SDCs
+of the layout that it places (release 2.2's was
+``u_pyramid.u_level2.h_col[7]`` at SS, 230.47 and 271.72 ps, run 20).
 
 .. list-table::
    :header-rows: 1
@@ -246,15 +255,15 @@ The table gives that reference (run 20).
      - Reference register
      - Early, late arrival (ps)
    * - SS
-     - ``u_pyramid.u_level2.h_col[7]``
-     - 230.47, 271.72
+     - ``u_config.g_slot[1].seg_offset[477]``
+     - 224.27, 266.00
    * - FF
-     - ``u_config.g_slot[1].seg_offset[267]``
-     - 141.10, 166.30
+     - ``u_equalizer.u_out_tx.fifo_word[11][24]``
+     - 134.95, 156.97
 
-With that reference the ``s_ana`` inputs get ``-max`` 450 + 271.72 =
-721.72 ps and ``-min`` 0 + 141.10 = 141.10 ps, and the ``m_out`` outputs get
-``-max`` 500 - 230.47 = 269.53 ps and ``-min`` 0 - 166.30 = -166.30 ps, at
+With that reference the ``s_ana`` inputs get ``-max`` 450 + 266.00 =
+716.00 ps and ``-min`` 0 + 134.95 = 134.95 ps, and the ``m_out`` outputs get
+``-max`` 500 - 224.27 = 275.73 ps and ``-min`` 0 - 156.97 = -156.97 ps, at
 either grade.
 
 The stream switch therefore meets the budgets as written when its own flops
@@ -274,35 +283,43 @@ tree against the registers' mean arrival, where the budgets count from.
    :header-rows: 1
 
    * - Figure
+     - Release 2.3, SS (run 30)
      - Release 2.0, SS (run 20)
      - Release 1.2, SS (run 15)
      - Release 1.2, FF (run 15)
    * - Insertion from ``clk`` (models, with the switch's driver and 5%
        derates)
+     - 164.4 to 264.6 ps
      - 179.6 to 269.2 ps
      - 207.5 to 297.3 ps
      - 120.6 to 175.9 ps
    * - Registers' mean arrival (sign-off)
+     - 245.7 ps
      - 252.4 ps
      - 282.1 ps
      - 163.9 ps
    * - Registers, earliest to latest (own clock check)
+     - 234.6 to 256.5 ps
      - 236.6 to 260.6 ps
      - 261.9 to 289.0 ps
      - 153.8 to 171.7 ps
    * - Port registers around the mean (sign-off)
+     - 5.2 ps
      - 10.5 ps
      - 16.7 ps
      - 9.2 ps
    * - Minimum period (models)
+     - 820.3 ps
      - 817.9 ps
      - 952.3 ps
      - 601.1 ps
    * - Minimum pulse width, high and low, 20 ps transition (models)
+     - 126.5, 128.0 ps
      - 127.3 ps high
      - 133.7, 126.7 ps
      - 62.2, 70.7 ps
    * - ``clk`` pin capacitance (models)
+     - 1.34 fF
      - 2.48 fF
      - 2.36 fF
      - 2.51 fF
@@ -310,6 +327,45 @@ tree against the registers' mean arrival, where the budgets count from.
 The clock figures do not depend on the grade. The tree of release 2.0 is
 about 30 ps earlier at SS than that of release 1.2, and its input registers
 hang on the tree's own leaves (specification, section Input port registers).
+Release 2.3's tree is built the same way and comes out 7 ps earlier than
+release 2.0's at SS, so a chip that balanced its tree for release 2.2 must
+balance it again.
+
+SRAM clocks
+^^^^^^^^^^^
+
+From release 2.3 each SRAM clock pin is driven by a clock gate that stands
+beside the SRAM and opens only in the cycles in which the SRAM is accessed
+(specification, section SRAM clocks). Every gate is transparent while
+``scan_en`` is 1, so in a scan test every SRAM is clocked in every cycle as
+before, and every gate is open during reset and in the cycle after it. The
+gates are hung on taps of the tree chosen to clock each SRAM 75 ps ahead of
+the registers' mean at SS, which covers the SRAM inputs' hold at FF. The
+table gives the lead and the edge at the SRAM pins (run 30).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0's outline
+     - Compact derivative
+   * - SRAM pins ahead of the registers' mean, SS
+     - 40.6 to 74.8 ps
+     - 61.7 to 74.2 ps
+   * - SRAM pins ahead of the registers' mean, FF
+     - 21.8 to 41.1 ps
+     - 37.2 to 44.8 ps
+   * - Edge at the SRAM pins, SS
+     - 33.5 to 34.3 ps
+     - 33.4 to 34.4 ps
+   * - Edge at the SRAM pins, FF
+     - 16.9 to 17.8 ps
+     - 17.0 to 17.7 ps
+
+In release 2.0's outline the SRAMs fall up to 34.4 ps short of the 75 ps
+lead, the even bin file's read pin and the pyramid's shared SRAM the most,
+and 89 hold buffers pad their inputs instead (see `Known weaknesses`_). The
+SRAM timing is an estimate in any case (see `SRAMs`_).
 
 Port arcs
 ^^^^^^^^^
@@ -320,13 +376,12 @@ cell with a grade's functional SDC, with the switch's driver on every input
 top would. Setup is timed at SS against the ``-max`` budgets and hold at FF
 against the ``-min`` budgets. The arc is the model's setup or hold time at
 the pin, or its clock-to-output time, on the worst path of the group, counted
-from the edge at ``clk``. The table below
-is the ``func_1000`` table of release 2.0's layout (run 20, and the same in
-run 26 with the models of release 2.2), with the ``rst_n`` row of run 26 and
-the ``scan_en`` row of the ``shift`` table, since ``func`` holds ``scan_en``
-at 0. For one pair of models the ``func_1100`` table has the same arcs and
-hold slacks as the ``func_1000`` table, and every setup slack 91 ps lower,
-since only the period differs.
+from the edge at ``clk``. The table below is the ``func_1000`` table of
+release 2.3's layout of release 2.0's outline (run 30), with the ``scan_en``
+row of the ``shift`` table, since ``func`` holds ``scan_en`` at 0. For one
+pair of models the ``func_1100`` table has the same arcs and hold slacks as
+the ``func_1000`` table, and every setup slack 91 ps lower, since only the
+period differs.
 
 .. list-table::
    :header-rows: 1
@@ -341,74 +396,74 @@ since only the period differs.
      - Slack (ps)
    * - 38 ``s_ana`` inputs
      - 450
-     - up to 9.9
-     - setup -77.1
-     - 299.6
-     - hold 124.3
-     - 13.7
+     - up to 10.1
+     - setup -49.9
+     - 299.3
+     - hold 123.4
+     - 13.1
    * - 37 ``s_equ`` inputs
      - 450
-     - up to 1.7
-     - setup 66.7
-     - 183.6
-     - hold 114.5
-     - 14.9
+     - up to 1.4
+     - setup 27.1
+     - 225.2
+     - hold 110.5
+     - 14.7
    * - ``m_out_tready``
      - 550
-     - 1.4
-     - setup -20.2
-     - 171.4
-     - hold 115.6
-     - 14.9
+     - 2.5
+     - setup -40.2
+     - 188.1
+     - hold 111.4
+     - 16.4
    * - 8 ``scan_in``
      - 450
      - up to 0.8
-     - setup -60.7
-     - 313.7
-     - hold 114.5
-     - 15.0
+     - setup -59.2
+     - 314.4
+     - hold 110.5
+     - 14.8
    * - ``rst_n``
      - one period
-     - 0.7
+     - 1.2
      - on the bound
-     - 658.0
+     - 644.3
      -
      - no check
    * - ``scan_en`` (``shift``)
      - 4,500
-     - 6.4
-     - setup 323.6
-     - 4,858.8
-     - hold 30.9
-     - 106.2
+     - 2.7
+     - setup 348.9
+     - 4,848.4
+     - hold 20.4
+     - 107.8
    * - ``s_ana_tready``
      - 550
      -
-     - out 423.2
-     - 217.8
-     - out 210.6
-     - 40.0
+     - out 415.1
+     - 224.0
+     - out 207.8
+     - 44.8
    * - ``s_equ_tready``
      - 550
      -
-     - out 393.0
-     - 248.0
-     - out 201.6
-     - 31.0
+     - out 416.7
+     - 222.4
+     - out 206.0
+     - 43.0
    * - 30 ``m_out`` outputs
      - 500
      -
-     - out 474.9
-     - 216.0
-     - out 196.3
-     - 25.7
+     - out 439.4
+     - 249.6
+     - out 187.2
+     - 24.2
    * - 8 ``scan_out``
      - 500
      -
-     - out 429.6
-     - 261.4
-     - out 197.4
-     - 26.8
+     - out 438.7
+     - 250.4
+     - out 193.6
+     - 30.6
 
 An input meets setup when its ``-max`` delay, the setup arc and the 30 ps
 uncertainty fit in the period, and it holds when its ``-min`` delay exceeds
@@ -416,34 +471,42 @@ the hold arc and the 8 ps uncertainty. The table's slacks come from timing
 the models with the switch's driver and the derates, so they are not that
 sum of the columns.
 
-In release 2.0 the netlist with its parasitics reads every group 0.2 to
-2.1 ps more slack than the models (``rst_n`` 0.2 ps and ``scan_en`` 0.9 and
-1.5 ps, run 26), the most at ``m_out_tready`` (hold 17.0
-against 14.9 ps, where the model keeps the hold of ``shift``) and at the long
-``s_ana`` nets (hold 14.9 against 13.7 ps), since the models count the input
-nets' wire delay late. With the block's own constraints, the outputs read 12 to 22 ps better,
-since the timer credits the clock path that the launch register shares with
-the reference register, and a number cannot carry that. We budget with the
-port table.
+The netlist with its parasitics reads every group 0.0 to 1.7 ps more slack
+than the models (``rst_n`` 0.3 ps, ``scan_en`` 0.2 and 0.3 ps, run 30),
+the most at the long ``s_ana`` nets (the group's setup 299.6 against
+299.3 ps, hold 14.6 against 13.1 ps), since the models count the input
+nets' wire delay late. With the block's own constraints, the outputs read 5
+to 18 ps better, since the timer credits the clock path that the launch
+register shares with the reference register, and a number cannot carry
+that. We budget with the port table. Release 2.2's models read 0.2 to
+2.1 ps below the netlist (runs 20 and 26).
 
-On the extracted layout of release 2.0, with the block's own constraints at
-909 ps, the port groups keep the setup slack at SS that the table below gives
-(run 20). At 1.0 GHz each has 91 ps more. Sign-off's hold at FF is +12.5 ps
-at worst, port paths included.
+On the extracted layout of release 2.0's outline, with the block's own
+constraints at 909 ps, the port groups keep the setup slack at SS that the
+table below gives (run 30, release 2.2's in run 20). At 1.0 GHz each has
+91 ps more. Sign-off's hold at FF is +12.2 ps at worst, port paths included.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Setup slack at SS, 909 ps
+     - Release 2.2 (run 20)
    * - ``s_ana`` inputs
+     - +207.4 ps
      - +208.5 ps
    * - ``s_equ`` inputs
+     - +133.1 ps
      - +91.5 ps
    * - ``m_out_tready``
+     - +96.0 ps
      - +79.1 ps
    * - ``m_out`` outputs
+     - +169.6 ps
      - +140.0 ps
+   * - ``s_ana_tready``, ``s_equ_tready``
+     - +142.6 ps
+     - +141.6 ps
 
 Reset
 -----
@@ -461,14 +524,14 @@ lost. The frame store must be flushed together with the block, since frame
 numbers restart at 0 (specification, section Clock, reset and modes).
 
 The only timing on ``rst_n`` is its path to the synchronizer's first stage,
-at most one period (1,000 ps at 1.0 GHz, 909 ps at 1.1 GHz). In release 2.0's
-layout it has 658.2 ps of slack at SS at 1,000 ps in the netlist and 658.0 ps
-in the models, and in the compact layout 678.8 and 678.4 ps (run 26). The
-bound counts from the registers' mean arrival and leaves the clock latency at
-the synchronizer out, so it takes the data delay to the first stage and that
-stage's setup time. The chip may drive ``rst_n`` from any clock or none. In
-``shift`` it must be held at 1, because the synchronizer flops are on no
-chain.
+at most one period (1,000 ps at 1.0 GHz, 909 ps at 1.1 GHz). In release
+2.3's layout of release 2.0's outline it has 644.6 ps of slack at SS at
+1,000 ps in the netlist and 644.3 ps in the models, and in the compact
+layout 662.0 and 661.7 ps (run 30). The bound counts from the registers'
+mean arrival and leaves the clock latency at the synchronizer out, so it
+takes the data delay to the first stage and that stage's setup time. The
+chip may drive ``rst_n`` from any clock or none. In ``shift`` it must be
+held at 1, because the synchronizer flops are on no chain.
 
 Scan
 ----
@@ -519,17 +582,22 @@ the chains shift and every clock gate is transparent, and while it is 0 the
 block captures through its functional paths. In ``func`` it is 0. In release
 2.0 the tree is the port's own ``BUFx6f`` and four levels of ``BUFx4`` (1, 4,
 64 and 1,024 buffers) to 13,518 loads, the scan enables of the scan flops and
-the test enables of the clock gates (run 20).
+the test enables of the clock gates (run 20). Release 2.3 adds the 12 SRAM
+gates and their 12 enable registers, 13,542 loads in all.
 
 From release 2.2 the ``shift`` constraints time ``scan_en`` as an input with
-the budget of ``scan_in``, 4,500 ps, so the tree has a bound in the hand-off.
-The table gives the tree and its window in release 2.0's layout (``make
-port-report``, run 26). The window is counted at the pins, with the switch's
-``BUFx2`` driving ``scan_en`` and ``clk`` and the uncertainty included: a
-``scan_en`` edge must reach its pin at least the first figure before a
-rising edge of ``clk`` reaches its own, and no sooner than the second figure
-after one. The chip may therefore switch ``scan_en`` with ``clk`` running,
-as long as its test timing keeps that window, and need not stop the clock.
+the budget of ``scan_in``, 4,500 ps, so the tree has a bound in the
+hand-off. The table gives the tree and its window in release 2.2's layout of
+release 2.0's outline (``make port-report``, run 26). The window was not
+measured again on release 2.3's layout, whose port table gives ``scan_en``
++4,848.6 ps of setup at SS and +108.1 ps of hold at FF on the netlist (run
+30), against +4,859.7 and +107.7 ps in release 2.2's (run 26). The window is
+counted at the pins, with the switch's ``BUFx2`` driving ``scan_en`` and
+``clk`` and the uncertainty included: a ``scan_en`` edge must reach its pin
+at least the first figure before a rising edge of ``clk`` reaches its own,
+and no sooner than the second figure after one. The chip may therefore
+switch ``scan_en`` with ``clk`` running, as long as its test timing keeps
+that window, and need not stop the clock.
 
 .. list-table::
    :header-rows: 1
@@ -556,8 +624,8 @@ as long as its test timing keeps that window, and need not stop the clock.
      - 13.5 ps
      - 33.4 ps
 
-In ``shift`` sign-off reads +4,223.3 ps of setup at SS and +12.5 ps of hold
-at FF at both grades (runs 20 and 26), on the stream and chain paths, not on
+In ``shift`` sign-off reads +4,239.6 ps of setup at SS and +12.2 ps of
+hold at FF at both grades (run 30), on the stream and chain paths, not on
 ``scan_en``.
 
 Power
@@ -595,15 +663,51 @@ each touches the two straps under it at three points, 108 points in all. The
 chip must feed the block at least as densely.
 
 The block's share of the chip's drop budget is 3% of the supply on each rail,
-from these feed points to any cell or SRAM pin. Run 20 measured 2.03% at
-1.0 GHz and 2.16% at 1.1 GHz, with the workload at TT drawing 74.60 and
-78.87 mW. Of that, 63.65 and 66.85 mW are in the SRAMs, which is their power
-under the workload plus the 3 mW per SRAM that the drop target assumes.
-Leakage is 1.349 mW. In release 1.1 the drop was worst on ``VSS`` at the
-even bin SRAM (run 13). The drop of the chip's grid and bumps down to the
-feed points adds to the block's and belongs to the chip's share. If the chip
-feeds the block at other points, the block's drop must be analysed again with
-them.
+from these feed points to any cell or SRAM pin. The table gives sign-off's
+power on the workload at TT, the current that each rail carries at the
+0.7 V TT supply (the power over 0.7 V), and the drop, for each layout and
+grade of release 2.3 (run 30). The power holds the SRAMs' typical views and
+the 3 mW per SRAM that the drop target assumes, 30 mW in all, so 42.9 mA of
+each rail's current is that assumption.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, grade
+     - Power at TT
+     - Of it, SRAM typical views
+     - Current per rail at 0.7 V
+     - Static drop, ``VDD`` and ``VSS``
+   * - Release 2.0's outline, 1.0 GHz
+     - 51.765 mW
+     - 10.865 mW
+     - 73.9 mA
+     - 1.45% and 1.76%
+   * - Release 2.0's outline, 1.1 GHz
+     - 53.784 mW
+     - 11.812 mW
+     - 76.8 mA
+     - 1.54% and 1.86%
+   * - Compact, 1.0 GHz
+     - 51.750 mW
+     - 10.867 mW
+     - 73.9 mA
+     - 1.53% and 0.85%
+   * - Compact, 1.1 GHz
+     - 53.767 mW
+     - 11.814 mW
+     - 76.8 mA
+     - 1.61% and 0.90%
+
+Release 2.2 drew 74.60 mW (106.6 mA a rail) in release 2.0's layout at 1.0
+GHz and 78.87 mW (112.7 mA) at 1.1 GHz, with 33.65 and 36.85 mW in the
+SRAMs' views, and dropped 2.03% and 2.16% (run 20). The gates at the SRAM
+clock pins took most of the SRAMs' power away (specification, section SRAM
+clocks). Leakage is 1.344 mW. The drop is worst at the bin SRAMs, which draw
+8.9 mW of the views' 10.9 mW at 1.0 GHz. The drop of the chip's grid and
+bumps down to the feed points adds to the block's and belongs to the chip's
+share. If the chip feeds the block at other points, the block's drop must be
+analysed again with them.
 
 Routing over the block
 ----------------------
@@ -631,16 +735,26 @@ again with them.
 Spare cells and metal fixes
 ---------------------------
 
-The base layers hold 675 spare cells in 75 islands, one island
-on each point of a 14.04 um checkerboard over the logic (specification,
-section Spare cells). They are in the GDS and in the netlist, so the
-netlist, the layout and LVS agree as delivered. An island at lattice point
-(i, j) holds cells named ``spare_II_JJ_TYPE_K`` (``spare_07_02_nand2x1_1``,
-for example), with its inputs on the nets ``spare_II_JJ_low_gates`` and
+The base layers of release 2.3's layout hold 1,539 spare cells in 171
+islands: 94 on the points of a 12 um checkerboard over the logic, and 77
+added where logic along the SRAMs and in the channels lay more than 12 um
+from every island (specification, sections Spare cells and Spare islands).
+They are in the GDS and in the netlist, so the netlist, the layout and LVS
+agree as delivered. An island at lattice point (i, j) holds cells named
+``spare_II_JJ_TYPE_K`` (``spare_07_02_nand2x1_1``, for example), and the
+added islands are numbered from 80 (``spare_80_00_nand2x1_1``). Each island
+has its inputs on the nets ``spare_II_JJ_low_gates`` and
 ``spare_II_JJ_low_flop`` from the tie cells ``spare_II_JJ_tie_gates`` and
 ``spare_II_JJ_tie_flop``. No timing arc passes through a spare, so the
 timing models do not change with them, and the abstract already covers
-them.
+them. Release 2.2's layout held 675 spares in 75 islands of a 14.04 um
+checkerboard.
+
+Release 2.3 is a new base for metal fixes. Its netlist gave both layouts
+new base layers, so a fix on release 2.3's layouts starts from its own
+routed databases, and a fix on a layout of release 2.2 is made from that
+release's commit, c3deef0, from which make rebuilds release 2.2's layouts
+unchanged (run 27).
 
 A fix made in metal alone keeps every cell, fill and tap where it is and
 changes only V1 and the layers above it. It goes this way.
@@ -651,9 +765,11 @@ changes only V1 and the layers above it. It goes this way.
    mux of ``AO22x1`` and ``INVx2``, an AND-OR, a buffer or a register.
 #. Take the spares from the islands nearest the logic that changes. The
    spare report (``make check-spares``) lists the islands by region, and the
-   DEF gives each cell's place. In release 2.0 every logic cell has each
-   spare type within 26.5 um, counted along the axes, the farthest in the
-   slot 1 channel at (224.4, 92.3) um (run 20).
+   DEF gives each cell's place. In release 2.3 every logic cell has each
+   spare type within 14 um, counted along the axes: 12.3 to 13.3 um in
+   release 2.0's outline, the farthest west of the box filter's row SRAM at
+   (104.8, 115.3) um, and 12.4 to 13.2 um in the derivative (run 30).
+   Release 2.2's layout of release 2.0's outline reached 26.5 um (run 20).
 #. In the released routed database, take the chosen spares' inputs off the
    tie net, connect their inputs and outputs to the design's nets, and
    route again only the nets whose pins changed. A spare flop takes a leaf
@@ -682,8 +798,8 @@ it as a status flag from release 1.2 on.
 Compact derivative
 ------------------
 
-The compact derivative is a second layout of the release 2.0 netlist on a
-die of 237.60 x 120.96 um, 15.8% smaller than release 2.0's (specification,
+The compact derivative is a second layout of the same netlist as release
+2.0's outline, on a die of 237.60 x 120.96 um, 15.8% smaller (specification,
 section Compact outline). Its ports, function, port budgets, uncertainty,
 derates and mode constraints are those of release 2.0, it runs at either
 grade with the same periods, and its equalization latency is exactly 16
@@ -714,8 +830,8 @@ The views have the file names of `Views`_ and are read back by
 ``make OUTLINE=compact check-views`` in the same way. Each resolved SDC
 counts from the ``clk`` pin with the derivative's own reference register
 and arrivals, which its header gives, so a chip must take the SDCs from the
-derivative's views and not from release 2.0's. The two functional SDCs of the
-derivative share this reference (run 24).
+derivative's views and not from release 2.0's outline. The two functional
+SDCs of release 2.3's derivative share this reference (run 30).
 
 .. list-table::
    :header-rows: 1
@@ -724,15 +840,15 @@ derivative share this reference (run 24).
      - Reference register
      - Early, late arrival (ps)
    * - SS
-     - ``u_boxfilter.window2[3][0][0]``
-     - 222.10, 264.16
+     - ``u_pyramid.u_level3.stored[0][7]``
+     - 239.41, 280.75
    * - FF
-     - ``u_boxfilter.pass1_result[1][12]``
-     - 134.45, 158.26
+     - ``u_pyramid.u_level2.stored[0][9]``
+     - 147.36, 171.23
 
-With it the ``s_ana`` and ``s_equ`` inputs get ``-max`` 714.16 ps and
-``-min`` 134.45 ps, and the ``m_out`` outputs ``-max`` 277.90 ps and
-``-min`` -158.26 ps, at either grade.
+With it the ``s_ana`` and ``s_equ`` inputs get ``-max`` 730.75 ps and
+``-min`` 147.36 ps, and the ``m_out`` outputs ``-max`` 260.59 ps and
+``-min`` -171.23 ps, at either grade.
 
 The streams keep the order of `Pins and the stream switch`_ on the shorter
 south edge, at smaller pitches. The stream switch's routing fans to them
@@ -802,7 +918,10 @@ bin SRAM. Chain 3 is split between the two spans.
 ``INVx4`` and an ``INVx5`` that repair put behind the port, then the port's
 own ``BUFx6f`` and four levels of ``BUFx4`` (1, 4, 64 and 1,024 buffers) to
 the same 13,518 loads as in release 2.0 (run 24). Its window is counted as
-for release 2.0 (run 26).
+for release 2.0, and the table gives it for release 2.2's compact layout
+(run 26). It was not measured again on release 2.3's, whose port table
+gives ``scan_en`` +4,823.4 ps of setup at SS and +109.9 ps of hold at FF
+(run 30).
 
 .. list-table::
    :header-rows: 1
@@ -829,8 +948,8 @@ for release 2.0 (run 26).
      - 8.7 ps
      - 24.9 ps
 
-In ``shift`` the derivative has +4,219.0 ps of setup at SS and +11.5 ps of
-hold at FF in sign-off (runs 24 and 26).
+In ``shift`` release 2.3's derivative has +4,225.2 ps of setup at SS and
++12.2 ps of hold at FF in sign-off (run 30).
 
 The block's supply pins are its M9 straps, which run from y 2.151 to
 118.809 um. The derivative's M8 and M9 mesh has half the pitch of release
@@ -881,8 +1000,8 @@ net and feeds each of them at its centre's y and 5.4 um above and below it.
 The chip must feed the derivative at least as densely. Its drop, like
 release 2.0's, is the block's share of 3% on each rail from these points.
 
-Sign-off ran on the compact layout of commit 313057c at both grades (run 24),
-with the same SRAM estimates as release 2.0. Hold does not depend on the
+Sign-off ran on release 2.3's compact layout at both grades (run 30), with
+the same SRAM estimates as release 2.0's outline. Hold does not depend on the
 period, and the clock figures are those of the one tree.
 
 .. list-table::
@@ -894,43 +1013,45 @@ period, and the clock figures are those of the one tree.
      - Power on the workload at TT
      - Static drop, ``VDD`` and ``VSS``
    * - 1.0 GHz
-     - +169.0 ps
-     - +11.5 ps
-     - 74.78 mW
-     - 1.77% and 0.98%
+     - +175.2 ps
+     - +12.2 ps
+     - 51.75 mW
+     - 1.53% and 0.85%
    * - 1.1 GHz
-     - +78.0 ps
-     - +11.5 ps
-     - 79.08 mW
-     - 1.89% and 1.04%
+     - +84.2 ps
+     - +12.2 ps
+     - 53.77 mW
+     - 1.61% and 0.90%
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock figure (sign-off, run 24)
+   * - Clock figure (sign-off, run 30)
      - SS
      - TT
      - FF
    * - Registers' mean insertion from ``clk``
-     - 242.6 ps
-     - 180.9 ps
-     - 146.5 ps
+     - 260.5 ps
+     - 196.4 ps
+     - 160.2 ps
    * - Port registers around the mean
-     - 8.1 ps
-     - 7.6 ps
-     - 7.2 ps
+     - 7.3 ps
+     - 6.2 ps
+     - 6.6 ps
 
-The registers' mean arrives about 10 ps earlier than in release 2.0 at SS
-(252.4 ps), so a chip that balanced its tree for release 2.0 must balance it
-again. The derivative's views were read back in run 24 (``make
-OUTLINE=compact check-views``) at both grades and in ``shift``, and again
-in run 26 with the models of release 2.2: every port's model slack lies 0.0
-to 2.1 ps below the netlist's, setup and hold at SS and FF (``rst_n`` 0.4 ps,
-``scan_en`` 0.0 and 0.2 ps in run 26), and the models give the registers 158.2 to 264.2 ps of insertion at SS
-and 97.5 to 158.7 ps at FF. Its port table is
-``build/compact/views/tauranga_dre_ports.txt``. At 909 ps on the extracted
+The registers' mean arrives 14.8 ps later than in release 2.0's outline
+at SS (245.7 ps), and 18 ps later than in release 2.2's compact layout
+(242.6 ps, run 24), so a chip that balanced its tree for either must balance
+it again. Release 2.3's compact views were read back in run 30 (``make
+OUTLINE=compact check-views``) at both grades and in ``shift``: every port's
+model slack lies 0.0 to 1.9 ps below the netlist's, setup and hold at SS and
+FF (``rst_n`` 0.3 ps, ``scan_en`` 0.1 and 0.3 ps), and the models give the
+registers 180.5 to 275.7 ps of insertion at SS and 111.1 to 172.5 ps at FF.
+The port table is ``build/compact/views/tauranga_dre_ports.txt``. In
+``shift`` it gives ``scan_en`` +4,823.4 ps of setup at SS and +109.9 ps of
+hold at FF on the netlist. At 909 ps on the extracted
 layout, with the block's own constraints, the port groups keep the setup
-slack at SS that the table below gives (run 24). At 1.0 GHz each has 91 ps
+slack at SS that the table below gives (run 30). At 1.0 GHz each has 91 ps
 more.
 
 .. list-table::
@@ -938,21 +1059,27 @@ more.
 
    * - Ports
      - Setup slack at SS, 909 ps
+     - Release 2.2 (run 24)
    * - ``s_ana`` inputs
+     - +203.1 ps
      - +202.1 ps
    * - ``s_equ`` inputs
+     - +102.3 ps
      - +73.6 ps
    * - ``m_out_tready``
+     - +88.6 ps
      - +79.6 ps
    * - ``m_out`` outputs
+     - +154.2 ps
      - +146.8 ps
    * - ``s_ana_tready``, ``s_equ_tready``
+     - +141.2 ps
      - +141.7 ps
 
 The derivative's spare islands keep the cell types and names of `Spare
-cells and metal fixes`_. Its 152 islands hold 1,368 spares and 304 tie
-cells, and every logic cell has each spare type within 12.1 to 13.0 um,
-counted along the axes (run 24). Islands added beyond the lattice, where
+cells and metal fixes`_. Its 156 islands hold 1,404 spares and 312 tie
+cells, and every logic cell has each spare type within 12.4 to 13.2 um,
+counted along the axes (run 30). Islands added beyond the lattice, where
 logic lay more than 12 um from every island, are numbered from 80
 (``spare_80_00_nand2x1_1``, for example).
 
@@ -962,10 +1089,10 @@ Known weaknesses
 No chip-level timing or drop analysis has been run with the views of either
 layout.
 
-* Hold at FF has 12.5 ps of margin in sign-off at both grades in release
-  2.0 (run 20), and 11.5 ps in the derivative (run 24), 1.5 ps above the
-  10 ps that we aim at. The specification (section Hold margin) gives why we
-  aim above 10 ps.
+* Hold at FF has +12.2 ps of margin in sign-off at both grades in release
+  2.0's outline and +12.2 ps in the derivative (run 30), both 2.2 ps
+  above the 10 ps that we aim at. The specification (section Hold margin)
+  gives why we aim above 10 ps.
 * SRAM timing, power and drop are estimates from typical-only views.
 * Each resolved SDC is exact for one corner per bound, as its header says.
   The ``-max`` delays carry the arrival at SS and the ``-min`` delays the
@@ -975,69 +1102,85 @@ layout.
 * The timing models' arcs leave out the derates. The top must apply 5% on
   the block's cell, or the clock-to-output times read about 5% short, and
   the SRAMs' further 5% is in no view.
-* The timing models of release 2.0 read up to 2.1 ps less hold than the
-  netlist at ``m_out_tready`` in ``func`` and up to 2.0 ps less setup at the
-  long ``s_ana`` input nets (run 20), which is the cost of keeping them from
-  reading more in either mode. With input drivers slower than the switch's
-  ``BUFx2`` (a ``HB1xp67`` with 150 ps slews was tried in release 1.2) the
-  SS model read up to 0.5 ps more, from the interpolation of its tables.
+* The timing models read up to 1.7 ps less slack than the netlist at the
+  long ``s_ana`` input nets in release 2.0's outline (run 30), which is the
+  cost of keeping them from reading more in either mode. With input drivers
+  slower than the switch's ``BUFx2`` (a ``HB1xp67`` with 150 ps slews was
+  tried in release 1.2) the SS model read up to 0.5 ps more, from the
+  interpolation of its tables.
 * The abstract obstructs M8 and M9 over the whole block, so the chip cannot
   run its own grid or any wire across it on those layers.
-* At 909 ps the ``m_out_tready`` group meets the 75 ps setup margin by
-  4.1 ps in release 2.0 (+79.1 ps) and by 4.6 ps in the derivative (+79.6 ps,
-  run 24). In release 2.0 its port hold needs about 25 to 30 ps of data
-  delay at FF, and in 4 of 7 trial layouts the repair put it on the shared
-  trunk (a ``BUFx2`` right behind the pin, about 38 ps at SS), which held
-  the group 20 to 35 ps below the margin (runs 18 and 19). Without its setup guard the
-  derivative's ECO did the same and left the group at +47.6 ps (run 24). A
-  metal fix on that path may find less room after a small change of the flow
-  (specification, section Setup margin).
-* In the derivative one endpoint of the ``s_equ`` inputs (``s_equ_tvalid``
-  into the receiver's output-id register) keeps +73.6 ps of setup at 909 ps,
-  1.4 ps under the 75 ps margin (run 24).
-* Release 2.0 keeps 316 functional hold buffers (run 19). 161 sit on SRAM
-  inputs one gate before the pin, since nine of the ten SRAMs are clocked 10
-  to 40 ps later than their 75 ps aim at SS, where few early taps lie near
-  them. 100 sit on configuration copies from the pending set into a frame
-  slot behind different clock gates, and a few tens on ordinary pairs. The
-  path report counts the first group as functional, since it classes only
-  buffers that drive an SRAM pin directly.
-* The derivative keeps 989 functional hold buffers (run 24). 959 of them sit
-  on 955 chains whose registers lie behind different clock gates. 943 of
-  those chains are configuration copies from the pending set into a frame
-  slot, which would hold by 9.6 ps at the median without their buffers,
-  short of the 12 ps that repair aims at. 14 buffers sit on SRAM inputs and
-  13 on paths from input ports.
-* Repair swapped cells to SLVT to hold the 75 ps margin at 909 ps: 7.6% of
-  the cells in release 2.0, against 2.9% in release 1.2, and leakage rose
-  from 1.322 to 1.349 mW (run 20). The derivative has 6.9% SLVT and
-  1.348 mW (run 24).
-* The 120 clock gates are RVT cells inside an LVT clock tree, and repair
-  leaves most scan flops RVT, though synthesis maps them to LVT. Of the
-  13,398 scan flops, 12,728 are RVT, 442 LVT and 228 SLVT in release 2.0 (run
-  20), and 12,790, 392 and 216 in the derivative (run 24). Their delays track
-  the tree's buffers less closely across corners.
-* In release 2.0 logic in the channels beside the SRAMs lies up to 26.5 um
-  from the nearest spare of a type (run 20), while the setup margin covers
-  a spare within 14 um (specification, section Setup margin). The
-  derivative's islands hold 12.1 to 13.0 um (run 24).
+* In release 2.0's outline the SRAMs are clocked 40.6 to 74.8 ps ahead of
+  the registers' mean at SS, up to 34.4 ps short of their 75 ps lead, since
+  few taps near them come early enough (run 30). 89 functional hold buffers
+  pad SRAM inputs one gate before the pin, 63 of them at the fold's
+  histogram SRAM. The path report counts them as functional, since it
+  classes only buffers that drive an SRAM pin directly. The rest of the
+  layout's 177 functional hold buffers are 67 on configuration copies from
+  the pending set into a frame slot, 9 between pyramid levels, 7 behind
+  input ports and 5 on other pairs.
+* The derivative keeps 742 functional hold buffers (run 30), where we aimed
+  at 60. 706 sit on configuration copies from the pending set into a frame
+  slot. The two clock paths of every copy part two levels below the root,
+  and although the branches arrive together, the derate on the tree below
+  the split counts against hold at FF, so 850 of the 2,976 copies would hold
+  by less than the repair's 12 ps without a buffer. Taps of their own beside
+  the slot gates, the best of three fixes tried, held every copy on release
+  2.2's netlist but on release 2.3's left 470 copies padded and the latest
+  register at 277.1 ps, over our 272 ps limit, so they are not used (run
+  29). Of the other buffers 13 sit between pyramid levels, 11 behind input
+  ports, 5 on SRAM inputs and 7 on other pairs. They cost area and spare
+  reach, not power.
+* The derivative's latest register is clocked at 267.6 ps at SS, 4.4 ps
+  under our 272 ps limit (run 30).
+* Repair swapped cells to SLVT to hold the 75 ps margin at 909 ps: 5.6% of
+  the cells in release 2.0's outline and 7.6% in the derivative (run
+  30), against 2.9% in release 1.2. Leakage is 1.344 and 1.354 mW.
+* The 120 unit clock gates are RVT cells inside an LVT clock tree, and
+  repair leaves most scan flops RVT, though synthesis maps them to LVT. Of
+  the 13,410 scan flops, 12,541 are RVT, 573 LVT and 296 SLVT in release
+  2.0's outline, and 12,786, 417 and 207 in the derivative (run 30). Their
+  delays track the tree's buffers less closely across corners.
+* The simulation model of the SRAM gates' ``ICGx8DC_ASAP7_75t_L`` is the
+  kit's RVT model of that gate under the LVT name, since the kit's
+  simulation library holds RVT cells alone. The four-state and scan shift
+  simulations of the netlist read it.
+* The SRAM models leave their read data unknown after an edge without a
+  read, so that no unit can rely on the data holding. With the clocks gated
+  an idle SRAM sees no edge, and its read data holds the last word read. A
+  unit that took its read data a cycle late would now be caught by the
+  bench only where the SRAM's gate is open in that cycle.
+* Every SRAM gate is open while reset lasts and in the cycle after it, and
+  the box filter's gate opens at every row and frame start without decoding
+  the new row's set-up. Each costs a cycle or a few of SRAM clock power and
+  nothing at the ports (none at row starts on the workload, run 30).
+* Mutants 2, 10 and control mutant 91 of the default draw survive, and 26
+  and control 91 of the draw with seed 2. They are release 2.2's survivors
+  3, 10 and 91, and 24 and 91 of seed 2, with the same changes, and change
+  nothing that an input reaches, or only what the specification leaves
+  free, as the run records "Run 7: mutant survivors and their tests" and
+  "Run 10: start timing and the fold's second lane" describe. No port-level
+  test is known that catches seed-2 mutant 26. The fold guards an empty
+  window twice, with a divisor of 1 and with the gain saturated for every
+  range below 256. Either guard alone gives the same gain there, so no
+  output shows a change to only one of them. The ``config`` case reaches the
+  empty window and fails with both guards removed.
+* Three mutants of the bin files' clock gates survive, and no port-level
+  test can catch them, since a gate open in more cycles, or clocking its
+  SRAM on the other edge, changes no output in simulation: 17 of the
+  default draw holds the odd bin file's read gate open, and 18 and control
+  95 of seed 2 invert the clock at its write gate and hold that gate open
+  (run 30). ``make check-gate-open`` answers 17 and 95, since it fails any
+  gate that is open without an access in more than 8 cycles of the
+  workload. Nothing here catches 18.
 * The scan-enable tree is kept as built after stitching, so repair cannot
-  add delay on it. Its hold at FF is about 110 ps in both layouts (run 26),
-  but a layout that missed it would need an ECO by hand.
+  add delay on it. Its hold at FF is about 108 ps in release 2.0's outline
+  (run 30), but a layout that missed it would need an ECO by hand.
 * The ``rst_n`` arc serves the bound of the hand-off SDC
   (``set_max_delay -ignore_clock_latency`` of one period). A top that times
   ``rst_n`` as an ordinary input against ``clk`` reads it pessimistic by the
   synchronizer's clock latency inside the block, about 210 ps at SS.
-* Four mutants of the default draw survive (3, 10, 91 and 101), and two of
-  the draw with seed 2 (24 and 91). Each changes nothing that an input
-  reaches, or only what the specification leaves free, as the run records
-  "Run 7: mutant survivors and their tests" and "Run 10: start timing and
-  the fold's second lane" describe. No port-level test is known that
-  catches seed-2 mutant 24. The fold guards an empty window twice, with a
-  divisor of 1 and with the gain saturated for every range below 256.
-  Either guard alone gives the same gain there, so no output shows a change
-  to only one of them. The ``config`` case reaches the empty window and
-  fails with both guards removed.
 * RTL freeze is at commit 2ef4fc2, and the specification (section RTL
-  freeze) says what an RTL change needs. Release 2.0 changes the RTL only by
-  the trailer flag of release 1.2, and the derivative does not change it.
+  freeze) says what an RTL change needs. Release 2.0 changed the RTL by the
+  trailer flag of release 1.2, and release 2.3 by the SRAM clock gates
+  (commit 4845dc1), for the power report of release 2.2's layouts (run 28).

@@ -893,7 +893,7 @@ RTL passes it. Release 2.0 has no other RTL change, since the layout met
 are no longer in the tree, and release 1.2 is rebuilt from its commit,
 38a1478.
 
-Release 2.3 makes the second change, in commit e2025f9: a clock gate at every
+Release 2.3 makes the second change, in commit 4845dc1: a clock gate at every
 SRAM clock pin (see `SRAM clocks`_). Its reason is the power report of
 release 2.2's two layouts (run record "Run 28: power of release 2.2's
 layouts, before the SRAM clock gates", sections "Power by group" and
@@ -1340,7 +1340,11 @@ bin file.
 
 The layout of release 2.0 draws 74.60 mW at 1.0 GHz, 63.65 mW of it in the
 SRAMs, and 78.87 mW at 1.1 GHz, 66.85 mW of it in the SRAMs (run 20). At
-1.1 GHz each rail carries 78.87 / 0.7 = 112.7 mA.
+1.1 GHz each rail carries 78.87 / 0.7 = 112.7 mA. With the SRAM clocks
+gated, release 2.3's layout of the same outline draws 51.76 mW at 1.0 GHz
+and 53.78 mW at 1.1 GHz, 40.87 and 41.81 mW of it in the SRAMs, so each
+rail carries 73.9 and 76.8 mA (run 30). A bin file is now charged
+7.43 mW at 1.0 GHz.
 
 Drop budget
 ^^^^^^^^^^^
@@ -1374,7 +1378,8 @@ rail. We share it out as follows.
 
 Sign-off measured 2.03% (14.2 mV) on VSS and 1.68% (11.7 mV) on VDD in run 11,
 both at the even bin file (x 6.34, y 45.0). On the layout of release 2.0 it
-measured 2.03% at 1.0 GHz and 2.16% at 1.1 GHz (run 20). The analysis reports
+measured 2.03% at 1.0 GHz and 2.16% at 1.1 GHz (run 20), and on release
+2.3's layout of that outline 1.76% and 1.86% (run 30). The analysis reports
 the drop at the cells and SRAMs, not by layer, so the split above is a budget.
 The estimates use the sheet resistances that the drop analysis takes (M1
 1.268, M2 0.832, M5 0.463, M6 0.38, M7 to M9 0.401 ohm per square, V4 11.8 ohm
@@ -1544,10 +1549,19 @@ edge at every SRAM clock pin at SS and FF.
 
 The tap is taken from the twelve best forecasts, and the taps near the aim
 are few. In release 1.1 the SRAMs were clocked 42.9 to 68.9 ps ahead of the
-registers' mean at SS on the routed layout (run 13). In release 2.0 they are
-clocked from 2.5 ps ahead of the aim to 40.4 ps behind it at SS, 35 to
-78 ps ahead of the mean on placement parasitics (run 19), which leaves some hold at their inputs to the repair (see `Hold
-margin`_).
+registers' mean at SS on the routed layout (run 13). In release 2.0 they
+were clocked from 2.5 ps ahead of the aim to 40.4 ps behind it at SS, 35 to
+78 ps ahead of the mean on placement parasitics (run 19), which leaves some
+hold at their inputs to the repair (see `Hold margin`_).
+
+With the gates of release 2.3 at the pins, the routed layout of release
+2.0's outline clocks the SRAMs 40.6 to 74.8 ps ahead of the registers' mean
+at SS and 21.8 to 41.1 ps at FF, so they still come up to 34.4 ps behind
+the aim. The even bin file's read pin (40.6 ps) and the pyramid's shared
+SRAM (41.2 ps) are the latest. The compact layout clocks them 61.7 to
+74.2 ps ahead at SS and 37.2 to 44.8 ps at FF. The gate gives the pin an
+edge of 33.4 to 34.4 ps at SS and 16.9 to 17.8 ps at FF in both layouts
+(run 30).
 
 Input port registers
 ^^^^^^^^^^^^^^^^^^^^
@@ -1606,41 +1620,49 @@ insertion or 36 ps of skew at SS.
 
    * - Figure
      - Limit
+     - Release 2.3 (run 30)
      - Release 2.0 (run 20)
      - Release 1.1 (run 13)
      - Release 1.0 (run 11)
    * - Insertion delay at SS, mean of the registers
      - at most 272 ps
+     - 245.7 ps (sign-off), latest register 256.5 ps (own check)
      - 252.4 ps (sign-off), latest register 260.6 ps (own check)
      - 282.1 ps (sign-off), latest register 289.0 ps (own check)
      - 241.3 ps, latest 249.9 ps
    * - Skew at SS
      - at most 36 ps
+     - 19.3 ps (sign-off), 21.9 ps (own check)
      - 23.0 ps (sign-off), 24.0 ps (own check)
      - 26.6 ps (sign-off), 27.2 ps (own check)
      - 15.9 ps, 16.3 ps
    * - Insertion delay and skew at FF
      -
+     - 146.6 ps (sign-off), 16.5 ps (own check)
      - 154.8 ps (sign-off), 15.8 ps (own check)
      - 163.9 ps (sign-off), 18.0 ps (own check)
      - 145.8 ps, 15.0 ps
    * - Slew at the register clock pins, TT
      - at most 60 ps (sign-off)
+     - 46.1 ps
      - 41.9 ps
      - 46.5 ps
      - 43.4 ps
    * - Largest slew at a register or SRAM clock pin, SS
      - 70 ps (tree builder's aim)
+     - 64.9 ps
      -
      - 70.1 ps
      - 65.0 ps
    * - Port registers' spread around the mean, SS and FF
      - at most 5% of the period (sign-off)
+     - 5.2 and 5.8 ps
      - 10.5 and 7.7 ps
      - 16.7 and 9.2 ps
      - 7.3 and 4.8 ps
    * - SRAMs ahead of the registers' mean, SS
      - 75 ps, within 10 ps
+     - 40.6 to 74.8 ps
      - 35 to 78 ps on placement parasitics
      - 42.9 to 68.9 ps
      - 45.9 to 76.9 ps
@@ -1862,7 +1884,9 @@ own, the ports' hold read 4 to 6 ps lower at global route than on the routed
 layout, and at 18 ps the input ports ended with 20 to 45 ps of slack (run 13,
 attempts 5 and 6). Hold does not depend on the period, so both grades have
 the same hold slack. Sign-off measured +12.5 ps in ``func`` and ``shift`` on
-the layout of release 2.0 (run 20), and +12.9 ps in release 1.1.
+the layout of release 2.0 (run 20), and +12.9 ps in release 1.1. On release
+2.3's layouts it measured +12.2 ps on release 2.0's outline and +12.2 ps on
+the compact one (run 30).
 
 Release 2.0 changed where the repair may pad (run 19, commit e77dd77). We
 traced every functional hold buffer of run 17 to its cause with
@@ -1924,6 +1948,62 @@ configuration copies from the pending set into a frame slot. The two
 registers of such a copy sit behind different clock gates, so their nominal
 skew is about 0 but the clock paths that they do not share carry about
 6.5 ps of derate. The rest are a few tens of ordinary pairs.
+
+Release 2.3's netlist gave both layouts new base layers, so the functional
+hold buffers were traced again on its first layouts and their causes
+worked on (runs 29 and 30). We aimed at no delay cell on a configuration
+copy, and at most 220 functional hold buffers in release 2.0's outline and
+60 in the compact one. The table gives the groups that remain in the routed
+layouts of run 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Functional hold buffers
+     - Release 2.0's outline, release 2.2 (run 20)
+     - Release 2.0's outline, release 2.3
+     - Compact, release 2.2 (run 24)
+     - Compact, release 2.3
+   * - Capture on an SRAM hang (SRAM inputs one gate before the pin)
+     - 161
+     - 89
+     - 14
+     - 5
+   * - Launch and capture behind different gates
+     - 100, all configuration copies
+     - 76, 67 of them configuration copies
+     - 959, on 955 chains, 943 of them configuration copies
+     - 719, 706 of them configuration copies
+   * - Launch from an input port
+     - 20
+     - 7
+     - 13
+     - 11
+   * - Other pairs
+     - 35
+     - 5
+     - 3
+     - 7
+   * - Total
+     - 316
+     - 177
+     - 989
+     - 742
+
+Release 2.0's outline meets its aim. Its 89 SRAM-input buffers sit at four
+SRAM pins that are clocked 23.6 to 33.8 ps behind their lead at SS (see
+`SRAM clock pins`_), 63 of them at the fold's histogram SRAM. Those pins
+lead the registers' mean by 22.5 to 26.5 ps at FF, against 58 ps of SRAM
+input hold with the uncertainty. The compact
+layout misses its aim. Every configuration copy there parts two levels below
+the root (at ``clkbuf_leaf_0_clk``), where only 5.7 ps of pessimism is taken
+back, and the derate on the tree below the split leaves 850 of the 2,976
+copies under the 12 ps that repair aims at, although the two branches
+arrive together (0.6 ps of nominal skew at the median). Taps of their own
+beside the slot gates held every copy on release 2.2's netlist, but on
+release 2.3's left 470 copies padded and the latest register at 277.1 ps,
+over our 272 ps limit, so the tree is built as before (run 29). The aim
+stays listed with its best figure, 742.
 
 Scan
 ----
@@ -2044,8 +2124,9 @@ be made in the metal layers alone. A fix takes a spare into the design by
 new wires on V1 and above and leaves every cell where it is. The spares are
 LVT, the fastest Vt that the Vt plan leaves unrestricted, because a fix
 usually lands on a path that is already short of time. By the kit's TT
-tables an island leaks about 6 nW, so the 75 islands add about 0.5 uW to the
-block's 1.349 mW of leakage (run 20).
+tables an island leaks about 6 nW, so the 75 islands of release 2.0 added
+about 0.5 uW to the block's 1.349 mW of leakage (run 20), and the 171 of
+release 2.3 add about 1 uW.
 
 .. list-table::
    :header-rows: 1
@@ -2197,6 +2278,15 @@ in the channels, and the farthest lie 23.2 to 25.1 um away, at (91.3,
 background SRAMs on the north edge. A fix there costs about 20 ps more wire
 than the pitch allows for.
 
+From release 2.3 the outline of release 2.0 takes the compact outline's rule
+(see `Spare islands`_): a 12 um lattice, islands added wherever logic lies
+more than 12 um from every island, and every logic cell within 14 um of a
+spare of each type. The routed layout of run 30 holds 1,539 spares and 342
+tie cells in 171 islands, 94 on the lattice and 77 added, and every logic
+cell has a spare of each type within 12.3 to 13.3 um. The farthest, 13.3 um
+from a ``NOR2x1``, lies at (104.8, 115.3) um west of the box filter's row
+SRAM, in the channel that held the farthest logic before.
+
 ``make check-spares`` lists the spares of the placed design by type and by
 region, holds every island to the mix, its tie cells, tied inputs and open
 outputs, and fails otherwise. It runs in CI, together with
@@ -2221,12 +2311,13 @@ a metal fix on an earlier layout is made from that release's commit.
 .. figure:: images/layout_compact.png
    :width: 100%
 
-   Routed layout of the compact derivative (run 24, commit 313057c): SRAMs in
-   dark grey, configuration and frame slots in orange, the equalization
-   datapath in purple with its output stage in cyan over the ``m_out`` pins,
-   pyramid in dark green, box filter in light green, histogram in red and
-   pink, analysis input in blue, other cells in light grey, and each spare
-   island as a black square. ``make OUTLINE=compact picture`` draws it.
+   Routed layout of the compact derivative in release 2.3 (run 30, commit
+   5f98777): SRAMs in dark grey, configuration and frame slots in orange,
+   the equalization datapath in purple with its output stage in cyan over
+   the ``m_out`` pins, pyramid in dark green, box filter in light green,
+   histogram in red and pink, analysis input in blue, other cells in light
+   grey, and each spare island as a black square. ``make OUTLINE=compact
+   picture`` draws it.
 
 Every figure that follows from the outline is set in one settings file per
 outline, ``flow/outlines/full.toml`` for release 2.0 and
@@ -2536,7 +2627,10 @@ tree two levels deeper than release 2.0's (depth 7 to 9 against 5 to 7),
 register came at 338.3 ps, over our 272 ps limit (run 23). At 75 ps the tree
 has depth 6 to 8. The builder picks its levels itself, and 75 ps was the
 smallest change of its options that removed the extra levels. The slew at
-the register clock pins stays under sign-off's 60 ps at TT.
+the register clock pins stays under sign-off's 60 ps at TT. On release 2.3's
+netlist the same settings gave a later tree, 260.1 ps at SS on average and
+267.6 ps at the latest register, 4.4 ps under our limit, with 16.4 ps of
+skew (run 30).
 
 .. list-table::
    :header-rows: 1
@@ -2638,8 +2732,10 @@ islands, and every logic cell has a spare of each type within 12.1 to
 a spare of each type. Up to release 2.2 that was 14 um for the derivative
 and 27 um for release 2.0, whose islands were built to the older rule. From
 release 2.3 the outline of release 2.0 takes the derivative's rule, with the
-reach of 14 um (design review, R26). CI runs the check on the placed design of
-both outlines, and ``make signoff`` on both final layouts.
+reach of 14 um (design review, R26). Its routed layout in run 30 has a spare
+of each type within 12.3 to 13.3 um of every logic cell, and the compact
+one within 12.4 to 13.2 um. CI runs the check on the placed design of both
+outlines, and ``make signoff`` on both final layouts.
 
 Sign-off of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -8,7 +8,7 @@ how often each SRAM clock pin is actually used. Nothing was rebuilt. The
 power figures are read from the outputs of run 26's four ``--record``
 sign-off runs, all SIGNOFF PASS, at the typical corner in ``func`` on
 ``+case=workload`` (329,617 cycles at 1.0 and at 0.909 ns). The tools are
-those of commit 1509a87. The whole report is
+those of commit e89396a. The whole report is
 ``runs/reports/28-power-before.txt``.
 
 Power by group
@@ -90,7 +90,7 @@ What followed
 -------------
 
 The SRAM clock pins are gated by their accesses in release 2.3 (commit
-e2025f9, the specification, sections "SRAM clocks" and "RTL freeze"). If each pin
+4845dc1, the specification, sections "SRAM clocks" and "RTL freeze"). If each pin
 saw only the edges of its accesses, the SRAMs' internal power would scale
 with the shares above. That is an estimate from the per-edge energy, not a
 sign-off figure:

@@ -384,7 +384,7 @@ figure that the stage does not give or that the run did not read.
      - 51,338 and 52,966
      - 7.6% and 6.9%
    * - 28 `power before the SRAM gates <28-power-before.rst>`__
-     - 1509a87, on run 26's routed layouts and sign-off outputs
+     - e89396a, on run 26's routed layouts and sign-off outputs
      - 31
      - power by group, unit and SRAM of both layouts at both grades, SRAM clock pin accesses on the workload, hold buffers by cause
      - \-
@@ -407,3 +407,15 @@ figure that the stage does not give or that the run did not read.
      - 8,940.0 and 8,986.2
      - 51,180 and 51,818
      - 11.1% and 7.3%
+   * - 30 `release 2.3 layouts <30-release-2.3-layouts.rst>`__
+     - 5f98777
+     - 31
+     - both layouts rebuilt with gated SRAM clocks, GDS and views read back, whole sign-off of the four configurations recorded
+     - +94.9 and +84.2 (at 909 ps)
+     - 0
+     - +12.2 and +12.2
+     - 0
+     - 0
+     - 9,019.0 and 9,082.5
+     - 52,283 and 52,874
+     - 5.6% and 7.6%
