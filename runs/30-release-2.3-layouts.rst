@@ -547,10 +547,10 @@ What failed or is weak
   mutants at the ports.
   ``make check-gate-open`` fails a gate that is open without an access in
   more than 8 cycles, which 17 and 95 are, and was shown to fail on a count
-  with one gate open in every cycle. It was not run on the mutants
-  themselves, and no test is known that catches 18.
+  with one gate open in every cycle and on both mutants emulated (run 31).
+  No test is known that catches 18.
 * Not run here: ``make signoff`` from a clean clone with the release bars,
-  which the release's own run makes, and any chip-level timing or drop with
+  which run 31 made, and any chip-level timing or drop with
   the new views. The SRAM power, timing and drop are
   estimates from typical-only views, and sign-off's activity comes from a
   run without cell delays, so glitch power is left out.

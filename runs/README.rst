@@ -419,3 +419,15 @@ figure that the stage does not give or that the run did not read.
      - 9,019.0 and 9,082.5
      - 52,283 and 52,874
      - 5.6% and 7.6%
+   * - 31 `release 2.3 <31-release.rst>`__
+     - ca91979, clean clone
+     - 31
+     - both layouts' GDS, SIGNOFF PASS with the release bars for all four configurations
+     - +94.9 and +84.2 (at 909 ps)
+     - 0
+     - +12.2 and +12.2
+     - 0
+     - 0
+     - 9,019.0 and 9,082.5
+     - 52,283 and 52,874
+     - 5.6% and 7.6%
