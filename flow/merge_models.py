@@ -8,7 +8,8 @@ has the same arc. A timing group that only the shift model has (the scan_en arcs
 is carried over with its table templates under names of their own. Delay arcs, and arcs that only the func model
 has (rst_n, which shift holds at 1), stay as written in func. With --bound-arc, a pin's setup arc is replaced by
 the table that the view session measured on the netlist's own bound (flow/views.tcl). Tables that are merged must
-share their templates' indices and their sizes; anything else fails.
+share their templates' indices, any indices of their own and their sizes, and a constraint table that only one
+of the two models has in a timing group that both have fails too; anything else fails.
 """
 
 import argparse
@@ -103,6 +104,12 @@ def values_span(lines, table):
     return start, end
 
 
+def table_indices(lines, table):
+    """A table's own index attributes, which stand in place of its template's."""
+    return [re.sub(r"\s+", "", line) for line in lines[table.start + 1:table.end]
+            if re.match(r"\s*index_\d\s*\(", line)]
+
+
 def numbers(lines, span):
     text = "".join(lines[span[0]:span[1] + 1])
     rows = re.findall(r'"([^"]*)"', text)
@@ -182,6 +189,10 @@ def main():
         if key not in shift_groups or group.attributes.get("timing_type") not in CHECKS:
             continue
         shift_tables = {table.kind: table for table in shift_groups[key].children}
+        func_kinds = {table.kind for table in group.children}
+        for kind in sorted(shift_tables):
+            if kind.endswith("_constraint") and kind not in func_kinds:
+                sys.exit(f"{key}: {kind} is only in the shift model")
         for table in group.children:
             if not table.kind.endswith("_constraint"):
                 continue
@@ -190,6 +201,8 @@ def main():
                 sys.exit(f"{key}: {table.kind} is only in the func model")
             if table.name not in func_templates or func_templates[table.name] != shift_templates.get(other.name):
                 sys.exit(f"{key}: the two {table.kind} tables have different templates")
+            if table_indices(func_lines, table) != table_indices(shift_lines, other):
+                sys.exit(f"{key}: the two {table.kind} tables have different indices of their own")
             span = values_span(func_lines, table)
             func_rows = numbers(func_lines, span)
             shift_rows = numbers(shift_lines, values_span(shift_lines, other))
