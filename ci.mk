@@ -6,20 +6,53 @@ SIGNOFF_CONFIG := signoff/tauranga_dre.toml
 SIGNOFF_CONFIGS := tauranga_dre tauranga_dre_1100 tauranga_dre_compact tauranga_dre_compact_1100
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-cases ci-function ci-early ci-outlines check-feed-points check-floorplan-record
+.PHONY: ci ci-model ci-cases ci-function ci-early ci-outlines check-feed-points check-floorplan-record \
+	check-merge-models
 
-ci: ci-model ci-cases check-feed-points ci-function ci-outlines check-floorplan-record check-spares-taken-bad equiv \
-	ci-early scan-shift check-vt fourstate fourstate-netlist gate-closed check-gate-open
+ci: ci-model ci-cases check-merge-models check-feed-points ci-function ci-outlines check-floorplan-record \
+	check-spares-taken-bad equiv ci-early scan-shift check-vt fourstate fourstate-netlist gate-closed check-gate-open
 	@echo "ci: every step passed"
 
 ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
 
-# The committed cases must be exactly what the generator writes.
+# The committed cases must be exactly what the generator writes. The timing
+# models' cases in tests/cases/merge have a generator of their own.
+MERGE_CASES := tests/cases/merge
+
 ci-cases:
 	rm -rf $(CI_DIR)/cases
 	$(PYTHON) model/gen_cases.py --output $(CI_DIR)/cases
-	diff -r -q tests/cases $(CI_DIR)/cases
+	diff -r -q -x merge tests/cases $(CI_DIR)/cases
+
+# The timing-model merge of the views (flow/merge_models.py) on small model
+# pairs: the good pair is merged, and each bad case, written from it by
+# tests/check_merge_models.py, is refused with its own message. The check
+# itself must fail on a case that names another message and on a case that
+# the merge accepts.
+MERGE_CHECK = $(PYTHON) tests/check_merge_models.py
+
+check-merge-models:
+	rm -rf $(CI_DIR)/merge
+	mkdir -p $(CI_DIR)/merge
+	$(MERGE_CHECK) --cases $(MERGE_CASES) --write $(CI_DIR)/merge/written
+	cp $(MERGE_CASES)/good_* $(CI_DIR)/merge/written/
+	diff -r -q $(MERGE_CASES) $(CI_DIR)/merge/written
+	$(MERGE_CHECK) --cases $(MERGE_CASES) | tee $(CI_DIR)/merge/check.log
+	cp -r $(MERGE_CASES) $(CI_DIR)/merge/other_message
+	sed -i '1s/refused: "tables differ in size"/refused: "tables differ in shape"/' \
+	  $(CI_DIR)/merge/other_message/shift_other_size.lib
+	if $(MERGE_CHECK) --cases $(CI_DIR)/merge/other_message > $(CI_DIR)/merge/other_message.log; then \
+	  echo "check_merge_models.py passed a case refused with another message"; exit 1; fi
+	grep -q '^FAIL shift_other_size.lib: refused with .*, not "tables differ in shape"$$' $(CI_DIR)/merge/other_message.log
+	cp -r $(MERGE_CASES) $(CI_DIR)/merge/accepted
+	sed '1s|.*|/* merge case: nothing; refused: "anything" */|' $(MERGE_CASES)/good_shift.lib \
+	  > $(CI_DIR)/merge/accepted/shift_unchanged.lib
+	if $(MERGE_CHECK) --cases $(CI_DIR)/merge/accepted > $(CI_DIR)/merge/accepted.log; then \
+	  echo "check_merge_models.py passed a case that the merge accepts"; exit 1; fi
+	grep -q '^FAIL shift_unchanged.lib: merged, not refused' $(CI_DIR)/merge/accepted.log
+	echo "the merge refuses each bad case with its own message and merges the good pair; the check fails on" \
+	  "a case refused with another message and on one that the merge accepts"
 
 # So must the feed points that sign-off reads, from each outline's settings.
 check-feed-points:
