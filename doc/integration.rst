@@ -63,6 +63,19 @@ holds a port table for each grade and for scan shift (``func_1000``,
 
 Hold at FF is +12.2 ps at both grades, in ``func`` and ``shift`` (run 30).
 
+The block takes two pixels a cycle on each pass at both grades. On the
+bench's sustained workload (one 2,048 x 64 frame of each of the four
+streams, interleaved by frame, each returned once its analysis ends, the
+output never stalled) it took 1,992 pixels per 1,000 cycles on the analysis
+pass and 1,989 on the equalization pass (run 30), with a latency of 16
+cycles. That is 1.993 and 1.989 Gpixel/s at 1.0 GHz and 2.192 and 2.188
+Gpixel/s at 1.1 GHz, against the 1.007 Gpixel/s that each pass needs for a
+biplane lab's four 2,048 x 2,048 streams at 60 frames/s: 1.98 times that
+load at 1.0 GHz and 2.17 times at 1.1 GHz on the slower pass. The bench runs
+the passes side by side, each frame's equalization beside the next frame's
+analysis, as that load needs. The bench's frames have 64 rows; 2,048-row
+frames were not simulated.
+
 Views
 -----
 
@@ -145,7 +158,14 @@ a cell's state-dependent arc by the case analysis: on the layout of release
 ``m_out_tready`` than the netlist does in ``shift`` (run 20). The setup and
 hold arcs of ``scan_en`` come from the ``shift`` model alone. The delay arcs
 are those of ``func``, so the top times both modes with this pair. The
-models hold no period, so the same pair serves both grades.
+models hold no period, so the same pair serves both grades. The merge
+(``flow/merge_models.py``) refuses two models whose tables differ in
+template, own indices or size, a constraint table in one model only within
+a timing group of both, a ``shift`` pin that ``func`` lacks, and a measured
+``rst_n`` arc that does not fit; ``make check-merge-models`` (in CI) shows
+each refusal on small model pairs (run 32). Two of those refusals were added
+in run 32, after the cases showed that the merge took such pairs silently;
+release 2.3's models merge to the same bytes with them.
 
 The ``rst_n`` arc is not the one that the timer writes. The bound on
 ``rst_n`` is a ``set_max_delay -ignore_clock_latency`` of one period, which a
@@ -699,11 +719,53 @@ each rail's current is that assumption.
      - 76.8 mA
      - 1.61% and 0.90%
 
+Of sign-off's figure, the 30 mW assumed for the SRAMs serves the drop
+alone; the rest is the estimate from the netlist's activity on the workload
+and the SRAMs' typical views (run 30, ``runs/reports/30-power.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, grade
+     - Estimate
+     - Registers and logic
+     - Clock tree
+     - SRAM typical views
+     - Leakage, of it SRAMs
+   * - Release 2.0's outline, 1.0 GHz
+     - 21.765 mW
+     - 8.141 mW
+     - 2.759 mW
+     - 10.865 mW
+     - 1.344, 1.289 mW
+   * - Release 2.0's outline, 1.1 GHz
+     - 23.784 mW
+     - 8.941 mW
+     - 3.031 mW
+     - 11.812 mW
+     - 1.344, 1.289 mW
+   * - Compact, 1.0 GHz
+     - 21.750 mW
+     - 8.240 mW
+     - 2.643 mW
+     - 10.867 mW
+     - 1.354, 1.289 mW
+   * - Compact, 1.1 GHz
+     - 23.767 mW
+     - 9.049 mW
+     - 2.904 mW
+     - 11.814 mW
+     - 1.354, 1.289 mW
+
+A chip's power budget should take the estimate, with margin for the SRAMs'
+part, and the chip's drop analysis whatever its SRAMs' real views give.
+Leakage is at TT, the corner of sign-off's power.
+
 Release 2.2 drew 74.60 mW (106.6 mA a rail) in release 2.0's layout at 1.0
 GHz and 78.87 mW (112.7 mA) at 1.1 GHz, with 33.65 and 36.85 mW in the
 SRAMs' views, and dropped 2.03% and 2.16% (run 20). The gates at the SRAM
 clock pins took most of the SRAMs' power away (specification, section SRAM
-clocks). Leakage is 1.344 mW. The drop is worst at the bin SRAMs, which draw
+clocks). The drop is worst at the bin SRAMs, which draw
 8.9 mW of the views' 10.9 mW at 1.0 GHz. The drop of the chip's grid and
 bumps down to the feed points adds to the block's and belongs to the chip's
 share. If the chip feeds the block at other points, the block's drop must be
@@ -1135,7 +1197,11 @@ layout.
   under our 272 ps limit (run 30).
 * Repair swapped cells to SLVT to hold the 75 ps margin at 909 ps: 5.6% of
   the cells in release 2.0's outline and 7.6% in the derivative (run
-  30), against 2.9% in release 1.2. Leakage is 1.344 and 1.354 mW.
+  30), against 2.9% in release 1.2. Leakage is 1.344 and 1.354 mW. The Vt
+  mix is 22.0% LVT, 72.3% RVT and 5.6% SLVT of 52,283 cells in release
+  2.0's outline and 19.6%, 72.8% and 7.6% of 52,874 in the derivative,
+  spare cells included (all LVT); without them 19.1%, 75.0% and 5.9% of
+  50,402 cells, and 16.9%, 75.2% and 7.9% of 51,158 (run 32).
 * The 120 unit clock gates are RVT cells inside an LVT clock tree, and
   repair leaves most scan flops RVT, though synthesis maps them to LVT. Of
   the 13,410 scan flops, 12,541 are RVT, 573 LVT and 296 SLVT in release

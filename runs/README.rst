@@ -431,3 +431,15 @@ figure that the stage does not give or that the run did not read.
      - 9,019.0 and 9,082.5
      - 52,283 and 52,874
      - 5.6% and 7.6%
+   * - 32 `hand-off figures <32-hand-off-figures.rst>`__
+     - dfba931, on run 31's layouts
+     - 31
+     - Vt mix with and without spares, power without the assumed SRAM part, throughput against the biplane load; the model merge on bad pairs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,019.0 and 9,082.5
+     - 52,283 and 52,874
+     - 5.6% and 7.6%
