@@ -171,6 +171,8 @@ def main():
     shift_lines = open(args.shift_model).read().splitlines(keepends=True)
     func_root = parse(func_lines, args.func_model)
     shift_root = parse(shift_lines, args.shift_model)
+    if not any(walk(func_root, "lu_table_template")):
+        sys.exit(f"{args.func_model}: no table templates")
     func_templates = template_bodies(func_root, func_lines)
     shift_templates = template_bodies(shift_root, shift_lines)
     func_groups = timing_groups(func_root, args.func_model)
