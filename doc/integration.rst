@@ -162,10 +162,11 @@ models hold no period, so the same pair serves both grades. The merge
 (``flow/merge_models.py``) refuses two models whose tables differ in
 template, own indices or size, a constraint table in one model only within
 a timing group of both, a ``shift`` pin that ``func`` lacks, and a measured
-``rst_n`` arc that does not fit; ``make check-merge-models`` (in CI) shows
-each refusal on small model pairs (run 32). Two of those refusals were added
-in run 32, after the cases showed that the merge took such pairs silently;
-release 2.3's models merge to the same bytes with them.
+``rst_n`` arc that does not fit, and a model without table templates;
+``make check-merge-models`` (in CI) shows each refusal on small model pairs
+(run 32). Three of those refusals were added in run 32, two of them after
+the cases showed that the merge took such pairs silently; release 2.3's
+models merge to the same bytes with them.
 
 The ``rst_n`` arc is not the one that the timer writes. The bound on
 ``rst_n`` is a ``set_max_delay -ignore_clock_latency`` of one period, which a

@@ -139,10 +139,11 @@ The model merge's refusals
 
 ``tests/check_merge_models.py`` runs ``flow/merge_models.py`` on a good pair
 of small models (``tests/cases/merge/good_func.lib``, ``good_shift.lib`` and
-the arc ``good_arc.txt``) and on nine bad cases written from it, each with
+the arc ``good_arc.txt``) and on bad cases written from it, each with
 a first line that says what it breaks and the message it must be refused
 with. With the merge of release 2.3 (commit c7475e0) the good pair merged as
-expected and seven cases were refused, but two were merged::
+expected and seven of the first nine cases were refused, but two were
+merged::
 
     FAIL func_no_fall_table.lib: merged, not refused (the func model's setup arc at d has no fall_constraint, which the shift model's has)
     FAIL shift_own_index.lib: merged, not refused (the shift model's setup rise_constraint at d has constrained-pin transitions of its own)
@@ -151,12 +152,17 @@ In the first, the merged model had no fall setup check at ``d`` at all,
 since the merge looked for each ``func`` table in ``shift`` but not the
 other way round. In the second, it compared the values of tables taken at
 different transitions, since it compared the templates' indices but not a
-table's own. Commit 45da89f refuses both. With it every case is refused
+table's own. Commit 45da89f refuses both. A tenth case, a ``func`` model
+without table templates, was refused by the old merge with another case's
+message (different templates) and would have stopped it with a Python error
+had no table of the two models been compared; the merge now refuses it with
+its own message. With these changes every case is refused
 with its own message and the good pair merges, with the larger constraint
 at every point, the ``scan_en`` arcs carried over on ``shift_template_2``
 and ``rst_n``'s setup arc from the measured table. The fix leaves release
 2.3's views as they were: the merge of run 31's models gives the SS and FF
-models of both layouts byte for byte (SHA-256 f96332f79f10..., f1e7f22f6e8d...,
+models of both layouts byte for byte, before and after the tenth case's
+refusal (SHA-256 f96332f79f10..., f1e7f22f6e8d...,
 63ef73b5e702... and e4c5736b5e09...).
 
 ``make check-merge-models`` (in CI from commit 6b387be) writes the bad cases
@@ -165,5 +171,5 @@ that the check fails on a copy of the cases where one case names another
 message and on one with a case that the merge accepts.
 
 What was not done: the merge was not driven with models that the views'
-writer produces with other options, and a model without any table template
-still stops the merge with a Python error rather than a message.
+writer produces with other options, and its parser's own refusals (a
+malformed group, more than one brace on a line) have no case.
