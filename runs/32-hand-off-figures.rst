@@ -139,9 +139,9 @@ The model merge's refusals
 
 ``tests/check_merge_models.py`` runs ``flow/merge_models.py`` on a good pair
 of small models (``tests/cases/merge/good_func.lib``, ``good_shift.lib`` and
-the arc ``good_arc.txt``) and on bad cases written from it, each with
-a first line that says what it breaks and the message it must be refused
-with. With the merge of release 2.3 (commit c7475e0) the good pair merged as
+the arc ``good_arc.txt``) and on bad cases that it writes from them, each
+with a first line that says that the script wrote it from which good file,
+what it breaks and the message it must be refused with. With the merge of release 2.3 (commit c7475e0) the good pair merged as
 expected and seven of the first nine cases were refused, but two were
 merged::
 

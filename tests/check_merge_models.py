@@ -18,10 +18,12 @@ from pathlib import Path
 
 MERGE = Path(__file__).resolve().parent.parent / "flow" / "merge_models.py"
 GOOD = {"func": "good_func.lib", "shift": "good_shift.lib", "arc": "good_arc.txt"}
-HEADER = re.compile(r'^(/\*|#) merge case: (?P<breaks>.+); refused: "(?P<refused>[^"]+)"( \*/)?$')
+HEADER = re.compile(r'^(/\*|#) merge case( \(written by [\w/.]+ from [\w.]+\))?: (?P<breaks>.+); '
+                    r'refused: "(?P<refused>[^"]+)"( \*/)?$')
 
 # the setup group of pin d, with its fall_constraint as the second group
-SETUP_FALL = re.compile(r'(timing_type : setup_rising;\n        rise_constraint\(template_2\) \{\n(?:.*\n){3}        \}\n)'
+SETUP_FALL = re.compile(r'(timing_type : setup_rising;\n'
+                        r'        rise_constraint\(template_2\) \{\n(?:.*\n){3}        \}\n)'
                         r'        fall_constraint\(template_2\) \{\n(?:.*\n){3}        \}\n')
 RST_N_SETUP = ('    pin("rst_n") {\n      direction : input;\n      capacitance : 1.0;\n      timing() {\n'
                '        related_pin : "clk";\n        timing_type : setup_rising;')
@@ -96,10 +98,9 @@ def write_cases(good_dir, out_dir):
         changed = change(body)
         if changed == body:
             sys.exit(f"{name}: the change found nothing to change in {GOOD[role(name)]}")
-        if role(name) == "arc":
-            header = f'# merge case: {breaks}; refused: "{refused}"\n'
-        else:
-            header = f'/* merge case: {breaks}; refused: "{refused}" */\n'
+        case = (f"merge case (written by tests/check_merge_models.py from {GOOD[role(name)]}): {breaks}; "
+                f'refused: "{refused}"')
+        header = f"# {case}\n" if role(name) == "arc" else f"/* {case} */\n"
         (out_dir / name).write_text(header + changed)
 
 

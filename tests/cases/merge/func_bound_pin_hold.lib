@@ -1,4 +1,4 @@
-/* merge case: the func model has a hold arc at rst_n beside the setup arc that the netlist's bound replaces; refused: "rst_n does not have exactly one setup arc and no other check" */
+/* merge case (written by tests/check_merge_models.py from good_func.lib): the func model has a hold arc at rst_n beside the setup arc that the netlist's bound replaces; refused: "rst_n does not have exactly one setup arc and no other check" */
 library (case_ss) {
   delay_model : table_lookup;
   time_unit : "1ps";

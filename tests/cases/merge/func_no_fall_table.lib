@@ -1,4 +1,4 @@
-/* merge case: the func model's setup arc at d has no fall_constraint, which the shift model's has; refused: "fall_constraint is only in the shift model" */
+/* merge case (written by tests/check_merge_models.py from good_func.lib): the func model's setup arc at d has no fall_constraint, which the shift model's has; refused: "fall_constraint is only in the shift model" */
 library (case_ss) {
   delay_model : table_lookup;
   time_unit : "1ps";

@@ -1,4 +1,4 @@
-/* merge case: the func model has no table templates; refused: "no table templates" */
+/* merge case (written by tests/check_merge_models.py from good_func.lib): the func model has no table templates; refused: "no table templates" */
 library (case_ss) {
   delay_model : table_lookup;
   time_unit : "1ps";

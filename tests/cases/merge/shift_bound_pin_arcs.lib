@@ -1,4 +1,4 @@
-/* merge case: the shift model has setup and hold arcs at rst_n, whose setup arc comes from the netlist's bound; refused: "rst_n has arcs in shift too" */
+/* merge case (written by tests/check_merge_models.py from good_shift.lib): the shift model has setup and hold arcs at rst_n, whose setup arc comes from the netlist's bound; refused: "rst_n has arcs in shift too" */
 library (case_ss) {
   delay_model : table_lookup;
   time_unit : "1ps";

@@ -1,4 +1,4 @@
-/* merge case: the shift model times a pin test_mode that the func model does not have; refused: "pin test_mode is not in the func model" */
+/* merge case (written by tests/check_merge_models.py from good_shift.lib): the shift model times a pin test_mode that the func model does not have; refused: "pin test_mode is not in the func model" */
 library (case_ss) {
   delay_model : table_lookup;
   time_unit : "1ps";

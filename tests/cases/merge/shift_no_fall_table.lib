@@ -1,4 +1,4 @@
-/* merge case: the shift model's setup arc at d has no fall_constraint, which the func model's has; refused: "fall_constraint is only in the func model" */
+/* merge case (written by tests/check_merge_models.py from good_shift.lib): the shift model's setup arc at d has no fall_constraint, which the func model's has; refused: "fall_constraint is only in the func model" */
 library (case_ss) {
   delay_model : table_lookup;
   time_unit : "1ps";

@@ -1,4 +1,4 @@
-/* merge case: the shift model's hold rise_constraint at d has two rows where the func model's has three; refused: "tables differ in size" */
+/* merge case (written by tests/check_merge_models.py from good_shift.lib): the shift model's hold rise_constraint at d has two rows where the func model's has three; refused: "tables differ in size" */
 library (case_ss) {
   delay_model : table_lookup;
   time_unit : "1ps";

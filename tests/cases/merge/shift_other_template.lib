@@ -1,4 +1,4 @@
-/* merge case: the shift model's constraint template has other constrained-pin transitions than the func model's; refused: "tables have different templates" */
+/* merge case (written by tests/check_merge_models.py from good_shift.lib): the shift model's constraint template has other constrained-pin transitions than the func model's; refused: "tables have different templates" */
 library (case_ss) {
   delay_model : table_lookup;
   time_unit : "1ps";

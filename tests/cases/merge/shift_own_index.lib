@@ -1,4 +1,4 @@
-/* merge case: the shift model's setup rise_constraint at d has constrained-pin transitions of its own; refused: "tables have different indices of their own" */
+/* merge case (written by tests/check_merge_models.py from good_shift.lib): the shift model's setup rise_constraint at d has constrained-pin transitions of its own; refused: "tables have different indices of their own" */
 library (case_ss) {
   delay_model : table_lookup;
   time_unit : "1ps";
