@@ -171,8 +171,9 @@ that the check fails on a copy of the cases where one case names another
 message and on one with a case that the merge accepts.
 
 ``.ci/run`` on clean clones with an empty ``HOME`` and an empty environment
-but ``PATH`` passed every step on commit e0dac3e in 12 minutes 29 seconds
-and on commit e8138de, with the tenth case, in 11 minutes 57 seconds.
+but ``PATH`` passed every step on commit e0dac3e in 12 minutes 29 seconds,
+on commit e8138de, with the tenth case, in 11 minutes 57 seconds, and on
+commit 424b6a6, whose cases name their generator, in 11 minutes 5 seconds.
 
 What was not done: the merge was not driven with models that the views'
 writer produces with other options, and its parser's own refusals (a
