@@ -474,6 +474,13 @@ def case_geometry(rng, num_segments):
     rows = scene_frame(rng, 64, 1056, random_scene(rng, collimator=0.12, edge_level=65535))
     ana.frame(rows, 3)
     frames.append((rows, 3))
+
+    # The tallest frame, 64 bands: every background row is written, filtered
+    # and read back by the interpolation down to the last line.
+    ana.config([(model.HEIGHT_ADDRESS, 2048)])
+    rows = scene_frame(rng, 64, 2048, random_scene(rng, collimator=0.12, edge_level=65535))
+    ana.frame(rows, 1)
+    frames.append((rows, 1))
     return ana, returned_frames(ana, frames, num_segments)
 
 
