@@ -179,6 +179,12 @@ gate-closed: $(LVT_GATE_MODEL)
 	done
 	@echo "gate-closed: every closed gate stopped its run at its own assertion"
 
+# whole frames in the simulator
+# The simulator runs a thread of its own beside its workers.
+FULL_FRAME_THREADS := 3
+full_frame_sim = $(POPPY) sim --threads $(FULL_FRAME_THREADS) --build-threads 1 --seed $(SIM_SEED) --top $(FULL_FRAME_TOP) \
+  -v $(FULL_FRAME_SOURCES)
+
 # scan shift simulation
 # The simulator runs a thread of its own beside its workers, so three workers
 # keep a run within four CPUs.
