@@ -382,3 +382,100 @@ check-gate-open:
 	  echo "check-gate-open: a gate open in every cycle passed the bound"; exit 1; fi
 	grep -q "^FAIL .* open without an access in" $(SRAM_ACCESS_DIR)/run_open.txt
 	@echo "check-gate-open: every gate within $(GATE_OPEN_BOUND) cycles of its accesses, and a gate open in every cycle is rejected"
+
+# ---------------------------------------------------------------------------
+# whole frames
+# The bench streams whole 2,048 x 2,048 frames from the vector files that the
+# generator writes, one folder for each run. The files are written again only
+# when the content of the generator or the model changes (the generator reads
+# NUM_SEGMENTS from the top RTL). A run passes on BENCH PASS with exit
+# status 0, and every run is made before a target fails on any of them.
+FULL_FRAME_DIR := $(SIM_DIR)/full_frames
+FULL_FRAME_VECTORS := build/full_frames
+FULL_FRAME_RUNS := workload flat
+FULL_FRAME_TOP := full_frame_tb
+FULL_FRAME_BENCH := tests/$(FULL_FRAME_TOP).sv
+FULL_FRAME_SOURCES = $(KIT_GATE_MODELS) $(LVT_GATE_MODEL) $(SRAM_MODELS) $(RTL_FILES) $(FULL_FRAME_BENCH)
+FULL_FRAME_STAMP := $(FULL_FRAME_VECTORS)/written.txt
+FULL_FRAME_INPUTS := model/gen_full_frames.py model/dre_model.py model/gen_cases.py rtl/tauranga_dre.sv
+
+# The model runs in the generator's main process beside the processes that draw
+# the frames, so three of those keep it within four CPUs.
+FULL_FRAME_JOBS := 3
+
+$(FULL_FRAME_VECTORS)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FULL_FRAME_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FULL_FRAME_STAMP): $(FULL_FRAME_VECTORS)/inputs.sha256
+	$(PYTHON) model/gen_full_frames.py --output $(FULL_FRAME_VECTORS) --jobs $(FULL_FRAME_JOBS) | tee $@.new
+	mv $@.new $@
+
+# runs of one simulator: $(1) names the target, $(2) is the command without
+# +vectors, $(3) the folder of the logs
+define full_frame_runs
+	@mkdir -p $(3)
+	@failed=""; \
+	for run in $(FULL_FRAME_RUNS); do \
+	  log=$(3)/$$run.log; start=$$(date +%s); status=0; \
+	  $(2) +vectors=$(FULL_FRAME_VECTORS)/$$run > $$log 2>&1 || status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1 || true); \
+	  echo "$(1): $$run: $${verdict:-no verdict}, exit status $$status, $$(( $$(date +%s) - start )) s, log $$log"; \
+	  grep -E '^(latency|throughput|cycles|checks): ' $$log | sed 's/^/  /' || true; \
+	  if [ "$$verdict" != "BENCH PASS" ] || [ $$status -ne 0 ]; then \
+	    failed="$$failed $$run"; grep -m 4 '^ERROR' $$log | sed 's/^/  /' || true; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(1): FAIL:$$failed"; exit 1; fi; \
+	echo "$(1): every run passed"
+endef
+
+VERILATOR ?= verilator
+FULL_FRAME_VERILATOR_DIR := $(FULL_FRAME_DIR)/verilator
+FULL_FRAME_BINARY := $(FULL_FRAME_VERILATOR_DIR)/$(FULL_FRAME_TOP)
+
+$(FULL_FRAME_BINARY): $(FULL_FRAME_SOURCES)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal -j 4 --top-module $(FULL_FRAME_TOP) --Mdir $(@D) -o $(FULL_FRAME_TOP) \
+	  $(FULL_FRAME_SOURCES) > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
+
+.PHONY: full-frames full-frames-verilator full-frames-bad
+full-frames: $(FULL_FRAME_STAMP) $(LVT_GATE_MODEL)
+	$(call full_frame_runs,full-frames,$(full_frame_sim),$(FULL_FRAME_DIR))
+
+full-frames-verilator: $(FULL_FRAME_STAMP) $(FULL_FRAME_BINARY)
+	$(call full_frame_runs,full-frames-verilator,$(FULL_FRAME_BINARY),$(FULL_FRAME_VERILATOR_DIR))
+
+# One expected beat deep in the flat run is changed: tdata bit 0 of the last
+# pixel beat of the second frame, the line before its first trailer beat
+# (tuser[1] is bit 2 of the second digit). The run must fail with exactly that
+# mismatch and no error of another kind.
+FULL_FRAME_BAD_RUN := flat
+FULL_FRAME_BAD_DIR := $(FULL_FRAME_DIR)/bad
+FULL_FRAME_BAD_CHECKS := checks: 0 vector, 1 mismatches, 0 extra beats, 0 missing beats, 0 latency, 0 unknown, 0 run errors
+
+full-frames-bad: $(FULL_FRAME_STAMP) $(LVT_GATE_MODEL)
+	rm -rf $(FULL_FRAME_BAD_DIR)
+	mkdir -p $(FULL_FRAME_BAD_DIR)
+	cp $(FULL_FRAME_VECTORS)/$(FULL_FRAME_BAD_RUN)/*.hex $(FULL_FRAME_BAD_DIR)/
+	@exp=$(FULL_FRAME_BAD_DIR)/exp.hex; log=$(FULL_FRAME_BAD_DIR)/run.log; \
+	line=$$(awk 'NR > 1 { trailer = substr($$0, 2, 1) ~ /[4567cdef]/; \
+	  if (trailer && !before && ++frames == 2) { print NR - 1; exit } before = trailer }' $$exp); \
+	if [ -z "$$line" ]; then echo "full-frames-bad: FAIL: $$exp has no second trailer"; exit 1; fi; \
+	beat=$$((line - 2)); \
+	awk -v target=$$line 'NR == target { digits = "0123456789abcdef"; value = index(digits, substr($$0, 8, 1)) - 1; \
+	  value += value % 2 ? -1 : 1; $$0 = substr($$0, 1, 7) substr(digits, value + 1, 1) } { print }' \
+	  $(FULL_FRAME_VECTORS)/$(FULL_FRAME_BAD_RUN)/exp.hex > $$exp; \
+	echo "full-frames-bad: exp.hex line $$line (output beat $$beat) changed from" \
+	  "$$(sed -n "$${line}p" $(FULL_FRAME_VECTORS)/$(FULL_FRAME_BAD_RUN)/exp.hex) to $$(sed -n "$${line}p" $$exp)"; \
+	start=$$(date +%s); status=0; \
+	$(full_frame_sim) +vectors=$(FULL_FRAME_BAD_DIR) > $$log 2>&1 || status=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1 || true); \
+	echo "full-frames-bad: $${verdict:-no verdict}, exit status $$status, $$(( $$(date +%s) - start )) s, log $$log"; \
+	grep -E '^(ERROR|checks): ' $$log | sed 's/^/  /' || true; \
+	if [ "$$verdict" != "BENCH FAIL" ]; then echo "full-frames-bad: FAIL: the run did not fail"; exit 1; fi; \
+	if ! grep -q -x '$(FULL_FRAME_BAD_CHECKS)' $$log; then \
+	  echo "full-frames-bad: FAIL: the run did not end with exactly one mismatch and no other error"; exit 1; fi; \
+	if grep '^ERROR: ' $$log | grep -q -v "^ERROR: cycle [0-9]*: output beat $$beat: "; then \
+	  echo "full-frames-bad: FAIL: an error names something other than output beat $$beat"; exit 1; fi; \
+	echo "full-frames-bad: the run failed on output beat $$beat alone"
