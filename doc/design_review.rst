@@ -62,7 +62,8 @@ specification unless the row names another document), and the bench run
      - Running sums of 5 rows a pass did not fit the 128x64 SRAM.
      - medium
      - Each pass sums 4 stored rows and the incoming one.
-     - ``geometry`` (12 coarse rows cycle the row store three times)
+     - ``geometry`` (12 coarse rows cycle the row store three times, and
+       a 64-band frame 16 times)
    * - R7
      - A single-rounded 2x2 average needs 17-bit line buffers.
      - medium

@@ -443,3 +443,15 @@ figure that the stage does not give or that the run did not read.
      - 9,019.0 and 9,082.5
      - 52,283 and 52,874
      - 5.6% and 7.6%
+   * - 33 `whole frames <33-whole-frames.rst>`__
+     - 924c073, clean clone; RTL of ca91979
+     - 31
+     - whole 2,048 x 2,048 frames against the model in the simulator and in Verilator, every beat equal; a 64-band frame in the bench's ``geometry`` case
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -23,9 +23,9 @@ below is release 2.3's: from run 30 (sign-off of both layouts and grades, built 
 flow are ca91979's) and run 31 (a clean clone of ca91979: `make signoff` with the release bars gave `SIGNOFF PASS`,
 29 passed, for each of `tauranga_dre`, `tauranga_dre_1100`, `tauranga_dre_compact` and `tauranga_dre_compact_1100`,
 with every own check passing and both routed DEFs equal to run 30's). Run 32 counted the Vt mix without spares on
-those DEFs. Release 2.3 is a new base for metal fixes; a fix on release 2.2's layouts is made
-from c3deef0. The known weaknesses, among them the compact layout's 742 functional hold buffers against an aim of
-60, are in doc/integration.rst, with how a chip takes either layout and grade.
+those DEFs, and run 33 ran whole frames on its RTL. Release 2.3 is a new base for metal fixes; a fix on release
+2.2's layouts is made from c3deef0. The known weaknesses, among them the compact layout's 742 functional hold buffers
+against an aim of 60, are in doc/integration.rst, with how a chip takes either layout and grade.
 
 ## Releases
 
@@ -40,7 +40,7 @@ ca91979 && make signoff`). Releases up to 2.0 predate the compact limits, so the
 | 2.0 | e18799c | 17 to 20, 22 | SIGNOFF PASS, 29 passed at each grade | 1.1 GHz grade on a layout closed at 909 ps; the 1.2 function in the RTL |
 | 2.1 | 82759df | 23, 24, 25 | SIGNOFF PASS, 29 passed for each layout at each grade | compact derivative at both grades; release 2.0's layout unchanged |
 | 2.2 | c3deef0 | 26, 27 | SIGNOFF PASS, 29 passed for each layout at each grade | `scan_en` timed in `shift`, `rst_n` model arc from the netlist's bound; both layouts unchanged |
-| 2.3 | ca91979 | 28 to 32 | SIGNOFF PASS, 29 passed for each layout at each grade, with the release bars | SRAM clocks gated by their accesses (power 74.60 to 51.76 mW at 1.0 GHz); both layouts rebuilt, release 2.0's outline with the 14 um spare reach |
+| 2.3 | ca91979 | 28 to 33 | SIGNOFF PASS, 29 passed for each layout at each grade, with the release bars | SRAM clocks gated by their accesses (power 74.60 to 51.76 mW at 1.0 GHz); both layouts rebuilt, release 2.0's outline with the 14 um spare reach |
 
 ## Hand-off figures
 
@@ -65,20 +65,23 @@ A chip's power budget should take the estimate, with margin for its SRAM part, w
 | Compact, 1.0 GHz | 51.750 mW, 30 mW | 21.750 = 8.240 + 2.643 + 10.867 mW | 1.354, 1.289 mW |
 | Compact, 1.1 GHz | 53.767 mW, 30 mW | 23.767 = 9.049 + 2.904 + 11.814 mW | 1.354, 1.289 mW |
 
-**Latency and sustained throughput** (run 30, the bench's `workload` case at 1.0 and 0.909 ns, the same cycles at
-both). Latency is 16 cycles on every pixel beat that met no output stall, in every case. The workload is one configuration packet, then one 2,048 x 64 frame of each of the four
-streams in turn, interleaved by frame, offered without idle cycles; each frame returns whole on the equalization
-stream once its analysis ends, and the output never stalls. Analysis takes 524,288 pixels in 263,130 cycles (1,992 per
-1,000 cycles), from the first pixel offered to the last taken; equalization 524,288 in 263,547 (1,989), from the first
-beat offered to the last output beat. The biplane lab's four 2,048 x 2,048 streams at 60 frames/s need 1.007 Gpixel/s
-on each pass, since both passes run side by side:
+**Latency and sustained throughput** of whole frames (run 33, `make full-frames` on a clean clone of 924c073, whose
+RTL is release 2.3's). After one configuration packet, two 2,048 x 2,048 frames of each of the four streams are
+offered interleaved by frame without idle cycles; each returns whole on the equalization stream once its analysis
+ends, and the output never stalls. Every output beat equals the model's, and each of the 16,777,216 pixel beats leaves
+16 cycles after it is taken. A frame takes 2,099,224 cycles on the analysis pass and 2,099,244 on the equalization
+pass, and the passes take 33,554,432 pixels in 16,789,979 and 16,794,123 cycles (1,998.5 and 1,998.0 per 1,000). The
+biplane lab's four streams at 60 frames/s need 1.007 Gpixel/s on each pass, since both passes run side by side:
 
 | Grade | Sustained, analysis and equalization | Headroom over the lab's load |
 |---|---|---|
-| 1.0 GHz | 1.993 and 1.989 Gpixel/s | 1.98 and 1.98 times |
-| 1.1 GHz | 2.192 and 2.188 Gpixel/s | 2.18 and 2.17 times |
+| 1.0 GHz | 1.998 and 1.998 Gpixel/s | 1.985 and 1.985 times |
+| 1.1 GHz | 2.198 and 2.198 Gpixel/s | 2.184 and 2.183 times |
 
-The bench's frames have 64 rows, so its frame changes weigh more than in 2,048-row frames, which it does not run.
+A flat frame (2**22 counts in one bin) and two frames of its stream after it also match the model. The locked
+throughput goal reads the bench's `workload` case, one 2,048 x 64 frame of each stream, where the cycles between
+frames weigh 32 times more: 1,992 and 1,989 pixels per 1,000 cycles (run 30), in the table below. Its latency
+is 16 cycles too, on every pixel beat that meets no output stall in every run of the bench.
 
 ## Targets and results
 
@@ -108,8 +111,8 @@ runs/30-release-2.3-layouts.rst holds the longer tables, and runs/README.rst eve
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and the reset synchronizer behind wrappers |
 | `tb/` | the self-checking testbench and behavioural SRAM models (equal to the locked bench) |
-| `model/` | the bit-exact reference model, the case generator and its tests |
-| `tests/` | vectors from `model/gen_cases.py` (`tests/cases/`, generated), model pairs for the merge's check (`tests/cases/merge/`, bad ones written by `tests/check_merge_models.py`), the closed-gate harness |
+| `model/` | the bit-exact reference model, the generators of the cases and of whole frames, the model's tests |
+| `tests/` | vectors from `model/gen_cases.py` (`tests/cases/`, generated), model pairs for the merge's check (`tests/cases/merge/`, bad ones written by `tests/check_merge_models.py`), the closed-gate harness, the whole-frame bench |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's variant with scan enable free |
 | `flow/` | layout scripts, each outline's settings (`flow/outlines/`), own checks and reports |
 | `signoff/` | sign-off configurations of each layout and grade, their shared settings, feed points (from `flow/feed_points.py`) and the locked limits |
@@ -125,6 +128,8 @@ cases and feed points with their generators, runs the views' model merge on good
 their floorplan and spare checks, compares release 2.0's floorplan with its record, proves the placed netlist equal to
 the RTL, runs sign-off's early check of all four configurations, scan shift, Vt, four-state, the closed-gate runs and
 the gate-open count; the floorplan, spare, record, merge and gate checks are each shown to reject a bad input.
+`make full-frames` (outside CI, about 9 minutes and 947 MB of vectors in `build/`) runs whole frames against the
+model, and `make full-frames-bad` shows its comparison failing on one changed beat.
 
 `make signoff` rebuilds both layouts from the RTL to their views (`build/views/`, `build/compact/views/`), runs the
 whole sign-off of the four configurations (`tauranga_dre`, `tauranga_dre_1100`, `tauranga_dre_compact`,
