@@ -161,6 +161,10 @@ gate-level ``geometry`` run 27 to 35 s (19 to 24 s). Mutants stay at 27 of
 30 and control at 19 of 20, lines at 99.84% and branches at 99.48%, with the
 same survivors (2, 10, 17 and control 91).
 
+CI, with the new case in its bench runs, passed every step on a clean clone
+of 6af82f7 with an empty ``HOME`` and an empty environment but ``PATH``, in
+10 min 40 s.
+
 What was not run
 ----------------
 
