@@ -1,15 +1,16 @@
 # Continuous integration: model tests, generated cases, sign-off's function groups, both layouts through placement
 # with their floorplan and spare checks, the release 2.0 floorplan against its record, equivalence of the placed
-# netlist, the early sign-off run of every configuration, and the SRAM wrappers' assertions against a closed gate.
+# netlist, the early sign-off run of every configuration, the SRAM wrappers' assertions against a closed gate, and the
+# whole-frame bench on 64-line frames.
 
 SIGNOFF_CONFIG := signoff/tauranga_dre.toml
 SIGNOFF_CONFIGS := tauranga_dre tauranga_dre_1100 tauranga_dre_compact tauranga_dre_compact_1100
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-model ci-cases ci-function ci-early ci-outlines check-feed-points check-floorplan-record \
-	check-merge-models
+	check-merge-models ci-full-frame-bench
 
-ci: ci-model ci-cases check-merge-models check-feed-points ci-function ci-outlines check-floorplan-record \
+ci: ci-model ci-cases check-merge-models ci-full-frame-bench check-feed-points ci-function ci-outlines check-floorplan-record \
 	check-spares-taken-bad equiv ci-early scan-shift check-vt fourstate fourstate-netlist gate-closed check-gate-open
 	@echo "ci: every step passed"
 
@@ -398,6 +399,7 @@ FULL_FRAME_BENCH := tests/$(FULL_FRAME_TOP).sv
 FULL_FRAME_SOURCES = $(KIT_GATE_MODELS) $(LVT_GATE_MODEL) $(SRAM_MODELS) $(RTL_FILES) $(FULL_FRAME_BENCH)
 FULL_FRAME_STAMP := $(FULL_FRAME_VECTORS)/written.txt
 FULL_FRAME_INPUTS := model/gen_full_frames.py model/dre_model.py model/gen_cases.py rtl/tauranga_dre.sv
+FULL_FRAME_HEIGHT := 2048
 
 # The model runs in the generator's main process beside the processes that draw
 # the frames, so three of those keep it within four CPUs.
@@ -405,11 +407,12 @@ FULL_FRAME_JOBS := 3
 
 $(FULL_FRAME_VECTORS)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(FULL_FRAME_INPUTS) > $@.new
+	@{ sha256sum $(FULL_FRAME_INPUTS); echo "height $(FULL_FRAME_HEIGHT)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FULL_FRAME_STAMP): $(FULL_FRAME_VECTORS)/inputs.sha256
-	$(PYTHON) model/gen_full_frames.py --output $(FULL_FRAME_VECTORS) --jobs $(FULL_FRAME_JOBS) | tee $@.new
+	$(PYTHON) model/gen_full_frames.py --output $(FULL_FRAME_VECTORS) --height $(FULL_FRAME_HEIGHT) \
+	  --jobs $(FULL_FRAME_JOBS) | tee $@.new
 	mv $@.new $@
 
 # runs of one simulator: $(1) names the target, $(2) is the command without
@@ -479,3 +482,9 @@ full-frames-bad: $(FULL_FRAME_STAMP) $(LVT_GATE_MODEL)
 	if grep '^ERROR: ' $$log | grep -q -v "^ERROR: cycle [0-9]*: output beat $$beat: "; then \
 	  echo "full-frames-bad: FAIL: an error names something other than output beat $$beat"; exit 1; fi; \
 	echo "full-frames-bad: the run failed on output beat $$beat alone"
+
+# CI keeps the whole-frame bench, its generator and its rejection test
+# working on frames of 64 lines, the height of the bench's workload case.
+ci-full-frame-bench:
+	$(MAKE) --no-print-directory full-frames full-frames-bad FULL_FRAME_HEIGHT=64 \
+	  FULL_FRAME_VECTORS=$(CI_DIR)/full_frames FULL_FRAME_DIR=$(CI_DIR)/full_frame_sim

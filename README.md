@@ -129,7 +129,7 @@ their floorplan and spare checks, compares release 2.0's floorplan with its reco
 the RTL, runs sign-off's early check of all four configurations, scan shift, Vt, four-state, the closed-gate runs and
 the gate-open count; the floorplan, spare, record, merge and gate checks are each shown to reject a bad input.
 `make full-frames` (outside CI, about 9 minutes and 947 MB of vectors in `build/`) runs whole frames against the
-model, and `make full-frames-bad` shows its comparison failing on one changed beat.
+model, and `make full-frames-bad` shows its comparison failing on one changed beat; CI runs both on 64-line frames.
 
 `make signoff` rebuilds both layouts from the RTL to their views (`build/views/`, `build/compact/views/`), runs the
 whole sign-off of the four configurations (`tauranga_dre`, `tauranga_dre_1100`, `tauranga_dre_compact`,
