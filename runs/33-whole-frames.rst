@@ -175,6 +175,6 @@ What was not run
   stall, and no frame was cut short, mistagged or reset in mid-traffic at
   full size; the bench's cases cover those at their sizes.
 * No whole-frame run is in CI or sign-off. It takes about 9 minutes and
-  947 MB of vectors. From commit 19baf74 on, CI runs the same generator,
+  947 MB of vectors. From commit 4fc08a5 on, CI runs the same generator,
   bench and rejection test on frames of 64 lines (``make
   ci-full-frame-bench``, about 20 s), so that they keep working.
