@@ -68,8 +68,8 @@ frames (run 33: after one configuration packet, two 2,048 x 2,048 frames of
 each of the four streams, interleaved by frame, offered without idle
 cycles, each returned once its analysis ends, the output never stalled)
 every output beat equals the model's, and every pixel beat leaves 16
-cycles after it is taken. A frame takes 2,099,224 cycles on the analysis
-pass and 2,099,244 on the equalization pass, which spends a cycle after
+cycles after it is taken. From the third frame on, a frame takes 2,099,224
+cycles on the analysis pass and 2,099,244 on the equalization pass, which spends a cycle after
 each line and 44 at the frame's end. That is 1,998.5 and 1,998.0 pixels per
 1,000 cycles, or 1.998 Gpixel/s on each pass at 1.0 GHz and 2.198 Gpixel/s
 at 1.1 GHz, against the 1.007 Gpixel/s that each pass needs for a biplane

@@ -69,8 +69,8 @@ A chip's power budget should take the estimate, with margin for its SRAM part, w
 RTL is release 2.3's). After one configuration packet, two 2,048 x 2,048 frames of each of the four streams are
 offered interleaved by frame without idle cycles; each returns whole on the equalization stream once its analysis
 ends, and the output never stalls. Every output beat equals the model's, and each of the 16,777,216 pixel beats leaves
-16 cycles after it is taken. A frame takes 2,099,224 cycles on the analysis pass and 2,099,244 on the equalization
-pass, and the passes take 33,554,432 pixels in 16,789,979 and 16,794,123 cycles (1,998.5 and 1,998.0 per 1,000). The
+16 cycles after it is taken. From the third frame on, a frame takes 2,099,224 cycles on the analysis pass and
+2,099,244 on the equalization pass, and the passes take 33,554,432 pixels in 16,789,979 and 16,794,123 cycles (1,998.5 and 1,998.0 per 1,000). The
 biplane lab's four streams at 60 frames/s need 1.007 Gpixel/s on each pass, since both passes run side by side:
 
 | Grade | Sustained, analysis and equalization | Headroom over the lab's load |
