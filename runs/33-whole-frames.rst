@@ -163,7 +163,8 @@ same survivors (2, 10, 17 and control 91).
 
 CI, with the new case in its bench runs, passed every step on a clean clone
 of 6af82f7 with an empty ``HOME`` and an empty environment but ``PATH``, in
-10 min 40 s.
+10 min 40 s, and again on 380659b, which adds the 64-line whole-frame runs,
+in 12 min 13 s. The commits after it change only documents.
 
 What was not run
 ----------------
