@@ -22,6 +22,7 @@
     "rtl/dre_sram_256x128.sv",
     "rtl/dre_sram_256x64.sv",
     "rtl/dre_sram_bin.sv",
+    "rtl/dre_sram_clock_check.sv",
     "rtl/dre_window.sv",
     "rtl/tauranga_dre.sv"
   ],

@@ -308,6 +308,7 @@ module dre_boxfilter (
     .rst         (rst),
     .scan_en     (scan_en),
     .gate_enable (ram_ahead),
+    .opening     (setup_change),
     .addr        (ram_addr),
     .ce          (ram_ce),
     .we          (pass1_write || pass2_write),

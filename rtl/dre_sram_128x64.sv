@@ -6,6 +6,7 @@ module dre_sram_128x64 #(
   input  logic        rst,
   input  logic        scan_en,
   input  logic        gate_enable,
+  input  logic        opening,
   input  logic [6:0]  addr,
   input  logic        ce,
   input  logic        we,
@@ -45,6 +46,15 @@ module dre_sram_128x64 #(
     .addr_in (addr),
     .wd_in   (wdata),
     .rd_out  (rdata)
+  );
+
+  dre_sram_clock_check u_clock_check (
+    .clk      (clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .sram_clk (sram_clk),
+    .access   (ce),
+    .opening  (opening)
   );
 
   access_with_gate_open: assert property (@(posedge clk) ce |-> gate_open)

@@ -47,6 +47,15 @@ module dre_sram_256x64 #(
     .rd_out  (rdata)
   );
 
+  dre_sram_clock_check u_clock_check (
+    .clk      (clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .sram_clk (sram_clk),
+    .access   (ce),
+    .opening  (1'b0)
+  );
+
   access_with_gate_open: assert property (@(posedge clk) ce |-> gate_open)
     else $error("SRAM access with its clock gate closed");
 

@@ -68,6 +68,24 @@ module dre_sram_bin #(
     .wmask_in  (write_mask)
   );
 
+  dre_sram_clock_check u_read_clock_check (
+    .clk      (clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .sram_clk (read_clk),
+    .access   (read_en),
+    .opening  (1'b0)
+  );
+
+  dre_sram_clock_check u_write_clock_check (
+    .clk      (clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .sram_clk (write_clk),
+    .access   (write_en),
+    .opening  (1'b0)
+  );
+
   read_with_gate_open: assert property (@(posedge clk) read_en |-> read_gate_open)
     else $error("bin memory read with its clock gate closed");
 
