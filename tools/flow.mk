@@ -179,6 +179,38 @@ gate-closed: $(LVT_GATE_MODEL)
 	done
 	@echo "gate-closed: every closed gate stopped its run at its own assertion"
 
+# SRAM clock faults
+# Each run takes a copy of the RTL with one fault at an SRAM clock
+# (tests/clock_faults.py) and must end at its first error on the assertion
+# that the fault names: an ERROR line, then the assertion's scope. A run that
+# passes, or ends on anything else, fails the target. CLOCK_FAULTS=none runs
+# an unchanged copy, which passes and so fails the target.
+CLOCK_FAULT_DIR := $(SIM_DIR)/clock_faults
+CLOCK_FAULTS ?= odd_read_open odd_write_open odd_write_inverted odd_write_stopped level1_open histogram_open \
+  row_open row_no_opening
+CLOCK_FAULT_CASE ?= errors
+
+.PHONY: clock-faults
+clock-faults: $(LVT_GATE_MODEL)
+	@mkdir -p $(CLOCK_FAULT_DIR)
+	@for fault in $(CLOCK_FAULTS); do \
+	  rtl=$(CLOCK_FAULT_DIR)/$$fault/rtl; log=$(CLOCK_FAULT_DIR)/$$fault.log; \
+	  $(PYTHON) tests/clock_faults.py $$fault --out $$rtl || exit 1; \
+	  scope=$(BENCH_TOP).dut.$$($(PYTHON) tests/clock_faults.py $$fault --out $$rtl --expect); \
+	  echo "clock-faults: $$fault, expecting $$scope"; \
+	  if $(SIM) --stop-after-errors 1 --top $(BENCH_TOP) -v $(KIT_GATE_MODELS) $(LVT_GATE_MODEL) $(SRAM_MODELS) \
+	    $$rtl/*.sv $(BENCH_FILES) +case=$(CLOCK_FAULT_CASE) > $$log 2>&1; then \
+	    echo "clock-faults: FAIL: the run with $$fault ended with exit status 0:"; tail -n 2 $$log; exit 1; \
+	  fi; \
+	  if ! awk -v want="Scope: $$scope" ' \
+	    seen { print; found = substr($$0, length($$0) - length(want) + 1) == want; exit } \
+	    /^(ERROR|FATAL): |^BENCH (PASS|FAIL)/ { seen = 1; print } \
+	    END { exit !found }' $$log; then \
+	    echo "clock-faults: FAIL: the run with $$fault did not stop at its assertion (log $$log)"; exit 1; \
+	  fi; \
+	done
+	@echo "clock-faults: every fault stopped its run at its own assertion"
+
 # whole frames in the simulator
 # The simulator runs a thread of its own beside its workers.
 FULL_FRAME_THREADS := 3
