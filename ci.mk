@@ -8,10 +8,11 @@ SIGNOFF_CONFIGS := tauranga_dre tauranga_dre_1100 tauranga_dre_compact tauranga_
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-model ci-cases ci-function ci-early ci-outlines check-feed-points check-floorplan-record \
-	check-merge-models ci-full-frame-bench
+	check-merge-models ci-full-frame-bench clock-faults-bad
 
 ci: ci-model ci-cases check-merge-models ci-full-frame-bench check-feed-points ci-function ci-outlines check-floorplan-record \
-	check-spares-taken-bad equiv ci-early scan-shift check-vt fourstate fourstate-netlist gate-closed check-gate-open
+	check-spares-taken-bad equiv ci-early scan-shift check-vt fourstate fourstate-netlist gate-closed check-gate-open \
+	clock-faults clock-faults-bad
 	@echo "ci: every step passed"
 
 ci-model:
@@ -383,6 +384,13 @@ check-gate-open:
 	  echo "check-gate-open: a gate open in every cycle passed the bound"; exit 1; fi
 	grep -q "^FAIL .* open without an access in" $(SRAM_ACCESS_DIR)/run_open.txt
 	@echo "check-gate-open: every gate within $(GATE_OPEN_BOUND) cycles of its accesses, and a gate open in every cycle is rejected"
+
+# An unchanged copy of the RTL must fail the clock fault target, since its
+# run passes
+clock-faults-bad:
+	if $(MAKE) --no-print-directory clock-faults CLOCK_FAULTS=none; then \
+	  echo "clock-faults-bad: an unchanged copy passed the clock fault target"; exit 1; fi
+	@echo "clock-faults-bad: the clock fault target failed on an unchanged copy"
 
 # ---------------------------------------------------------------------------
 # whole frames
