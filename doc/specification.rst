@@ -811,11 +811,46 @@ decoding the new row's set-up, which costs at most one cycle at each start.
 Decoding the set-up a cycle ahead put the enable on the longest path in
 synthesis.
 
-Each wrapper checks at every rising edge of ``clk`` that an access (the
-chip enable, or a bin file's read or write enable) meets an open gate. An
+Put exactly, an SRAM clock pin rises only at a rising edge of ``clk``, and
+only at an edge that one of these allows:
+
+* the SRAM is accessed at that edge (its chip enable, or for a bin file's
+  read or write clock the read or write enable, is high),
+* ``rst`` was high at the edge before, which covers every edge while the
+  reset lasts and the first edge after it,
+* for ``u_boxfilter.u_row_ram`` only, a row or frame start
+  (``start_row`` or ``frame_start``) was high at the edge before,
+* ``scan_en`` is high, so in ``shift`` every edge passes.
+
+Every access, in turn, meets a rising edge at its pin.
+
+Each wrapper checks the enable register at every rising edge of ``clk``: an
 access with the enable register low fails the simulation with an error from
 the wrapper's assertion (``access_with_gate_open``, or
-``read_with_gate_open`` and ``write_with_gate_open`` in a bin file).
+``read_with_gate_open`` and ``write_with_gate_open`` in a bin file). The
+rules above are checked on the pin itself, after the gate, by a
+``dre_sram_clock_check`` beside each of the 12 clock pins
+(``u_clock_check``, or ``u_read_clock_check`` and ``u_write_clock_check`` in
+a bin file). It has no output, so synthesis removes it and the netlist is
+the same with or without it. The second and third checks start after the
+first rising edge of ``clk`` with ``rst`` high, because the enable registers
+are unknown until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Assertion
+     - Fails when
+   * - ``pin_rise_at_clock_rise``
+     - the pin rises while ``clk`` is low. The gate's latch is closed while
+       ``clk`` is high, so a rise with ``clk`` high can only come at its
+       rising edge.
+   * - ``pin_rise_with_access``
+     - the pin rises at an edge that none of the rules above allows
+   * - ``access_with_pin_rise``
+     - an access sees no rise of its pin at its edge, checked half a cycle
+       later, at the falling edge of ``clk``
 
 Sizing
 ------
@@ -945,6 +980,19 @@ unchanged. The wrappers' assertion fails the simulation when an access meets
 a closed gate, and the bench, which is unchanged, must pass every case on the
 RTL and on the gate-level netlist, with equivalence, coverage and the mutant
 bars as before. The outline stays as derived at the freeze.
+
+Release 2.4 adds checks to the RTL and nothing to the netlist, in commit
+6042bab: the clock checks of `SRAM clocks`_, one ``dre_sram_clock_check``
+beside each SRAM clock pin, and the row SRAM wrapper's ``opening`` input,
+which carries the box filter's row and frame starts to its check. Its
+reason is three mutants of release 2.3's SRAM clock gates that no bench run
+caught (run record "Run 30: release 2.3's layouts with gated SRAM clocks",
+section "What failed or is weak"): the
+odd bin file's read gate held open, its write gate held open, and its write
+gate clocked on the falling edge. The checks have no output, so synthesis
+removes them, and the synthesized netlist and the equivalence reference are
+byte-equal to release 2.3's (run 34). Release 2.4 therefore keeps release
+2.3's layouts.
 
 The floorplan inside this outline is derived in `Floorplan`_.
 
