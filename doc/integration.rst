@@ -12,7 +12,10 @@ adds a compact derivative, a second layout of the same netlist on a die of
 237.60 x 120.96 um (see `Compact derivative`_). Release 2.3 gates every
 SRAM clock by its accesses, which takes the power on the workload from
 74.60 to 51.76 mW at 1.0 GHz, and rebuilds both layouts from that netlist
-on the same outlines, pins and grid (run 30). Nothing changes at the ports.
+on the same outlines, pins and grid (run 30). Release 2.4 adds simulation
+checks of every SRAM clock pin to the RTL and keeps release 2.3's netlist
+byte for byte, and with it both layouts and their views (runs 34 and 35).
+Nothing changes at the ports.
 What the block does at its ports is in the interface description, and its
 floorplan, power grid and clock tree are derived in the specification.
 
@@ -392,6 +395,16 @@ In release 2.0's outline the SRAMs fall up to 34.4 ps short of the 75 ps
 lead, the even bin file's read pin and the pyramid's shared SRAM the most,
 and 89 hold buffers pad their inputs instead (see `Known weaknesses`_). The
 SRAM timing is an estimate in any case (see `SRAMs`_).
+
+From release 2.4 the RTL checks each SRAM clock pin in simulation
+(specification, section SRAM clocks): a rise while ``clk`` is low, a rise
+without an access, reset, a start of the box filter's row SRAM or
+``scan_en``, and an access without a rise each fail with an assertion error
+from ``dre_sram_clock_check``. A chip-level simulation of the RTL runs these
+checks too. They need nothing from the top but a reset, since they start
+after the first rising edge of ``clk`` with the block's reset high, and
+``scan_en`` may change at any time. The netlist and views hold no trace of
+them.
 
 Port arcs
 ^^^^^^^^^
@@ -818,11 +831,11 @@ timing models do not change with them, and the abstract already covers
 them. Release 2.2's layout held 675 spares in 75 islands of a 14.04 um
 checkerboard.
 
-Release 2.3 is a new base for metal fixes. Its netlist gave both layouts
-new base layers, so a fix on release 2.3's layouts starts from its own
-routed databases, and a fix on a layout of release 2.2 is made from that
-release's commit, c3deef0, from which make rebuilds release 2.2's layouts
-unchanged (run 27).
+Release 2.3 is a new base for metal fixes. Its netlist gave both layouts new
+base layers, so a fix on release 2.3's layouts starts from its own routed
+databases, which release 2.4 rebuilds unchanged (run 35), and a fix on a
+layout of release 2.2 is made from that release's commit, c3deef0, from
+which make rebuilds release 2.2's layouts unchanged (run 27).
 
 A fix made in metal alone keeps every cell, fill and tap where it is and
 changes only V1 and the layers above it. It goes this way.
@@ -1237,14 +1250,16 @@ layout.
   range below 256. Either guard alone gives the same gain there, so no
   output shows a change to only one of them. The ``config`` case reaches the
   empty window and fails with both guards removed.
-* Three mutants of the bin files' clock gates survive, and no port-level
-  test can catch them, since a gate open in more cycles, or clocking its
-  SRAM on the other edge, changes no output in simulation: 17 of the
-  default draw holds the odd bin file's read gate open, and 18 and control
-  95 of seed 2 invert the clock at its write gate and hold that gate open
-  (run 30). ``make check-gate-open`` answers 17 and 95, since it fails any
-  gate that is open without an access in more than 8 cycles of the
-  workload. Nothing here catches 18.
+* Sign-off's mutant check simulates each mutant without the RTL's
+  assertions, so the SRAM clock checks of release 2.4 do not count there,
+  and a mutant of a bin file's clock gate that changes no output stays a
+  survivor in its figures: 16 of the default draw holds the odd bin file's
+  read gate open, and control 95 of seed 2 holds its write gate open
+  (run 34). Release 2.3's seed-2 mutant 18, its write gate clocked on the
+  falling edge, left that draw with release 2.4's RTL. The clock checks
+  catch these three changes made by hand in copies of the RTL, and ``make
+  clock-faults`` runs them in CI. ``make check-gate-open`` counts the cycles
+  in which a gate stands open without an access on the workload.
 * The scan-enable tree is kept as built after stitching, so repair cannot
   add delay on it. Its hold at FF is about 108 ps in release 2.0's outline
   (run 30), but a layout that missed it would need an ECO by hand.
@@ -1256,3 +1271,5 @@ layout.
   freeze) says what an RTL change needs. Release 2.0 changed the RTL by the
   trailer flag of release 1.2, and release 2.3 by the SRAM clock gates
   (commit 4845dc1), for the power report of release 2.2's layouts (run 28).
+  Release 2.4 adds only the SRAM clock checks (commit 6042bab), which
+  synthesis removes.
