@@ -455,3 +455,27 @@ figure that the stage does not give or that the run did not read.
      - \-
      - \-
      - \-
+   * - 34 `SRAM clock checks <34-sram-clock-checks.rst>`__
+     - 5bf211f, clean clones and its working tree
+     - 31
+     - synthesis (netlist byte-equal to release 2.3's); RTL clock checks with each assertion failing once; both mutant draws
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 46,018 (synthesis)
+     - \-
+   * - 35 `release 2.4 <35-release.rst>`__
+     - 5bf211f, clean clone
+     - 31
+     - both layouts' GDS, equal to run 30's; SIGNOFF PASS with the release bars for all four configurations
+     - +94.9 and +84.2 (at 909 ps)
+     - 0
+     - +12.2 and +12.2
+     - 0
+     - 0
+     - 9,019.0 and 9,082.5
+     - 52,283 and 52,874
+     - 5.6% and 7.6%
