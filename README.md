@@ -13,24 +13,24 @@ smaller, signed off at both grades as well.
 
 ![Routed layout](doc/images/layout.png)
 
-Routed layout of release 2.0's outline in release 2.3 (run 30): SRAMs in dark grey, configuration and frame slots in
-orange, equalization datapath in purple with its output stage in cyan, pyramid in dark green, box filter in light
-green, histogram in red and pink, analysis input in blue, other cells in light grey, spare islands as black squares.
+Routed layout of release 2.0's outline in releases 2.3 and 2.4 (run 30): SRAMs in dark grey, configuration and frame
+slots in orange, equalization datapath in purple with its output stage in cyan, pyramid in dark green, box filter in
+light green, histogram in red and pink, analysis input in blue, other cells in light grey, spare islands in black.
 `make picture` draws it; the compact layout's picture is in the specification (section Compact outline).
 
-**Status: release 2.3 (commit ca91979), SRAM clocks gated by their accesses, both layouts rebuilt.** Every figure
-below is release 2.3's: from run 30 (sign-off of both layouts and grades, built from commit 5f98777, whose RTL and
-flow are ca91979's) and run 31 (a clean clone of ca91979: `make signoff` with the release bars gave `SIGNOFF PASS`,
-29 passed, for each of `tauranga_dre`, `tauranga_dre_1100`, `tauranga_dre_compact` and `tauranga_dre_compact_1100`,
-with every own check passing and both routed DEFs equal to run 30's). Run 32 counted the Vt mix without spares on
-those DEFs, and run 33 ran whole frames on its RTL. Release 2.3 is a new base for metal fixes; a fix on release
-2.2's layouts is made from c3deef0. The known weaknesses, among them the compact layout's 742 functional hold buffers
-against an aim of 60, are in doc/integration.rst, with how a chip takes either layout and grade.
+**Status: release 2.4 (commit 5bf211f), every SRAM clock pin checked at its edges in simulation, on release 2.3's
+netlist and layouts.** The checks are RTL assertions that synthesis removes, so the netlist is byte-equal to release
+2.3's (run 34). Run 35, a clean clone of 5bf211f, gave `SIGNOFF PASS`, 29 passed, with the release bars for each of
+`tauranga_dre`, `tauranga_dre_1100`, `tauranga_dre_compact` and `tauranga_dre_compact_1100`, every own check passing
+and both routed DEFs equal to run 30's. The layout figures below are therefore release 2.3's: run 30 (sign-off of both
+layouts, built from 5f98777, whose RTL and flow are ca91979's), run 32 (Vt mix without spares) and run 33 (whole
+frames). The known weaknesses, among them the compact layout's 742 functional hold buffers against an aim of 60, are
+in doc/integration.rst, with how a chip takes either layout and grade.
 
 ## Releases
 
 A release is named by its commit and is signed off again from a clean clone of it with `build/` empty (`git checkout
-ca91979 && make signoff`). Releases up to 2.0 predate the compact limits, so they need a lock with only their own.
+5bf211f && make signoff`). Releases up to 2.0 predate the compact limits, so they need a lock with only their own.
 
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
@@ -41,6 +41,7 @@ ca91979 && make signoff`). Releases up to 2.0 predate the compact limits, so the
 | 2.1 | 82759df | 23, 24, 25 | SIGNOFF PASS, 29 passed for each layout at each grade | compact derivative at both grades; release 2.0's layout unchanged |
 | 2.2 | c3deef0 | 26, 27 | SIGNOFF PASS, 29 passed for each layout at each grade | `scan_en` timed in `shift`, `rst_n` model arc from the netlist's bound; both layouts unchanged |
 | 2.3 | ca91979 | 28 to 33 | SIGNOFF PASS, 29 passed for each layout at each grade, with the release bars | SRAM clocks gated by their accesses (power 74.60 to 51.76 mW at 1.0 GHz); both layouts rebuilt, release 2.0's outline with the 14 um spare reach |
+| 2.4 | 5bf211f | 34, 35 | SIGNOFF PASS, 29 passed for each layout at each grade, with the release bars | SRAM clock pins checked at their edges in simulation; netlist and layouts of 2.3 |
 
 ## Hand-off figures
 
@@ -65,27 +66,27 @@ A chip's power budget should take the estimate, with margin for its SRAM part, w
 | Compact, 1.0 GHz | 51.750 mW, 30 mW | 21.750 = 8.240 + 2.643 + 10.867 mW | 1.354, 1.289 mW |
 | Compact, 1.1 GHz | 53.767 mW, 30 mW | 23.767 = 9.049 + 2.904 + 11.814 mW | 1.354, 1.289 mW |
 
-**Latency and sustained throughput** of whole frames (run 33, `make full-frames` on a clean clone of 924c073, whose
-RTL is release 2.3's). After one configuration packet, two 2,048 x 2,048 frames of each of the four streams are
-offered interleaved by frame without idle cycles; each returns whole on the equalization stream once its analysis
-ends, and the output never stalls. Every output beat equals the model's, and each of the 16,777,216 pixel beats leaves
-16 cycles after it is taken. From the third frame on, a frame takes 2,099,224 cycles on the analysis pass and
-2,099,244 on the equalization pass, and the passes take 33,554,432 pixels in 16,789,979 and 16,794,123 cycles (1,998.5 and 1,998.0 per 1,000). The
-biplane lab's four streams at 60 frames/s need 1.007 Gpixel/s on each pass, since both passes run side by side:
+**Latency and sustained throughput** of whole frames (run 33, `make full-frames` on a clean clone of 924c073, with
+release 2.3's RTL, to which 2.4 adds only checks). Two 2,048 x 2,048 frames of each of the four streams are offered
+interleaved by frame without idle cycles, each returned once its analysis ends, and the output never stalls. Every
+output beat equals the model's, and each of the 16,777,216 pixel beats leaves 16 cycles after it is taken. From the
+third frame on, a frame takes 2,099,224 cycles on the analysis pass and 2,099,244 on the equalization pass, and the
+passes take 33,554,432 pixels in 16,789,979 and 16,794,123 cycles (1,998.5 and 1,998.0 per 1,000). The biplane lab's
+four streams at 60 frames/s need 1.007 Gpixel/s on each pass, since both passes run side by side:
 
 | Grade | Sustained, analysis and equalization | Headroom over the lab's load |
 |---|---|---|
 | 1.0 GHz | 1.998 and 1.998 Gpixel/s | 1.985 and 1.985 times |
 | 1.1 GHz | 2.198 and 2.198 Gpixel/s | 2.184 and 2.183 times |
 
-A flat frame (2**22 counts in one bin) and two frames of its stream after it also match the model. The locked
-throughput goal reads the bench's `workload` case, one 2,048 x 64 frame of each stream, where the cycles between
-frames weigh 32 times more: 1,992 and 1,989 pixels per 1,000 cycles (run 30), in the table below. Its latency
-is 16 cycles too, on every pixel beat that meets no output stall in every run of the bench.
+A flat frame also matches the model. The locked throughput goal reads the bench's `workload` case, one 2,048 x 64
+frame of each stream, where the cycles between frames weigh 32 times more: 1,992 and 1,989 pixels per 1,000 cycles
+(run 30), in the table below. Its latency is 16 cycles too, on every pixel beat that meets no output stall in every
+run of the bench.
 
 ## Targets and results
 
-Release 2.3 from run 30. Limits are the specification's.
+Release 2.3's layouts, which release 2.4 keeps, from run 30. Limits are the specification's.
 
 | Target | 2.0, 1.0 GHz | 2.0, 1.1 GHz | Compact, 1.0 GHz | Compact, 1.1 GHz |
 |---|---|---|---|---|
@@ -101,7 +102,7 @@ Release 2.3 from run 30. Limits are the specification's.
 | Worst group at 909 ps against the 75 ps repair margin | - | +88.7 ps | - | +88.6 ps |
 | Functional hold buffers (aims 220 and 60) | 177 | same | 742 | same |
 | DRC, LVS, routing on M1 to M7 | pass | pass | pass | pass |
-| Verification (one RTL and bench): mutants, lines, branches | 27 of 30, 99.84%, 99.48% | same | same | same |
+| Verification (one RTL and bench, run 35): mutants, lines, branches | 27 of 30, 99.85%, 99.49% | same | same | same |
 
 runs/30-release-2.3-layouts.rst holds the longer tables, and runs/README.rst every run.
 
@@ -112,7 +113,7 @@ runs/30-release-2.3-layouts.rst holds the longer tables, and runs/README.rst eve
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and the reset synchronizer behind wrappers |
 | `tb/` | the self-checking testbench and behavioural SRAM models (equal to the locked bench) |
 | `model/` | the bit-exact reference model, the generators of the cases and of whole frames, the model's tests |
-| `tests/` | vectors from `model/gen_cases.py` (`tests/cases/`, generated), model pairs for the merge's check (`tests/cases/merge/`, bad ones written by `tests/check_merge_models.py`), the closed-gate harness, the whole-frame bench |
+| `tests/` | vectors from `model/gen_cases.py` (`tests/cases/`, generated), model pairs for the merge's check (`tests/cases/merge/`, bad ones written by `tests/check_merge_models.py`), the closed-gate harness and clock fault copies, the whole-frame bench |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's variant with scan enable free |
 | `flow/` | layout scripts, each outline's settings (`flow/outlines/`), own checks and reports |
 | `signoff/` | sign-off configurations of each layout and grade, their shared settings, feed points (from `flow/feed_points.py`) and the locked limits |
@@ -126,8 +127,9 @@ runs/30-release-2.3-layouts.rst holds the longer tables, and runs/README.rst eve
 cases and feed points with their generators, runs the views' model merge on good and bad pairs
 (`check-merge-models`), sign-off's lock, design, bench, coverage and mutant groups, places both outlines at 909 ps with
 their floorplan and spare checks, compares release 2.0's floorplan with its record, proves the placed netlist equal to
-the RTL, runs sign-off's early check of all four configurations, scan shift, Vt, four-state, the closed-gate runs and
-the gate-open count; the floorplan, spare, record, merge and gate checks are each shown to reject a bad input.
+the RTL, runs sign-off's early check of all four configurations, scan shift, Vt, four-state, the closed-gate runs, the
+gate-open count and the clock fault runs (the bench on RTL copies with one SRAM clock fault each); the floorplan,
+spare, record, merge, gate and clock fault checks are each shown to reject a bad input.
 `make full-frames` (outside CI, about 9 minutes and 947 MB of vectors in `build/`) runs whole frames against the
 model, and `make full-frames-bad` shows its comparison failing on one changed beat; CI runs both on 64-line frames.
 
