@@ -45,19 +45,18 @@ A release is named by its commit and is signed off again from a clean clone of i
 
 ## Hand-off figures
 
-**Vt mix** of the routed layouts (run 30; the shares without spares from run 32 on the same DEFs, 8981f8e382bb and
-7d60eab7711c, which run 31 rebuilt). Counted are the placed standard cells, spare cells and their tie cells included;
-taps, fill, decap and SRAMs are left out. The spares are all LVT. `make check-vt` prints both counts.
+**Vt mix** of the routed layouts (run 30; without spares, run 32 on the same DEFs, 8981f8e382bb and 7d60eab7711c).
+Counted are the placed standard cells, spare cells and their tie cells included; taps, fill, decap and SRAMs are left
+out. The spares are all LVT. `make check-vt` prints both counts.
 
 | Layout | Cells | LVT | RVT | SLVT | Without spares: cells, LVT / RVT / SLVT |
 |---|---|---|---|---|---|
 | Release 2.0's outline | 52,283 | 22.0% | 72.3% | 5.6% | 50,402: 19.1 / 75.0 / 5.9% |
 | Compact | 52,874 | 19.6% | 72.8% | 7.6% | 51,158: 16.9 / 75.2 / 7.9% |
 
-**Power** on the workload at TT (run 30, `runs/reports/30-power.txt`). Sign-off's figure holds 3 mW for each of the ten
-SRAMs on top of its typical view, the 30 mW that the drop target assumes; the static drop is computed with it. The
-estimate is the netlist's registers and logic, its clock tree and the SRAMs' typical views on the workload's activity.
-A chip's power budget should take the estimate, with margin for its SRAM part, which comes from typical-only views.
+**Power** on the workload at TT (run 30, `runs/reports/30-power.txt`). Sign-off's figure holds 3 mW for each of the
+ten SRAMs on top of its typical view, the 30 mW that the drop target assumes; the static drop is computed with it. A
+chip's power budget should take the estimate, with margin for its SRAM part, which comes from typical-only views.
 
 | Layout, grade | Sign-off's figure, of it assumed | Estimate: registers and logic + clock tree + SRAM views | Leakage, of it SRAMs |
 |---|---|---|---|
