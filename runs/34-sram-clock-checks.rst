@@ -57,7 +57,7 @@ even bin file keeps the original. The first errors, in the simulator (its lines 
     row_no_opening      12886500 ps u_boxfilter.u_row_ram.u_clock_check.pin_rise_with_access
 
 The first three are the changes of release 2.3's mutants 17, 95 and 18.
-No mutant of either draw reaches ``access_with_pin_rise``, so
+None of the three changes reaches ``access_with_pin_rise`` first, so
 ``odd_write_stopped`` ties the write gate's clock input low.
 ``row_no_opening`` drops the row SRAM's starts from its check and shows
 that the box filter does open its gate at starts without an access. The
