@@ -35,5 +35,9 @@ survivors 2, 10, 16 and control 91, lines 1,289 of 1,291 (99.85%) and
 branches 581 of 584 (99.49%). Run 34 explains the moved draw and why
 survivor 16, a bin file's read gate held open, is not counted as caught.
 
-Not run here: ``.ci/run``, which ran on a clean clone afterwards (below),
-and any chip-level timing or drop with the views, as for release 2.3.
+``.ci/run`` on a clean clone of commit 107f7d4, which holds the release's
+code and its documents, passed every step in 12 minutes 26 seconds with an
+empty ``HOME`` and an empty environment but ``PATH``, the clock fault runs
+and their rejection test among them. The commits after 107f7d4 change only
+documents. Not run here: any chip-level timing or drop with the views, as
+for release 2.3.
