@@ -11,7 +11,9 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # mode
-# The tester holds reset inactive for the whole test, and the synchronizer flops are on no chain.
+# The tester holds rst_n at 1 for the whole test. The reset synchronizer's
+# first stage is on no chain. Its second stage, which drives the synchronized
+# reset, is a scan flop, so a scan load sets the reset for a capture cycle.
 set_case_analysis 1 [get_ports rst_n]
 
 # on-chip variation

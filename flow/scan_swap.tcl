@@ -1,12 +1,13 @@
-# Scan flops: every DFFHQN becomes its SDFH twin, the reset synchronizer aside
+# Scan flops: every DFFHQN becomes its SDFH twin, the reset synchronizer's first stage aside
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The synchronizer's two stages are the flops that rst_n reaches through
-# inverters and buffers alone, and the flops that those feed the same way.
-# They stay plain flops and off the chains, since the first stage samples an
-# asynchronous input.
+# The synchronizer's first stage is the flop that rst_n reaches through
+# inverters and buffers alone. It samples an asynchronous input, so it stays
+# a plain flop and off the chains. Its second stage drives the synchronized
+# reset and is swapped like every other flop, so that a scan load sets the
+# reset for a capture cycle.
 proc input_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -36,17 +37,15 @@ proc flops_behind {net depth} {
 
 set reset_net [[$block findBTerm rst_n] getNet]
 set first_stage [flops_behind $reset_net 4]
-set second_stage {}
-foreach flop $first_stage {
-  lappend second_stage {*}[flops_behind [[$flop findITerm QN] getNet] 4]
+if {[llength $first_stage] != 1} {
+  error "Expected one reset synchronizer flop behind rst_n, found [llength $first_stage]."
 }
-set synchronizer [concat $first_stage $second_stage]
-if {[llength $first_stage] == 0 || [llength $second_stage] == 0} {
-  error "Reset synchronizer not found behind rst_n."
+set second_stage [flops_behind [[[lindex $first_stage 0] findITerm QN] getNet] 4]
+if {[llength $second_stage] != 1} {
+  error "Expected one flop behind the reset synchronizer's first stage, found [llength $second_stage]."
 }
-foreach flop $synchronizer {
-  utl::info FLW 921 "Synchronizer flop kept out of scan: [$flop getName]"
-}
+utl::info FLW 921 "Synchronizer first stage kept out of scan: [[lindex $first_stage 0] getName]"
+utl::info FLW 923 "Synchronizer second stage swapped to a scan flop: [[lindex $second_stage 0] getName]"
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
@@ -57,7 +56,7 @@ if {$scan_enable eq "NULL"} {
 set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^DFFHQNx\d_ASAP7_75t_\w+$} [[$inst getMaster] getName]] &&
-      [lsearch -exact $synchronizer $inst] < 0} {
+      [lsearch -exact $first_stage $inst] < 0} {
     lappend flops $inst
   }
 }
@@ -85,4 +84,4 @@ foreach inst $flops {
   incr swapped
 }
 
-utl::info FLW 922 "Scan swap: $swapped flops now SDFH, [llength $synchronizer] synchronizer flops kept."
+utl::info FLW 922 "Scan swap: $swapped flops now SDFH, [llength $first_stage] synchronizer flop kept."
