@@ -227,6 +227,13 @@ scan_shift_sim = $(POPPY) sim --threads $(SCAN_SHIFT_THREADS) --build-threads 1 
   --timescale 1ns/1ps --top $(SCAN_SHIFT_TOP) -nospecify -v $(KIT_GATE_MODELS) $(CELL_MODELS) $(LVT_GATE_MODEL) $(SRAM_MODELS) \
   $(1) $(SCAN_SHIFT_BENCH) +chains=$(2)
 
+# scan capture simulation, with the chain list and the capture test's flop list
+SCAN_CAPTURE_TOP := scan_capture_tb
+SCAN_CAPTURE_BENCH := tests/$(SCAN_CAPTURE_TOP).sv
+scan_capture_sim = $(POPPY) sim --threads $(SCAN_SHIFT_THREADS) --build-threads 1 --seed $(SIM_SEED) \
+  --timescale 1ns/1ps --top $(SCAN_CAPTURE_TOP) -nospecify -v $(KIT_GATE_MODELS) $(CELL_MODELS) $(LVT_GATE_MODEL) \
+  $(SRAM_MODELS) $(1) $(SCAN_CAPTURE_BENCH) +chains=$(2) +capture=$(3)
+
 # The equivalence run exports the placed netlist as well. This rule serves the
 # netlist simulations when that run has not been made.
 $(PLACED_NETLIST): $(PLACED_DB)
