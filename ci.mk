@@ -11,7 +11,7 @@ CI_DIR := $(BUILD)/ci
 	check-merge-models ci-full-frame-bench clock-faults-bad
 
 ci: ci-model ci-cases check-merge-models ci-full-frame-bench check-feed-points ci-function ci-outlines check-floorplan-record \
-	check-spares-taken-bad equiv ci-early scan-shift check-vt fourstate fourstate-netlist gate-closed check-gate-open \
+	check-spares-taken-bad equiv ci-early scan-shift scan-capture-bad check-vt fourstate fourstate-netlist gate-closed check-gate-open \
 	clock-faults clock-faults-bad
 	@echo "ci: every step passed"
 
@@ -108,18 +108,38 @@ picture: finish
 # Scan shift simulation and Vt mix of a layout
 
 # The chain list comes from the netlist itself: every chain's flop count and
-# inverting hops, which the testbench expects at scan_out. SCAN_NETLIST can
-# name the routed netlist instead of the placed one.
+# inverting hops, which the testbench expects at scan_out, and for the capture
+# test the place of the flop that drives the synchronized reset and of the
+# s_ana_tready register. SCAN_NETLIST can name the routed netlist instead of
+# the placed one.
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_DIR := $(LAYOUT_DIR)/scan
+SCAN_WATCH := --watch rst=u_reset_sync.second_stage --watch s_ana_tready=u_ana_rx.s_ana_tready
 
-.PHONY: scan-shift check-vt
+.PHONY: scan-shift scan-capture-bad check-vt
 
 scan-shift: $(CELL_MODELS) $(LVT_GATE_MODEL) $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_DIR)
-	$(PYTHON) flow/scan_chains.py --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/chains.txt
+	$(PYTHON) flow/scan_chains.py --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/chains.txt \
+	  --capture $(SCAN_DIR)/capture.txt $(SCAN_WATCH)
 	$(call scan_shift_sim,$(SCAN_NETLIST),$(SCAN_DIR)/chains.txt) 2>&1 | tee $(SCAN_DIR)/shift.log
 	grep -q "^scan shift: PASS" $(SCAN_DIR)/shift.log
+	$(call scan_capture_sim,$(SCAN_NETLIST),$(SCAN_DIR)/chains.txt,$(SCAN_DIR)/capture.txt) 2>&1 \
+	  | tee $(SCAN_DIR)/capture.log
+	grep -q "^scan capture: PASS" $(SCAN_DIR)/capture.log
+
+# The capture test must fail when the flop it loads for rst is not the one
+# that drives it: here its neighbour on the chain.
+scan-capture-bad: scan-shift
+	awk '$$1 == "watch" && $$2 == "rst" { $$4 = $$4 > 0 ? $$4 - 1 : $$4 + 1 } { print }' $(SCAN_DIR)/capture.txt \
+	  > $(SCAN_DIR)/capture_moved.txt
+	! cmp -s $(SCAN_DIR)/capture.txt $(SCAN_DIR)/capture_moved.txt
+	if $(call scan_capture_sim,$(SCAN_NETLIST),$(SCAN_DIR)/chains.txt,$(SCAN_DIR)/capture_moved.txt) \
+	  > $(SCAN_DIR)/capture_moved.log 2>&1; then \
+	  echo "the capture test passed with rst loaded into another flop"; exit 1; fi
+	grep -q "^scan capture: FAIL" $(SCAN_DIR)/capture_moved.log
+	grep -q "rst loaded with 1 gave s_ana_tready 1" $(SCAN_DIR)/capture_moved.log
+	echo "the capture test rejects rst loaded into another flop"
 
 FINAL_DEF := $(RESULTS)/6_final.def
 

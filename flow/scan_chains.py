@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lists the scan chains of a flat Verilog netlist for the scan shift testbench."""
+"""Lists the scan chains of a flat Verilog netlist for the scan shift and capture testbench."""
 
 import argparse
 import re
@@ -72,10 +72,11 @@ def next_stops(net, cells, loads, ports):
     return stops
 
 
-def trace(chain, cells, loads, ports, resolve):
+def trace(chain, cells, loads, ports, resolve, parities=None):
     net = resolve(f"scan_in[{chain}]")
     flops = []
     inversions = 0
+    parities = [] if parities is None else parities
     while True:
         stops = next_stops(net, cells, loads, ports)
         if len(stops) != 1:
@@ -90,6 +91,7 @@ def trace(chain, cells, loads, ports, resolve):
         if target in flops:
             return flops, inversions, f"loops back to {target}"
         flops.append(target)
+        parities.append(inversions % 2)
         inversions += 1
         net = cells[target][1].get("QN")
         if net is None:
@@ -100,6 +102,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True, help="one line a chain: index, flops, inverting hops")
+    parser.add_argument("--capture", required=True,
+                        help="for the capture test: each chain's inversions from scan_in to each flop, and the watched flops")
+    parser.add_argument("--watch", action="append", default=[], metavar="NAME=INSTANCE",
+                        help="a flop that the capture test loads or reads, by its register's instance name")
     args = parser.parse_args()
 
     cells, loads, ports, resolve = read_netlist(args.netlist)
@@ -109,13 +115,18 @@ def main():
     failures = []
     lines = []
     chained = set()
+    capture = []
+    places = {}
     for chain in range(CHAINS):
-        flops, inversions, fault = trace(chain, cells, loads, ports, resolve)
+        parities = []
+        flops, inversions, fault = trace(chain, cells, loads, ports, resolve, parities)
         chained.update(flops)
         if fault:
             failures.append(f"chain {chain}: {fault} after {len(flops)} flops")
             continue
         lines.append(f"{chain} {len(flops)} {inversions}")
+        capture.append(f"parity {chain} {''.join(str(bit) for bit in parities)}")
+        places.update({flop: (chain, position) for position, flop in enumerate(flops)})
         parity = "inverted" if inversions % 2 else "true"
         print(f"chain {chain}: {len(flops)} flops, {inversions} inverting hops, data arrives {parity}")
 
@@ -126,8 +137,23 @@ def main():
         failures.append(f"{len(unchained)} scan flops on no chain, such as {min(unchained)}")
     print(f"{len(scan_flops)} scan flops, {len(chained)} on the chains")
 
+    # A register keeps its name through synthesis with a suffix of the flop's kind.
+    for watch in args.watch:
+        name, _, register = watch.partition("=")
+        matches = sorted(inst for inst, (master, _) in cells.items()
+                         if inst == register or inst.startswith(register + "$") or inst.startswith(register + "_reg"))
+        if len(matches) != 1:
+            failures.append(f"watch {name}: {len(matches)} flops named {register}")
+        elif matches[0] not in places:
+            failures.append(f"watch {name}: {matches[0]} ({cells[matches[0]][0]}) is on no chain")
+        else:
+            chain, position = places[matches[0]]
+            capture.append(f"watch {name} {chain} {position}")
+            print(f"watch {name}: {matches[0]}, chain {chain}, flop {position}")
+
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("".join(line + "\n" for line in lines))
+    Path(args.capture).write_text("".join(line + "\n" for line in capture))
     for failure in failures:
         print(f"FAIL {failure}")
     return 1 if failures else 0
