@@ -64,8 +64,8 @@ if {$count < $chains} {
 # east along the lower half of its band and back west along the upper half,
 # so that it starts and ends near its pins on the west edge. SDFH has QN
 # alone, so the data is inverted at every flop of a chain; the shift test
-# must expect that. Only scan flops are stitched, so no chain ends on a
-# synchronizer stage.
+# must expect that. Only scan flops are stitched, so the reset synchronizer's
+# first stage is on no chain.
 set flops [lsort -integer -index 2 $flops]
 set order {}
 for {set chain 0} {$chain < $chains} {incr chain} {
