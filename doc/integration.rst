@@ -71,18 +71,21 @@ frames (run 33: after one configuration packet, two 2,048 x 2,048 frames of
 each of the four streams, interleaved by frame, offered without idle cycles,
 each returned once its analysis ends, the output never stalled) every output
 beat equals the model's, and every pixel beat leaves 16 cycles after it is
-taken. From the third frame on, a frame takes 2,099,224 cycles on the
-analysis pass and 2,099,244 on the equalization pass, which spends a cycle
-after each line and 44 at the frame's end. That is 1,998.5 and 1,998.0
+taken. From the third frame on, a frame takes 2,099,224 cycles on each pass,
+start to start, and the equalization pass spends a cycle after each line and
+24 more at the frame's end. Over the eight frames that is 1,998.5 and 1,998.0
 pixels per 1,000 cycles, or 1.998 Gpixel/s on each pass at 1.0 GHz and 2.198
 Gpixel/s at 1.1 GHz, against the 1.007 Gpixel/s that each pass needs for a
-biplane lab's four 2,048 x 2,048 streams at 60 frames/s: 1.985 times that
-load at 1.0 GHz and 2.18 times at 1.1 GHz. At 1.0 GHz a frame takes 2.1 ms
-of the 4.17 ms that one of the four streams' frames may take. The passes run
-side by side, each frame's equalization beside the next frame's analysis, as
-that load needs. The bench's ``workload`` case, with 2,048 x 64 frames whose
-ends weigh 32 times more, gives 1,992 and 1,989 pixels per 1,000 cycles (run
-30); the locked throughput goal reads that figure.
+biplane lab's four 2,048 x 2,048 streams at 60 frames/s: 1.985 times that load
+at 1.0 GHz and 2.18 times at 1.1 GHz. At 1.0 GHz a frame takes 2.1 ms of the
+4.17 ms that one of the four streams' frames may take. The passes run side by
+side, each frame's equalization beside the next frame's analysis, as that load
+needs. The bench's ``workload`` case, with 2,048 x 64 frames whose ends weigh
+32 times more, gives 1,992 and 1,989 pixels per 1,000 cycles (run 30), and the
+locked throughput goal reads that figure. The bench counts the analysis pass
+from the first pixel beat offered on ``s_ana`` to the last beat accepted
+there, and the equalization pass from the first beat offered on ``s_equ`` to
+the last transfer on ``m_out``.
 
 Views
 -----

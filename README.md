@@ -69,9 +69,9 @@ chip's power budget should take the estimate, with margin for its SRAM part, whi
 release 2.3's RTL, to which 2.4 adds only checks). Two 2,048 x 2,048 frames of each of the four streams are offered
 interleaved by frame without idle cycles, each returned once its analysis ends, and the output never stalls. Every
 output beat equals the model's, and each of the 16,777,216 pixel beats leaves 16 cycles after it is taken. From the
-third frame on, a frame takes 2,099,224 cycles on the analysis pass and 2,099,244 on the equalization pass, and the
-passes take 33,554,432 pixels in 16,789,979 and 16,794,123 cycles (1,998.5 and 1,998.0 per 1,000). The biplane lab's
-four streams at 60 frames/s need 1.007 Gpixel/s on each pass, since both passes run side by side:
+third frame on, a frame takes 2,099,224 cycles on each pass, start to start, and the passes take 33,554,432 pixels in
+16,789,979 and 16,794,123 cycles (1,998.5 and 1,998.0 per 1,000). The biplane lab's four streams at 60 frames/s need
+1.007 Gpixel/s on each pass, since both passes run side by side:
 
 | Grade | Sustained, analysis and equalization | Headroom over the lab's load |
 |---|---|---|
@@ -80,8 +80,9 @@ four streams at 60 frames/s need 1.007 Gpixel/s on each pass, since both passes 
 
 A flat frame also matches the model. The locked throughput goal reads the bench's `workload` case, one 2,048 x 64
 frame of each stream, where the cycles between frames weigh 32 times more: 1,992 and 1,989 pixels per 1,000 cycles
-(run 30), in the table below. Its latency is 16 cycles too, on every pixel beat that meets no output stall in every
-run of the bench.
+(run 30), in the table below. The bench counts the analysis pass from the first pixel beat offered on `s_ana` to the
+last beat accepted there, and the equalization pass from the first beat offered on `s_equ` to the last transfer on
+`m_out`. The latency is 16 cycles there too, on every pixel beat that meets no output stall in every run of the bench.
 
 ## Targets and results
 
