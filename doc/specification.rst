@@ -441,7 +441,7 @@ coordinates are clamped to the nearest edge sample::
     S(r, c)   = sum over dr, dc in -2..2 of X(clamp(r + dr, 0, ch-1), clamp(c + dc, 0, cw-1))
     box(r, c) = min(65535, (S(r, c) * 41943 + 2**19) >> 20)
 
-41943 / 2**20 is 1/25 within 2e-8, so a flat input comes out unchanged. The
+A flat input comes out unchanged, because 25 * 41943 = 2**20 - 1. The
 first pass reads ``X = Q`` and gives ``Y``, and the second reads ``Y`` and
 gives the background ``B``. ``B`` is written into the frame's slot. The
 background is final when its last row is written.
@@ -1595,8 +1595,8 @@ chains. Paths into the SRAMs had more setup slack at placement than paths out
 of them, so they pay for it. The flow's clock report gives the lead and the
 edge at every SRAM clock pin at SS and FF.
 
-The tap is taken from the twelve best forecasts, and the taps near the aim
-are few. In release 1.1 the SRAMs were clocked 42.9 to 68.9 ps ahead of the
+The tap is taken from the 24 best forecasts, and the taps near the aim are
+few. In release 1.1 the SRAMs were clocked 42.9 to 68.9 ps ahead of the
 registers' mean at SS on the routed layout (run 13). In release 2.0 they
 were clocked from 2.5 ps ahead of the aim to 40.4 ps behind it at SS, 35 to
 78 ps ahead of the mean on placement parasitics (run 19), which leaves some
