@@ -167,8 +167,9 @@ resolve.
 A reset does the following.
 
 * Both input ``tready`` outputs and ``m_out_tvalid`` are 0 while the
-  synchronized reset is active and for the next 128 cycles, in which the two
-  bin memories are cleared. No port accepts a transfer in that time.
+  synchronized reset is active and through cycle 128, where cycle 1 follows
+  the third rising edge of ``clk`` after ``rst_n`` rises. The two bin memories
+  are cleared in that time, and no port accepts a transfer.
 * The pending configuration returns to its reset values.
 * Every pipeline, FIFO, counter and frame slot is emptied. A frame that was
   open on either input is abandoned, and no trailer is sent for it.
