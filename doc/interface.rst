@@ -167,8 +167,11 @@ Requests that meet
      - The fold of frame ``n - 1`` ends before frame ``n`` starts, so a frame
        always copies a finished window.
    * - The trailer of frame ``m`` and the first beat of frame ``m + 1``
-     - ``s_equ_tready`` is low while the trailer is issued. The first beat of
-       ``m + 1`` is accepted after the trailer and leaves after it.
+     - After the last beat of frame ``m``, ``s_equ_tready`` is low for four
+       cycles, in which the trailer enters the pipeline. A beat dropped after
+       them counts in the next frame's trailer, even when it is taken before
+       this trailer leaves ``m_out``. The first beat of ``m + 1`` is accepted
+       after the trailer and leaves after it.
    * - An early start on ``s_equ`` (frame ``m`` short by one or more lines)
      - The waiting beat is seen before it is accepted. Frame ``m`` is closed
        with ``EQU_SHORT``, its trailer is issued, and the start of ``m + 1``

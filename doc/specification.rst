@@ -518,22 +518,25 @@ A recognised start closes a frame that is still open, which is flagged
 its slot released before the start waits for its own background, since
 that background may depend on the released slot. Beats after the frame's last line and before the next start
 are dropped and counted in the next trailer's ``EQU_DROPPED`` field. The
-frame's ``s_equ_tid`` is compared with the analysis frame's, and a difference
-sets ``EQU_TID``. Line ends are counted, ``W / 2`` beats each, and a
-``s_equ_tlast`` that disagrees sets ``EQU_LINE``.
+``s_equ_tid`` of the frame's start beat is compared with the analysis frame's
+stream, and a difference sets ``EQU_TID``. Line ends are counted, ``W / 2``
+beats each, and a ``s_equ_tlast`` that disagrees sets ``EQU_LINE``.
 
 ``s_equ_tready`` follows these rules, so that every accepted pixel beat finds
 its output cycle free:
 
 * While no frame is open, it is low until a valid beat is seen at the port.
   A start is then accepted once its background is final, the output FIFO is
-  empty and the previous trailer has been issued. Any other beat is accepted
-  and dropped.
+  empty and the previous trailer has been issued. Any other beat is dropped.
+  It is accepted in the cycle after it is seen, unless an output stall holds
+  the input.
 * After the last beat of every line it is low for at least one cycle, until a
   valid beat is seen at the port. That beat is accepted if it continues the
   frame, and closes the frame if it is a start.
-* After the last beat of a frame it is low while the four trailer beats are
-  issued.
+* After the last beat of a frame it is low for four cycles, in which the
+  trailer enters the pipeline. A beat dropped after them counts in the next
+  frame's trailer, even when it is taken before this trailer leaves
+  ``m_out``.
 * After any cycle in which ``m_out_tvalid`` was 1 and ``m_out_tready`` 0, it
   is low until the output FIFO and output register are empty.
 
@@ -623,9 +626,9 @@ Output and trailer
 
 Each pixel beat leaves as one beat with ``m_out_tuser[0]`` on the frame's
 first beat, ``m_out_tlast`` on each line's last counted beat, and
-``m_out_tid`` equal to the frame's ``s_equ_tid``. After the frame's last beat
-(or when a start closes it) four trailer beats follow with
-``m_out_tuser[1]`` = 1:
+``m_out_tid`` equal to the ``s_equ_tid`` of the frame's start beat. After the
+frame's last beat (or when a start closes it) four trailer beats follow with
+``m_out_tuser`` = 2 and the frame's ``m_out_tid``:
 
 .. list-table::
    :header-rows: 1
