@@ -22,15 +22,20 @@ straight from flops, every input goes into a flop, and every ``m_out`` output
 comes from the output register.
 
 ``s_ana``
-   ``s_ana_tready`` is 1 whenever the skid buffer has room, outside reset and
-   the bin clear. It drops only while a start beat waits at the head of the
-   skid buffer for the conditions of the specification (section Frames on
-   ``s_ana``). The input register and a four-entry buffer sit behind the
-   port, so up to three beats that follow a waiting start are still accepted
-   before ``s_ana_tready`` falls. With a source that never pauses and frames offered back to
-   back, the analysis pass takes one beat in every cycle but the wait at each
-   start, which is the fold and background flush of the previous frame (a
-   few hundred cycles).
+   ``s_ana_tready`` is 1 outside reset and the bin clear, and drops only
+   while a start beat waits at the head of the skid buffer for the conditions
+   of the specification (section Frames on ``s_ana``). The input register and
+   a four-entry buffer sit behind the port. The registered ready counts a beat
+   that may still arrive and leaves out the head's pop, so two or three beats
+   that follow a waiting start are still accepted before ``s_ana_tready``
+   falls, depending on the source's pauses. After a fall behind two beats it
+   rises in every other cycle until a third beat is accepted. With a source
+   that never pauses and frames offered back to back, the analysis pass takes
+   one beat in every cycle but the wait at each start. Once the equalization
+   of the frame before the previous one has ended, that wait is the fold and
+   background flush of the previous frame (for a frame that ends with its
+   last counted beat, ``s_ana_tready`` rises again 255 cycles after that
+   beat, or 4 cycles after the frame's background is final if that is later).
 
 ``s_equ``
    ``s_equ_tready`` follows the rules of the specification (section Frames on
