@@ -572,20 +572,24 @@ at most one period (1,000 ps at 1.0 GHz, 909 ps at 1.1 GHz). In release
 layout 662.0 and 661.7 ps (run 30). The bound counts from the registers'
 mean arrival and leaves the clock latency at the synchronizer out, so it
 takes the data delay to the first stage and that stage's setup time. The
-chip may drive ``rst_n`` from any clock or none. In ``shift`` it must be
-held at 1, because the synchronizer flops are on no chain.
+chip may drive ``rst_n`` from any clock or none. In a scan test it must be
+held at 1. The synchronizer's second stage, which drives the synchronized
+reset, is on a chain, so the test sets the reset through a scan load and
+covers the reset logic. The first stage is on no chain.
 
 Scan
 ----
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge.
-Every flop but the two synchronizer stages and the idle spare flops is on one
-of them, and the chains differ in length by at most one flop. The flops have
-only an inverting scan output, so a chain of odd length delivers the data of
-``scan_in`` inverted at ``scan_out``. The chains follow the clock tree, so
+Every flop but the synchronizer's first stage and the idle spare flops is on
+one of them, and the chains differ in length by at most one flop. The flops
+have only an inverting scan output, so a chain of odd length delivers the
+data of ``scan_in`` inverted at ``scan_out``. The chains follow the clock tree, so
 their order changes with every layout, while the ends stay.
 ``make scan-shift`` reads each chain's flop count and inverting hops from the
 netlist into ``build/scan/chains.txt`` before it shifts through every chain.
+It then runs a capture test, in which a scan load of 1 into the flop of the
+synchronized reset must reset ``s_ana_tready`` at one capture edge.
 
 .. list-table::
    :header-rows: 1

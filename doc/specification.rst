@@ -124,9 +124,10 @@ Clock, reset and modes
 
 There is one clock. In mode ``func`` it runs at 1.0 GHz or 1.1 GHz, by speed
 grade, with ``scan_en`` at 0. In mode ``shift`` it runs at 100 MHz at both
-grades. While ``scan_en`` is 1, every flop but the reset synchronizer is on
-one of eight scan chains and the clock gates are transparent. While it is 0
-in a stuck-at test, the block captures through its functional paths.
+grades. While ``scan_en`` is 1, every flop but the reset synchronizer's first
+stage is on one of eight scan chains and the clock gates are transparent.
+While it is 0 in a stuck-at test, the block captures through its functional
+paths.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +156,10 @@ shift period as their input budget, counted from the registers' mean clock
 arrival like every other budget.
 
 ``rst_n`` passes through a two-flop synchronizer, and only its second stage
-drives the logic. The synchronized reset is applied synchronously to every
+drives the logic. In a scan test ``rst_n`` is held at 1, and the second stage
+is a scan flop, so a scan load sets the synchronized reset for a capture
+cycle. The first stage samples the asynchronous pin and is on no chain. The
+synchronized reset is applied synchronously to every
 control register, so registers take it at the third rising edge of ``clk``
 after ``rst_n`` falls, and leave it at the third rising edge after ``rst_n``
 rises. A transfer in the cycles before that third edge is accepted as usual
@@ -2060,8 +2064,8 @@ stays listed with its best figure, 742.
 Scan
 ----
 
-Every flop but the two stages of the reset synchronizer is a scan flop
-(``SDFH``, swapped in after the floorplan), 13,395 in release 1.1, on eight
+Every flop but the first stage of the reset synchronizer is a scan flop
+(``SDFH``, swapped in after the floorplan), 13,411 in release 2.5, on eight
 chains from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Each scan port
 has a ``BUFx2`` beside it. The chains are stitched twice.
 
@@ -2166,7 +2170,11 @@ The floorplan check in CI holds the chains to eight, with lengths within one
 flop of each other, every scan flop on a chain and on the ``scan_en`` tree,
 and no ``scan_en`` net above 32 pins. The scan shift simulation shifts
 through every chain of the placed netlist in CI and of the routed netlist in
-``make signoff``.
+``make signoff``. On the same netlists a capture test loads 1 into the flop
+of the synchronized reset and 1 into the ``s_ana_tready`` register, gives one
+capture edge with ``scan_en`` low and shifts out. The register must have
+taken its reset value 0, and with 0 loaded into the reset's flop it must keep
+its 1.
 
 Spare cells
 -----------
