@@ -15,16 +15,19 @@ SRAM clock by its accesses, which takes the power on the workload from
 on the same outlines, pins and grid (run 30). Release 2.4 adds simulation
 checks of every SRAM clock pin to the RTL and keeps release 2.3's netlist
 byte for byte, and with it both layouts and their views (runs 34 and 35).
-Nothing changes at the ports.
+Release 2.5 puts the reset synchronizer's second stage on a scan chain, a
+change of the layout flow alone, and rebuilds both layouts from release
+2.3's netlist on the same outlines, pins and grid (run 36). Nothing changes
+at the ports.
 What the block does at its ports is in the interface description, and its
 floorplan, power grid and clock tree are derived in the specification.
 
-The figures below are those of release 2.3's layouts, from their sign-off,
-flow reports and views in run 30, wherever they moved. A figure that run 30
-did not measure again keeps its run of release 2.2 (runs 20, 24 and 26) or
-of release 1.2 (run 15, the layout of release 1.1 with its metal fix), and
-says so. Each layout's views carry their own reference and arrivals in the
-resolved SDCs' headers and in the port table.
+The figures below are those of release 2.5's layouts, from their sign-off,
+flow reports and views in run 36. A figure that run 36 did not measure
+keeps its run of an earlier release (runs 20, 24, 26 and 30) or of release
+1.2 (run 15, the layout of release 1.1 with its metal fix), and says so.
+Each layout's views carry their own reference and arrivals in the resolved
+SDCs' headers and in the port table.
 
 Speed grades
 ------------
@@ -48,23 +51,23 @@ holds a port table for each grade and for scan shift (``func_1000``,
    * - Grade
      - Functional SDC
      - Period
-     - Setup at SS (run 30)
+     - Setup at SS (run 36)
      - Power on the workload at TT
      - Static IR drop, ``VDD`` and ``VSS``
    * - 1.0 GHz
      - ``tauranga_dre_func_1000.sdc``
      - 1,000 ps
-     - +185.9 ps
-     - 51.76 mW
-     - 1.45% and 1.76%
+     - +187.2 ps
+     - 51.82 mW
+     - 1.45% and 1.75%
    * - 1.1 GHz
      - ``tauranga_dre_func_1100.sdc``
      - 909 ps
-     - +94.9 ps
-     - 53.78 mW
-     - 1.54% and 1.86%
+     - +96.2 ps
+     - 53.85 mW
+     - 1.54% and 1.85%
 
-Hold at FF is +12.2 ps at both grades, in ``func`` and ``shift`` (run 30).
+Hold at FF is +11.8 ps at both grades, in ``func`` and ``shift`` (run 36).
 
 The block takes two pixels a cycle on each pass at both grades. On whole
 frames (run 33: after one configuration packet, two 2,048 x 2,048 frames of
@@ -275,10 +278,10 @@ arrival at SS and an input ``-min`` the early one at FF. An output ``-max``
 takes the early arrival at SS and an output ``-min`` the late one at FF. The
 header of each resolved SDC gives the register and its arrivals. The two
 functional SDCs of one layout share one reference, since the layout is one.
-The table gives that reference for release 2.3's layout of release 2.0's
-outline (run 30). A new layout picks its own, so a chip must take the SDCs
-of the layout that it places (release 2.2's was
-``u_pyramid.u_level2.h_col[7]`` at SS, 230.47 and 271.72 ps, run 20).
+The table gives that reference for release 2.5's layout of release 2.0's
+outline (run 36). A new layout picks its own, so a chip must take the SDCs
+of the layout that it places (release 2.3's was
+``u_config.g_slot[1].seg_offset[477]`` at SS, 224.27 and 266.00 ps, run 30).
 
 .. list-table::
    :header-rows: 1
@@ -287,15 +290,15 @@ of the layout that it places (release 2.2's was
      - Reference register
      - Early, late arrival (ps)
    * - SS
-     - ``u_config.g_slot[1].seg_offset[477]``
-     - 224.27, 266.00
+     - ``u_config.g_slot[0].seg_offset[85]``
+     - 223.10, 267.68
    * - FF
-     - ``u_equalizer.u_out_tx.fifo_word[11][24]``
-     - 134.95, 156.97
+     - ``u_boxfilter.g_word[0].lanes[1][9]``
+     - 139.45, 164.33
 
-With that reference the ``s_ana`` inputs get ``-max`` 450 + 266.00 =
-716.00 ps and ``-min`` 0 + 134.95 = 134.95 ps, and the ``m_out`` outputs get
-``-max`` 500 - 224.27 = 275.73 ps and ``-min`` 0 - 156.97 = -156.97 ps, at
+With that reference the ``s_ana`` inputs get ``-max`` 450 + 267.68 =
+717.68 ps and ``-min`` 0 + 139.45 = 139.45 ps, and the ``m_out`` outputs get
+``-max`` 500 - 223.10 = 276.90 ps and ``-min`` 0 - 164.33 = -164.33 ps, at
 either grade.
 
 The stream switch therefore meets the budgets as written when its own flops
@@ -315,43 +318,43 @@ tree against the registers' mean arrival, where the budgets count from.
    :header-rows: 1
 
    * - Figure
-     - Release 2.3, SS (run 30)
+     - Release 2.5, SS (run 36)
      - Release 2.0, SS (run 20)
      - Release 1.2, SS (run 15)
      - Release 1.2, FF (run 15)
    * - Insertion from ``clk`` (models, with the switch's driver and 5%
        derates)
-     - 164.4 to 264.6 ps
+     - 144.7 to 267.7 ps
      - 179.6 to 269.2 ps
      - 207.5 to 297.3 ps
      - 120.6 to 175.9 ps
    * - Registers' mean arrival (sign-off)
-     - 245.7 ps
+     - 246.2 ps
      - 252.4 ps
      - 282.1 ps
      - 163.9 ps
    * - Registers, earliest to latest (own clock check)
-     - 234.6 to 256.5 ps
+     - 233.0 to 258.5 ps
      - 236.6 to 260.6 ps
      - 261.9 to 289.0 ps
      - 153.8 to 171.7 ps
    * - Port registers around the mean (sign-off)
-     - 5.2 ps
+     - 7.1 ps
      - 10.5 ps
      - 16.7 ps
      - 9.2 ps
    * - Minimum period (models)
-     - 820.3 ps
+     - 819.5 ps
      - 817.9 ps
      - 952.3 ps
      - 601.1 ps
    * - Minimum pulse width, high and low, 20 ps transition (models)
-     - 126.5, 128.0 ps
+     - 130.9, 131.9 ps
      - 127.3 ps high
      - 133.7, 126.7 ps
      - 62.2, 70.7 ps
    * - ``clk`` pin capacitance (models)
-     - 1.34 fF
+     - 2.44 fF
      - 2.48 fF
      - 2.36 fF
      - 2.51 fF
@@ -359,9 +362,10 @@ tree against the registers' mean arrival, where the budgets count from.
 The clock figures do not depend on the grade. The tree of release 2.0 is
 about 30 ps earlier at SS than that of release 1.2, and its input registers
 hang on the tree's own leaves (specification, section Input port registers).
-Release 2.3's tree is built the same way and comes out 7 ps earlier than
-release 2.0's at SS, so a chip that balanced its tree for release 2.2 must
-balance it again.
+Release 2.5's tree is built the same way and comes out 6 ps earlier than
+release 2.0's at SS and 0.5 ps later than release 2.3's (245.7 ps, run 30),
+so a chip that balanced its tree for an earlier release must balance it
+again.
 
 SRAM clocks
 ^^^^^^^^^^^
@@ -373,7 +377,7 @@ beside the SRAM and opens only in the cycles in which the SRAM is accessed
 before, and every gate is open during reset and in the cycle after it. The
 gates are hung on taps of the tree chosen to clock each SRAM 75 ps ahead of
 the registers' mean at SS, which covers the SRAM inputs' hold at FF. The
-table gives the lead and the edge at the SRAM pins (run 30).
+table gives the lead and the edge at the SRAM pins (run 36).
 
 .. list-table::
    :header-rows: 1
@@ -382,22 +386,24 @@ table gives the lead and the edge at the SRAM pins (run 30).
      - Release 2.0's outline
      - Compact derivative
    * - SRAM pins ahead of the registers' mean, SS
-     - 40.6 to 74.8 ps
-     - 61.7 to 74.2 ps
+     - 44.2 to 95.6 ps
+     - 41.4 to 80.2 ps
    * - SRAM pins ahead of the registers' mean, FF
-     - 21.8 to 41.1 ps
-     - 37.2 to 44.8 ps
+     - 27.2 to 56.3 ps
+     - 24.2 to 46.0 ps
    * - Edge at the SRAM pins, SS
-     - 33.5 to 34.3 ps
-     - 33.4 to 34.4 ps
+     - 33.3 to 34.3 ps
+     - 33.3 to 34.3 ps
    * - Edge at the SRAM pins, FF
      - 16.9 to 17.8 ps
-     - 17.0 to 17.7 ps
+     - 16.9 to 17.6 ps
 
-In release 2.0's outline the SRAMs fall up to 34.4 ps short of the 75 ps
-lead, the even bin file's read pin and the pyramid's shared SRAM the most,
-and 89 hold buffers pad their inputs instead (see `Known weaknesses`_). The
-SRAM timing is an estimate in any case (see `SRAMs`_).
+In release 2.0's outline the SRAMs fall up to 30.8 ps short of the 75 ps
+lead, the pyramid's shared SRAM and the fold's histogram SRAM the most,
+and 43 hold buffers pad their inputs instead (see `Known weaknesses`_). In
+the derivative they fall up to 33.6 ps short, the background store's
+``g_slot[1].g_row[0]`` SRAM the most, and 16 hold buffers pad their
+inputs. The SRAM timing is an estimate in any case (see `SRAMs`_).
 
 From release 2.4 the RTL checks each SRAM clock pin in simulation
 (specification, section SRAM clocks): a rise while ``clk`` is low, a rise
@@ -419,7 +425,7 @@ top would. Setup is timed at SS against the ``-max`` budgets and hold at FF
 against the ``-min`` budgets. The arc is the model's setup or hold time at
 the pin, or its clock-to-output time, on the worst path of the group, counted
 from the edge at ``clk``. The table below is the ``func_1000`` table of
-release 2.3's layout of release 2.0's outline (run 30), with the ``scan_en``
+release 2.5's layout of release 2.0's outline (run 36), with the ``scan_en``
 row of the ``shift`` table, since ``func`` holds ``scan_en`` at 0. For one
 pair of models the ``func_1100`` table has the same arcs and hold slacks as
 the ``func_1000`` table, and every setup slack 91 ps lower, since only the
@@ -438,74 +444,74 @@ period differs.
      - Slack (ps)
    * - 38 ``s_ana`` inputs
      - 450
-     - up to 10.1
-     - setup -49.9
-     - 299.3
-     - hold 123.4
-     - 13.1
+     - up to 3.8
+     - setup -48.1
+     - 303.3
+     - hold 118.7
+     - 13.2
    * - 37 ``s_equ`` inputs
      - 450
-     - up to 1.4
-     - setup 27.1
-     - 225.2
-     - hold 110.5
-     - 14.7
+     - up to 1.6
+     - setup 64.6
+     - 189.8
+     - hold 114.6
+     - 13.4
    * - ``m_out_tready``
      - 550
      - 2.5
-     - setup -40.2
-     - 188.1
-     - hold 111.4
-     - 16.4
+     - setup -35.1
+     - 184.4
+     - hold 113.5
+     - 16.5
    * - 8 ``scan_in``
      - 450
      - up to 0.8
-     - setup -59.2
-     - 314.4
-     - hold 110.5
-     - 14.8
+     - setup -53.3
+     - 309.6
+     - hold 113.3
+     - 14.2
    * - ``rst_n``
      - one period
-     - 1.2
+     - 0.7
      - on the bound
-     - 644.3
+     - 680.3
      -
      - no check
    * - ``scan_en`` (``shift``)
      - 4,500
-     - 2.7
-     - setup 348.9
-     - 4,848.4
-     - hold 20.4
-     - 107.8
+     - 2.8
+     - setup 366.8
+     - 4,831.5
+     - hold 16.5
+     - 114.1
    * - ``s_ana_tready``
      - 550
      -
-     - out 415.1
-     - 224.0
-     - out 207.8
-     - 44.8
+     - out 388.4
+     - 245.3
+     - out 200.0
+     - 31.3
    * - ``s_equ_tready``
      - 550
      -
-     - out 416.7
-     - 222.4
-     - out 206.0
-     - 43.0
+     - out 400.2
+     - 233.5
+     - out 206.3
+     - 37.7
    * - 30 ``m_out`` outputs
      - 500
      -
-     - out 439.4
-     - 249.6
-     - out 187.2
-     - 24.2
+     - out 433.1
+     - 250.6
+     - out 190.6
+     - 22.0
    * - 8 ``scan_out``
      - 500
      -
-     - out 438.7
-     - 250.4
-     - out 193.6
-     - 30.6
+     - out 425.6
+     - 258.1
+     - out 195.3
+     - 26.7
 
 An input meets setup when its ``-max`` delay, the setup arc and the 30 ps
 uncertainty fit in the period, and it holds when its ``-min`` delay exceeds
@@ -513,20 +519,20 @@ the hold arc and the 8 ps uncertainty. The table's slacks come from timing
 the models with the switch's driver and the derates, so they are not that
 sum of the columns.
 
-The netlist with its parasitics reads every group 0.0 to 1.7 ps more slack
-than the models (``rst_n`` 0.3 ps, ``scan_en`` 0.2 and 0.3 ps, run 30),
-the most at the long ``s_ana`` nets (the group's setup 299.6 against
-299.3 ps, hold 14.6 against 13.1 ps), since the models count the input
-nets' wire delay late. With the block's own constraints, the outputs read 5
-to 18 ps better, since the timer credits the clock path that the launch
+The netlist with its parasitics reads every group 0.1 to 0.6 ps more slack
+than the models (``rst_n`` 0.2 ps, ``scan_en`` 0.3 and 0.4 ps, run 36),
+as much at the outputs as at the long ``s_ana`` nets (the group's setup
+303.6 against 303.3 ps, hold 13.6 against 13.2 ps), where the models count
+the input nets' wire delay late. With the block's own constraints, the
+outputs read 7 to 23 ps better, since the timer credits the clock path that the launch
 register shares with the reference register, and a number cannot carry
 that. We budget with the port table. Release 2.2's models read 0.2 to
 2.1 ps below the netlist (runs 20 and 26).
 
 On the extracted layout of release 2.0's outline, with the block's own
 constraints at 909 ps, the port groups keep the setup slack at SS that the
-table below gives (run 30, release 2.2's in run 20). At 1.0 GHz each has
-91 ps more. Sign-off's hold at FF is +12.2 ps at worst, port paths included.
+table below gives (run 36, release 2.2's in run 20). At 1.0 GHz each has
+91 ps more. Sign-off's hold at FF is +11.8 ps at worst, port paths included.
 
 .. list-table::
    :header-rows: 1
@@ -535,19 +541,19 @@ table below gives (run 30, release 2.2's in run 20). At 1.0 GHz each has
      - Setup slack at SS, 909 ps
      - Release 2.2 (run 20)
    * - ``s_ana`` inputs
-     - +207.4 ps
+     - +209.9 ps
      - +208.5 ps
    * - ``s_equ`` inputs
-     - +133.1 ps
+     - +96.3 ps
      - +91.5 ps
    * - ``m_out_tready``
-     - +96.0 ps
+     - +90.8 ps
      - +79.1 ps
    * - ``m_out`` outputs
-     - +169.6 ps
+     - +176.8 ps
      - +140.0 ps
    * - ``s_ana_tready``, ``s_equ_tready``
-     - +142.6 ps
+     - +160.0 ps
      - +141.6 ps
 
 Reset
