@@ -573,9 +573,9 @@ numbers restart at 0 (specification, section Clock, reset and modes).
 
 The only timing on ``rst_n`` is its path to the synchronizer's first stage,
 at most one period (1,000 ps at 1.0 GHz, 909 ps at 1.1 GHz). In release
-2.3's layout of release 2.0's outline it has 644.6 ps of slack at SS at
-1,000 ps in the netlist and 644.3 ps in the models, and in the compact
-layout 662.0 and 661.7 ps (run 30). The bound counts from the registers'
+2.5's layout of release 2.0's outline it has 680.5 ps of slack at SS at
+1,000 ps in the netlist and 680.3 ps in the models, and in the compact
+layout 669.9 and 669.8 ps (run 36). The bound counts from the registers'
 mean arrival and leaves the clock latency at the synchronizer out, so it
 takes the data delay to the first stage and that stage's setup time. The
 chip may drive ``rst_n`` from any clock or none. In a scan test it must be
@@ -635,19 +635,20 @@ block captures through its functional paths. In ``func`` it is 0. In release
 2.0 the tree is the port's own ``BUFx6f`` and four levels of ``BUFx4`` (1, 4,
 64 and 1,024 buffers) to 13,518 loads, the scan enables of the scan flops and
 the test enables of the clock gates (run 20). Release 2.3 adds the 12 SRAM
-gates and their 12 enable registers, 13,542 loads in all.
+gates and their 12 enable registers, and release 2.5 the synchronizer's
+second stage, 13,543 loads in all. In release 2.5's layout repair has sized
+the port's ``BUFx6f`` down to a ``BUFx3`` (run 36).
 
 From release 2.2 the ``shift`` constraints time ``scan_en`` as an input with
 the budget of ``scan_in``, 4,500 ps, so the tree has a bound in the
-hand-off. The table gives the tree and its window in release 2.2's layout of
-release 2.0's outline (``make port-report``, run 26). The window was not
-measured again on release 2.3's layout, whose port table gives ``scan_en``
-+4,848.6 ps of setup at SS and +108.1 ps of hold at FF on the netlist (run
-30), against +4,859.7 and +107.7 ps in release 2.2's (run 26). The window is
-counted at the pins, with the switch's ``BUFx2`` driving ``scan_en`` and
-``clk`` and the uncertainty included: a ``scan_en`` edge must reach its pin
-at least the first figure before a rising edge of ``clk`` reaches its own,
-and no sooner than the second figure after one. The chip may therefore
+hand-off. The table gives the tree and its window in release 2.5's layout of
+release 2.0's outline (``make port-report``, run 36). Its port table gives
+``scan_en`` +4,831.8 ps of setup at SS and +114.5 ps of hold at FF on the
+netlist, against +4,859.7 and +107.7 ps in release 2.2's (run 26). The
+window is counted at the pins, with the switch's ``BUFx2`` driving
+``scan_en`` and ``clk`` and the uncertainty included: a ``scan_en`` edge
+must reach its pin at least the first figure before a rising edge of
+``clk`` reaches its own, and no sooner than the second figure after one. The chip may therefore
 switch ``scan_en`` with ``clk`` running, as long as its test timing keeps
 that window, and need not stop the clock.
 
@@ -658,26 +659,26 @@ that window, and need not stop the clock.
      - SS
      - FF
    * - Tree delay from the pin to the scan flops
-     - 325.4 to 411.8 ps
-     - 146.3 to 203.4 ps
+     - 335.1 to 451.1 ps
+     - 153.1 to 227.2 ps
    * - Tree delay from the pin to the clock gates
-     - 328.5 to 388.7 ps
-     - 149.2 to 184.2 ps
+     - 339.2 to 388.1 ps
+     - 157.0 to 190.4 ps
    * - Setup slack, worst load
-     - +4,858.1 ps
-     - +5,136.8 ps
+     - +4,829.0 ps
+     - +5,127.8 ps
    * - Hold slack, worst load
-     - +219.6 ps
-     - +110.5 ps
+     - +222.1 ps
+     - +116.5 ps
    * - Stable before a ``clk`` edge
-     - 368.6 ps
-     - 196.4 ps
+     - 400.6 ps
+     - 206.9 ps
    * - Stable after a ``clk`` edge
-     - 13.5 ps
-     - 33.4 ps
+     - 4.8 ps
+     - 25.0 ps
 
-In ``shift`` sign-off reads +4,239.6 ps of setup at SS and +12.2 ps of
-hold at FF at both grades (run 30), on the stream and chain paths, not on
+In ``shift`` sign-off reads +4,237.2 ps of setup at SS and +11.8 ps of
+hold at FF at both grades (run 36), on the stream and chain paths, not on
 ``scan_en``.
 
 Power
