@@ -193,8 +193,9 @@ that writes each model, at every clock and data transition of its table: the
 data delay from the pin to the synchronizer's first stage plus the setup
 time that the bound takes there, with no latency and no uncertainty, since
 the bound carries neither (run 26). The model then reads 0.2 ps less than
-the netlist in release 2.0's layout and 0.4 ps less in the compact one. The models' area attribute is not the
-footprint, which is the abstract's 259.20 x 131.76 um.
+the netlist in release 2.5's layout of release 2.0's outline and in the
+compact one (run 36). The models' area attribute is not the footprint,
+which is the abstract's 259.20 x 131.76 um.
 
 A model lumps the net behind each input pin into the pin's capacitance, and
 its arcs count the net's wire delay once more, so data and clock arrive late
@@ -719,7 +720,7 @@ The block's share of the chip's drop budget is 3% of the supply on each rail,
 from these feed points to any cell or SRAM pin. The table gives sign-off's
 power on the workload at TT, the current that each rail carries at the
 0.7 V TT supply (the power over 0.7 V), and the drop, for each layout and
-grade of release 2.3 (run 30). The power holds the SRAMs' typical views and
+grade of release 2.5 (run 36). The power holds the SRAMs' typical views and
 the 3 mW per SRAM that the drop target assumes, 30 mW in all, so 42.9 mA of
 each rail's current is that assumption.
 
@@ -732,29 +733,29 @@ each rail's current is that assumption.
      - Current per rail at 0.7 V
      - Static drop, ``VDD`` and ``VSS``
    * - Release 2.0's outline, 1.0 GHz
-     - 51.765 mW
-     - 10.865 mW
-     - 73.9 mA
-     - 1.45% and 1.76%
-   * - Release 2.0's outline, 1.1 GHz
-     - 53.784 mW
-     - 11.812 mW
-     - 76.8 mA
-     - 1.54% and 1.86%
-   * - Compact, 1.0 GHz
-     - 51.750 mW
+     - 51.824 mW
      - 10.867 mW
+     - 74.0 mA
+     - 1.45% and 1.75%
+   * - Release 2.0's outline, 1.1 GHz
+     - 53.849 mW
+     - 11.815 mW
+     - 76.9 mA
+     - 1.54% and 1.85%
+   * - Compact, 1.0 GHz
+     - 51.748 mW
+     - 10.868 mW
      - 73.9 mA
      - 1.53% and 0.85%
    * - Compact, 1.1 GHz
-     - 53.767 mW
-     - 11.814 mW
+     - 53.766 mW
+     - 11.815 mW
      - 76.8 mA
-     - 1.61% and 0.90%
+     - 1.62% and 0.90%
 
 Of sign-off's figure, the 30 mW assumed for the SRAMs serves the drop
 alone; the rest is the estimate from the netlist's activity on the workload
-and the SRAMs' typical views (run 30, ``runs/reports/30-power.txt``):
+and the SRAMs' typical views (run 36, ``make power-report``):
 
 .. list-table::
    :header-rows: 1
@@ -766,29 +767,29 @@ and the SRAMs' typical views (run 30, ``runs/reports/30-power.txt``):
      - SRAM typical views
      - Leakage, of it SRAMs
    * - Release 2.0's outline, 1.0 GHz
-     - 21.765 mW
-     - 8.141 mW
-     - 2.759 mW
-     - 10.865 mW
-     - 1.344, 1.289 mW
-   * - Release 2.0's outline, 1.1 GHz
-     - 23.784 mW
-     - 8.941 mW
-     - 3.031 mW
-     - 11.812 mW
-     - 1.344, 1.289 mW
-   * - Compact, 1.0 GHz
-     - 21.750 mW
-     - 8.240 mW
-     - 2.643 mW
+     - 21.824 mW
+     - 8.194 mW
+     - 2.763 mW
      - 10.867 mW
      - 1.354, 1.289 mW
-   * - Compact, 1.1 GHz
-     - 23.767 mW
-     - 9.049 mW
-     - 2.904 mW
-     - 11.814 mW
+   * - Release 2.0's outline, 1.1 GHz
+     - 23.849 mW
+     - 8.999 mW
+     - 3.036 mW
+     - 11.815 mW
      - 1.354, 1.289 mW
+   * - Compact, 1.0 GHz
+     - 21.748 mW
+     - 8.176 mW
+     - 2.705 mW
+     - 10.868 mW
+     - 1.347, 1.289 mW
+   * - Compact, 1.1 GHz
+     - 23.766 mW
+     - 8.979 mW
+     - 2.972 mW
+     - 11.815 mW
+     - 1.347, 1.289 mW
 
 A chip's power budget should take the estimate, with margin for the SRAMs'
 part, and the chip's drop analysis whatever its SRAMs' real views give.
@@ -830,8 +831,8 @@ again with them.
 Spare cells and metal fixes
 ---------------------------
 
-The base layers of release 2.3's layout hold 1,539 spare cells in 171
-islands: 94 on the points of a 12 um checkerboard over the logic, and 77
+The base layers of release 2.5's layout hold 1,521 spare cells in 169
+islands: 96 on the points of a 12 um checkerboard over the logic, and 73
 added where logic along the SRAMs and in the channels lay more than 12 um
 from every island (specification, sections Spare cells and Spare islands).
 They are in the GDS and in the netlist, so the netlist, the layout and LVS
@@ -845,11 +846,13 @@ timing models do not change with them, and the abstract already covers
 them. Release 2.2's layout held 675 spares in 75 islands of a 14.04 um
 checkerboard.
 
-Release 2.3 is a new base for metal fixes. Its netlist gave both layouts new
-base layers, so a fix on release 2.3's layouts starts from its own routed
-databases, which release 2.4 rebuilds unchanged (run 35), and a fix on a
-layout of release 2.2 is made from that release's commit, c3deef0, from
-which make rebuilds release 2.2's layouts unchanged (run 27).
+Release 2.5 is a new base for metal fixes. Its layout flow gave both
+layouts new base layers from release 2.3's netlist, so a fix on release
+2.5's layouts starts from its own routed databases. A fix on the layouts of
+releases 2.3 and 2.4 is made from release 2.4's commit, 5bf211f, from which
+make rebuilds them unchanged (run 35), and a fix on a layout of release 2.2
+from that release's commit, c3deef0, from which make rebuilds release 2.2's
+layouts unchanged (run 27).
 
 A fix made in metal alone keeps every cell, fill and tap where it is and
 changes only V1 and the layers above it. It goes this way.
@@ -860,10 +863,10 @@ changes only V1 and the layers above it. It goes this way.
    mux of ``AO22x1`` and ``INVx2``, an AND-OR, a buffer or a register.
 #. Take the spares from the islands nearest the logic that changes. The
    spare report (``make check-spares``) lists the islands by region, and the
-   DEF gives each cell's place. In release 2.3 every logic cell has each
-   spare type within 14 um, counted along the axes: 12.3 to 13.3 um in
+   DEF gives each cell's place. In release 2.5 every logic cell has each
+   spare type within 14 um, counted along the axes: 12.8 to 13.8 um in
    release 2.0's outline, the farthest west of the box filter's row SRAM at
-   (104.8, 115.3) um, and 12.4 to 13.2 um in the derivative (run 30).
+   (104.0, 114.2) um, and 12.1 to 13.0 um in the derivative (run 36).
    Release 2.2's layout of release 2.0's outline reached 26.5 um (run 20).
 #. In the released routed database, take the chosen spares' inputs off the
    tie net, connect their inputs and outputs to the design's nets, and
@@ -926,7 +929,7 @@ The views have the file names of `Views`_ and are read back by
 counts from the ``clk`` pin with the derivative's own reference register
 and arrivals, which its header gives, so a chip must take the SDCs from the
 derivative's views and not from release 2.0's outline. The two functional
-SDCs of release 2.3's derivative share this reference (run 30).
+SDCs of release 2.5's derivative share this reference (run 36).
 
 .. list-table::
    :header-rows: 1
@@ -935,15 +938,15 @@ SDCs of release 2.3's derivative share this reference (run 30).
      - Reference register
      - Early, late arrival (ps)
    * - SS
-     - ``u_pyramid.u_level3.stored[0][7]``
-     - 239.41, 280.75
+     - ``u_equalizer.u_interp.request_y[4]``
+     - 239.43, 279.51
    * - FF
-     - ``u_pyramid.u_level2.stored[0][9]``
-     - 147.36, 171.23
+     - ``u_config.g_slot[1].seg_offset[468]``
+     - 145.33, 169.11
 
-With it the ``s_ana`` and ``s_equ`` inputs get ``-max`` 730.75 ps and
-``-min`` 147.36 ps, and the ``m_out`` outputs ``-max`` 260.59 ps and
-``-min`` -171.23 ps, at either grade.
+With it the ``s_ana`` and ``s_equ`` inputs get ``-max`` 729.51 ps and
+``-min`` 145.33 ps, and the ``m_out`` outputs ``-max`` 260.57 ps and
+``-min`` -169.11 ps, at either grade.
 
 The streams keep the order of `Pins and the stream switch`_ on the shorter
 south edge, at smaller pitches. The stream switch's routing fans to them
@@ -1010,13 +1013,11 @@ bin SRAM. Chain 3 is split between the two spans.
      - 72.828
 
 ``scan_en`` is at y 6.108 um. Its tree in the compact layout starts with an
-``INVx4`` and an ``INVx5`` that repair put behind the port, then the port's
-own ``BUFx6f`` and four levels of ``BUFx4`` (1, 4, 64 and 1,024 buffers) to
-the same 13,518 loads as in release 2.0 (run 24). Its window is counted as
-for release 2.0, and the table gives it for release 2.2's compact layout
-(run 26). It was not measured again on release 2.3's, whose port table
-gives ``scan_en`` +4,823.4 ps of setup at SS and +109.9 ps of hold at FF
-(run 30).
+``INVx4`` and three ``INVx6`` that repair put behind the port in place of
+the port's own ``BUFx6f``, then four levels of ``BUFx4`` (1, 4, 64 and
+1,024 buffers) to the same 13,543 loads as in release 2.0's outline (run
+36). Its window is counted as for release 2.0, and the table gives it for
+release 2.5's compact layout (run 36).
 
 .. list-table::
    :header-rows: 1
@@ -1025,26 +1026,29 @@ gives ``scan_en`` +4,823.4 ps of setup at SS and +109.9 ps of hold at FF
      - SS
      - FF
    * - Tree delay from the pin to the scan flops
-     - 335.5 to 455.9 ps
-     - 149.4 to 232.9 ps
+     - 360.9 to 477.2 ps
+     - 165.7 to 241.3 ps
    * - Tree delay from the pin to the clock gates
-     - 341.2 to 405.1 ps
-     - 153.6 to 194.9 ps
+     - 362.1 to 454.5 ps
+     - 166.7 to 229.6 ps
    * - Setup slack, worst load
-     - +4,821.2 ps
-     - +5,112.5 ps
+     - +4,781.7 ps
+     - +5,089.8 ps
    * - Hold slack, worst load
-     - +214.5 ps
-     - +111.1 ps
+     - +243.6 ps
+     - +123.4 ps
    * - Stable before a ``clk`` edge
-     - 416.2 ps
-     - 228.9 ps
+     - 441.3 ps
+     - 243.9 ps
    * - Stable after a ``clk`` edge
-     - 8.7 ps
-     - 24.9 ps
+     - -6.6 ps
+     - 20.2 ps
 
-In ``shift`` release 2.3's derivative has +4,225.2 ps of setup at SS and
-+12.2 ps of hold at FF in sign-off (run 30).
+The negative figure means that at SS a ``scan_en`` edge may reach its pin up
+to 6.6 ps before the ``clk`` edge. The FF figure binds.
+
+In ``shift`` release 2.5's derivative has +4,227.3 ps of setup at SS and
++12.2 ps of hold at FF in sign-off (run 36).
 
 The block's supply pins are its M9 straps, which run from y 2.151 to
 118.809 um. The derivative's M8 and M9 mesh has half the pitch of release
@@ -1095,7 +1099,7 @@ net and feeds each of them at its centre's y and 5.4 um above and below it.
 The chip must feed the derivative at least as densely. Its drop, like
 release 2.0's, is the block's share of 3% on each rail from these points.
 
-Sign-off ran on release 2.3's compact layout at both grades (run 30), with
+Sign-off ran on release 2.5's compact layout at both grades (run 36), with
 the same SRAM estimates as release 2.0's outline. Hold does not depend on the
 period, and the clock figures are those of the one tree.
 
@@ -1108,45 +1112,46 @@ period, and the clock figures are those of the one tree.
      - Power on the workload at TT
      - Static drop, ``VDD`` and ``VSS``
    * - 1.0 GHz
-     - +175.2 ps
+     - +177.3 ps
      - +12.2 ps
      - 51.75 mW
      - 1.53% and 0.85%
    * - 1.1 GHz
-     - +84.2 ps
+     - +86.3 ps
      - +12.2 ps
      - 53.77 mW
-     - 1.61% and 0.90%
+     - 1.62% and 0.90%
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock figure (sign-off, run 30)
+   * - Clock figure (sign-off, run 36)
      - SS
      - TT
      - FF
    * - Registers' mean insertion from ``clk``
-     - 260.5 ps
-     - 196.4 ps
-     - 160.2 ps
+     - 259.7 ps
+     - 194.6 ps
+     - 157.9 ps
    * - Port registers around the mean
-     - 7.3 ps
-     - 6.2 ps
-     - 6.6 ps
+     - 6.8 ps
+     - 5.0 ps
+     - 4.6 ps
 
-The registers' mean arrives 14.8 ps later than in release 2.0's outline
-at SS (245.7 ps), and 18 ps later than in release 2.2's compact layout
+The registers' mean arrives 13.5 ps later than in release 2.0's outline
+at SS (246.2 ps), and 17 ps later than in release 2.2's compact layout
 (242.6 ps, run 24), so a chip that balanced its tree for either must balance
-it again. Release 2.3's compact views were read back in run 30 (``make
+it again. Release 2.5's compact views were read back in run 36 (``make
 OUTLINE=compact check-views``) at both grades and in ``shift``: every port's
-model slack lies 0.0 to 1.9 ps below the netlist's, setup and hold at SS and
-FF (``rst_n`` 0.3 ps, ``scan_en`` 0.1 and 0.3 ps), and the models give the
-registers 180.5 to 275.7 ps of insertion at SS and 111.1 to 172.5 ps at FF.
+model slack lies between 0.1 ps above and 2.9 ps below the netlist's, setup
+and hold at SS and FF, the most below at the long ``s_ana`` nets (``rst_n``
+0.2 ps below, ``scan_en`` 0.0 and 0.2 ps), and the models give the
+registers 174.9 to 276.7 ps of insertion at SS and 108.2 to 168.5 ps at FF.
 The port table is ``build/compact/views/tauranga_dre_ports.txt``. In
-``shift`` it gives ``scan_en`` +4,823.4 ps of setup at SS and +109.9 ps of
+``shift`` it gives ``scan_en`` +4,779.2 ps of setup at SS and +125.1 ps of
 hold at FF on the netlist. At 909 ps on the extracted
 layout, with the block's own constraints, the port groups keep the setup
-slack at SS that the table below gives (run 30). At 1.0 GHz each has 91 ps
+slack at SS that the table below gives (run 36). At 1.0 GHz each has 91 ps
 more.
 
 .. list-table::
@@ -1156,25 +1161,25 @@ more.
      - Setup slack at SS, 909 ps
      - Release 2.2 (run 24)
    * - ``s_ana`` inputs
-     - +203.1 ps
+     - +210.8 ps
      - +202.1 ps
    * - ``s_equ`` inputs
-     - +102.3 ps
+     - +100.9 ps
      - +73.6 ps
    * - ``m_out_tready``
-     - +88.6 ps
+     - +88.9 ps
      - +79.6 ps
    * - ``m_out`` outputs
-     - +154.2 ps
+     - +145.0 ps
      - +146.8 ps
    * - ``s_ana_tready``, ``s_equ_tready``
-     - +141.2 ps
+     - +142.5 ps
      - +141.7 ps
 
 The derivative's spare islands keep the cell types and names of `Spare
-cells and metal fixes`_. Its 156 islands hold 1,404 spares and 312 tie
-cells, and every logic cell has each spare type within 12.4 to 13.2 um,
-counted along the axes (run 30). Islands added beyond the lattice, where
+cells and metal fixes`_. Its 153 islands hold 1,377 spares and 306 tie
+cells, and every logic cell has each spare type within 12.1 to 13.0 um,
+counted along the axes (run 36). Islands added beyond the lattice, where
 logic lay more than 12 um from every island, are numbered from 80
 (``spare_80_00_nand2x1_1``, for example).
 
