@@ -1189,61 +1189,62 @@ Known weaknesses
 No chip-level timing or drop analysis has been run with the views of either
 layout.
 
-* Hold at FF has +12.2 ps of margin in sign-off at both grades in release
-  2.0's outline and +12.2 ps in the derivative (run 30), both 2.2 ps
+* Hold at FF has +11.8 ps of margin in sign-off at both grades in release
+  2.0's outline and +12.2 ps in the derivative (run 36), 1.8 and 2.2 ps
   above the 10 ps that we aim at. The specification (section Hold margin)
   gives why we aim above 10 ps.
 * SRAM timing, power and drop are estimates from typical-only views.
 * Each resolved SDC is exact for one corner per bound, as its header says.
   The ``-max`` delays carry the arrival at SS and the ``-min`` delays the
   arrival at FF, so at the other corner a bound is off by the difference in
-  arrival (108 to 127 ps in release 1.2). In this block setup binds at SS
-  and hold at FF, where the bounds are exact.
+  arrival (84 to 103 ps in release 2.0's outline and 94 to 110 ps in the
+  derivative, run 36). In this block setup binds at SS and hold at FF,
+  where the bounds are exact.
 * The timing models' arcs leave out the derates. The top must apply 5% on
   the block's cell, or the clock-to-output times read about 5% short, and
   the SRAMs' further 5% is in no view.
-* The timing models read up to 1.7 ps less slack than the netlist at the
-  long ``s_ana`` input nets in release 2.0's outline (run 30), which is the
-  cost of keeping them from reading more in either mode. With input drivers
-  slower than the switch's ``BUFx2`` (a ``HB1xp67`` with 150 ps slews was
-  tried in release 1.2) the SS model read up to 0.5 ps more, from the
-  interpolation of its tables.
+* The timing models read up to 2.9 ps less slack than the netlist at the
+  long ``s_ana`` input nets in the derivative, and up to 0.6 ps in release
+  2.0's outline (run 36), which is the cost of keeping them from reading
+  more in either mode. With input drivers slower than the switch's
+  ``BUFx2`` (a ``HB1xp67`` with 150 ps slews was tried in release 1.2) the
+  SS model read up to 0.5 ps more, from the interpolation of its tables.
 * The abstract obstructs M8 and M9 over the whole block, so the chip cannot
   run its own grid or any wire across it on those layers.
-* In release 2.0's outline the SRAMs are clocked 40.6 to 74.8 ps ahead of
-  the registers' mean at SS, up to 34.4 ps short of their 75 ps lead, since
-  few taps near them come early enough (run 30). 89 functional hold buffers
-  pad SRAM inputs one gate before the pin, 63 of them at the fold's
-  histogram SRAM. The path report counts them as functional, since it
-  classes only buffers that drive an SRAM pin directly. The rest of the
-  layout's 177 functional hold buffers are 67 on configuration copies from
-  the pending set into a frame slot, 9 between pyramid levels, 7 behind
-  input ports and 5 on other pairs.
-* The derivative keeps 742 functional hold buffers (run 30), where we aimed
-  at 60. 706 sit on configuration copies from the pending set into a frame
-  slot. The two clock paths of every copy part two levels below the root,
-  and although the branches arrive together, the derate on the tree below
-  the split counts against hold at FF, so 850 of the 2,976 copies would hold
-  by less than the repair's 12 ps without a buffer. Taps of their own beside
-  the slot gates, the best of three fixes tried, held every copy on release
-  2.2's netlist but on release 2.3's left 470 copies padded and the latest
-  register at 277.1 ps, over our 272 ps limit, so they are not used (run
-  29). Of the other buffers 13 sit between pyramid levels, 11 behind input
-  ports, 5 on SRAM inputs and 7 on other pairs. They cost area and spare
-  reach, not power.
-* The derivative's latest register is clocked at 267.6 ps at SS, 4.4 ps
-  under our 272 ps limit (run 30).
-* Repair swapped cells to SLVT to hold the 75 ps margin at 909 ps: 5.6% of
-  the cells in release 2.0's outline and 7.6% in the derivative (run
-  30), against 2.9% in release 1.2. Leakage is 1.344 and 1.354 mW. The Vt
-  mix is 22.0% LVT, 72.3% RVT and 5.6% SLVT of 52,283 cells in release
-  2.0's outline and 19.6%, 72.8% and 7.6% of 52,874 in the derivative,
-  spare cells included (all LVT); without them 19.1%, 75.0% and 5.9% of
-  50,402 cells, and 16.9%, 75.2% and 7.9% of 51,158 (run 32).
+* In release 2.0's outline the SRAMs are clocked 44.2 to 95.6 ps ahead of
+  the registers' mean at SS, up to 30.8 ps short of their 75 ps lead, since
+  few taps near them come early enough (run 36). 43 functional hold buffers
+  pad SRAM inputs one gate before the pin, 40 of them at the level-1 SRAM.
+  The path report counts them as functional, since it classes only buffers
+  that drive an SRAM pin directly. The rest of the layout's 132 functional
+  hold buffers are 62 on configuration copies from the pending set into a
+  frame slot, 12 between pyramid levels, 14 behind input ports and 1 on
+  another pair.
+* The derivative keeps 640 functional hold buffers (run 36), where we aimed
+  at 60. 611 sit on configuration copies from the pending set into a frame
+  slot. The two clock paths of every copy part two or three levels below the
+  root, and although the branches arrive nearly together, the derate on the
+  tree below the split counts against hold at FF, so 733 of the 2,976 copies
+  would hold by less than the repair's 12 ps without a buffer. Taps of their
+  own beside the slot gates, the best of three fixes tried, held every copy
+  on release 2.2's netlist but on release 2.3's left 470 copies padded and
+  the latest register at 277.1 ps, over our 272 ps limit, so they are not
+  used (run 29). Of the other buffers 2 sit between pyramid levels, 10
+  behind input ports, 16 on SRAM inputs and 1 on another pair. They cost
+  area and spare reach, not power.
+* The derivative's latest register is clocked at 267.8 ps at SS, 4.2 ps
+  under our 272 ps limit (run 36).
+* Repair swapped cells to SLVT to hold the 75 ps margin at 909 ps: 8.0% of
+  the cells in release 2.0's outline and 6.7% in the derivative (run
+  36), against 2.9% in release 1.2. Leakage is 1.354 and 1.347 mW. The Vt
+  mix is 18.8% LVT, 73.2% RVT and 8.0% SLVT of 51,877 cells in release
+  2.0's outline and 20.3%, 73.0% and 6.7% of 52,710 in the derivative,
+  spare cells included (all LVT); without them 15.8%, 75.9% and 8.3% of
+  50,018 cells, and 17.7%, 75.4% and 6.9% of 51,027 (run 36).
 * The 120 unit clock gates are RVT cells inside an LVT clock tree, and
   repair leaves most scan flops RVT, though synthesis maps them to LVT. Of
-  the 13,410 scan flops, 12,541 are RVT, 573 LVT and 296 SLVT in release
-  2.0's outline, and 12,786, 417 and 207 in the derivative (run 30). Their
+  the 13,411 scan flops, 12,713 are RVT, 472 LVT and 226 SLVT in release
+  2.0's outline, and 12,826, 397 and 188 in the derivative (run 36). Their
   delays track the tree's buffers less closely across corners.
 * The simulation model of the SRAM gates' ``ICGx8DC_ASAP7_75t_L`` is the
   kit's RVT model of that gate under the LVT name, since the kit's
@@ -1280,12 +1281,13 @@ layout.
   clock-faults`` runs them in CI. ``make check-gate-open`` counts the cycles
   in which a gate stands open without an access on the workload.
 * The scan-enable tree is kept as built after stitching, so repair cannot
-  add delay on it. Its hold at FF is about 108 ps in release 2.0's outline
-  (run 30), but a layout that missed it would need an ECO by hand.
+  add delay on it. Its hold at FF is about 115 ps in release 2.0's outline
+  (run 36), but a layout that missed it would need an ECO by hand.
 * The ``rst_n`` arc serves the bound of the hand-off SDC
   (``set_max_delay -ignore_clock_latency`` of one period). A top that times
   ``rst_n`` as an ordinary input against ``clk`` reads it pessimistic by the
-  synchronizer's clock latency inside the block, about 210 ps at SS.
+  synchronizer's clock latency inside the block, about 210 ps at SS in
+  release 2.0's outline and 225 ps in the derivative (run 36).
 * RTL freeze is at commit 2ef4fc2, and the specification (section RTL
   freeze) says what an RTL change needs. Release 2.0 changed the RTL by the
   trailer flag of release 1.2, and release 2.3 by the SRAM clock gates
