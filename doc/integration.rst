@@ -24,7 +24,7 @@ floorplan, power grid and clock tree are derived in the specification.
 
 The figures below are those of release 2.5's layouts, from their sign-off,
 flow reports and views in run 36. A figure that run 36 did not measure
-keeps its run of an earlier release (runs 20, 24, 26 and 30) or of release
+keeps the run of an earlier release that did (runs 20 to 35) or of release
 1.2 (run 15, the layout of release 1.1 with its metal fix), and says so.
 Each layout's views carry their own reference and arrivals in the resolved
 SDCs' headers and in the port table.
@@ -192,10 +192,9 @@ one. From release 2.2 the arc is measured on the bound itself in the session
 that writes each model, at every clock and data transition of its table: the
 data delay from the pin to the synchronizer's first stage plus the setup
 time that the bound takes there, with no latency and no uncertainty, since
-the bound carries neither (run 26). The model then reads 0.2 ps less than
-the netlist in release 2.5's layout of release 2.0's outline and in the
-compact one (run 36). The models' area attribute is not the footprint,
-which is the abstract's 259.20 x 131.76 um.
+the bound carries neither (run 26). In release 2.5 the model reads 0.2 ps
+less than the netlist in both layouts (run 36). The models' area attribute
+is not the footprint, which is the abstract's 259.20 x 131.76 um.
 
 A model lumps the net behind each input pin into the pin's capacitance, and
 its arcs count the net's wire delay once more, so data and clock arrive late
