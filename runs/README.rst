@@ -479,3 +479,15 @@ figure that the stage does not give or that the run did not read.
      - 9,019.0 and 9,082.5
      - 52,283 and 52,874
      - 5.6% and 7.6%
+   * - 36 `reset on a chain <36-reset-on-chain.rst>`__
+     - 99b7b47 (flow of abec8a9)
+     - 31
+     - both layouts rebuilt with the synchronizer's second stage a scan flop, scan capture test before and after, whole sign-off of the four configurations recorded
+     - +96.2 and +86.3 (at 909 ps)
+     - 0
+     - +11.8 and +12.2
+     - 0
+     - 0
+     - 8,997.8 and 9,046.5
+     - 51,877 and 52,710
+     - 8.0% and 6.7%
