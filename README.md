@@ -13,24 +13,25 @@ smaller, signed off at both grades as well.
 
 ![Routed layout](doc/images/layout.png)
 
-Routed layout of release 2.0's outline in releases 2.3 and 2.4 (run 30): SRAMs in dark grey, configuration and frame
+Routed layout of release 2.0's outline in release 2.5 (run 36): SRAMs in dark grey, configuration and frame
 slots in orange, equalization datapath in purple with its output stage in cyan, pyramid in dark green, box filter in
 light green, histogram in red and pink, analysis input in blue, other cells in light grey, spare islands in black.
 `make picture` draws it; the compact layout's picture is in the specification (section Compact outline).
 
-**Status: release 2.4 (commit 5bf211f), every SRAM clock pin checked at its edges in simulation, on release 2.3's
-netlist and layouts.** The checks are RTL assertions that synthesis removes, so the netlist is byte-equal to release
-2.3's (run 34). Run 35, a clean clone of 5bf211f, gave `SIGNOFF PASS`, 29 passed, with the release bars for each of
-`tauranga_dre`, `tauranga_dre_1100`, `tauranga_dre_compact` and `tauranga_dre_compact_1100`, every own check passing
-and both routed DEFs equal to run 30's. The layout figures below are therefore release 2.3's: run 30 (sign-off of both
-layouts, built from 5f98777, whose RTL and flow are ca91979's), run 32 (Vt mix without spares) and run 33 (whole
-frames). The known weaknesses, among them the compact layout's 742 functional hold buffers against an aim of 60, are
-in doc/integration.rst, with how a chip takes either layout and grade.
+**Status: release 2.5 (commit 907c012), the reset synchronizer's second stage on a scan chain, both layouts
+rebuilt.** The flop that drives the synchronized reset is now a scan flop, so a stuck-at pattern can set the reset for
+its capture cycle and the reset logic is tested like any other. Only the scan swap of the layout flow changed, so the
+netlist is byte-equal to release 2.3's, and both layouts were rebuilt from it on their outlines, pins and grid (run 36,
+routed DEFs 6e978dd1c350 and 17587cab9c65). Run 37, a clean clone of 907c012, gave `SIGNOFF PASS`, 29 passed, with
+the release bars for each of `tauranga_dre`, `tauranga_dre_1100`, `tauranga_dre_compact` and
+`tauranga_dre_compact_1100`, every own check passing and both routed DEFs equal to run 36's. The figures below are
+run 36's unless they name another run. The known weaknesses, among them the compact layout's 640 functional hold
+buffers against an aim of 60, are in doc/integration.rst, with how a chip takes either layout and grade.
 
 ## Releases
 
 A release is named by its commit and is signed off again from a clean clone of it with `build/` empty (`git checkout
-5bf211f && make signoff`). Releases up to 2.0 predate the compact limits, so they need a lock with only their own.
+907c012 && make signoff`). Releases up to 2.0 predate the compact limits, so they need a lock with only their own.
 
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
@@ -42,31 +43,32 @@ A release is named by its commit and is signed off again from a clean clone of i
 | 2.2 | c3deef0 | 26, 27 | SIGNOFF PASS, 29 passed for each layout at each grade | `scan_en` timed in `shift`, `rst_n` model arc from the netlist's bound; both layouts unchanged |
 | 2.3 | ca91979 | 28 to 33 | SIGNOFF PASS, 29 passed for each layout at each grade, with the release bars | SRAM clocks gated by their accesses (power 74.60 to 51.76 mW at 1.0 GHz); both layouts rebuilt, release 2.0's outline with the 14 um spare reach |
 | 2.4 | 5bf211f | 34, 35 | SIGNOFF PASS, 29 passed for each layout at each grade, with the release bars | SRAM clock pins checked at their edges in simulation; netlist and layouts of 2.3 |
+| 2.5 | 907c012 | 36, 37 | SIGNOFF PASS, 29 passed for each layout at each grade, with the release bars | the synchronized reset's flop on a scan chain and a scan capture test; netlist of 2.3, both layouts rebuilt |
 
 ## Hand-off figures
 
-**Vt mix** of the routed layouts (run 30; without spares, run 32 on the same DEFs, 8981f8e382bb and 7d60eab7711c).
+**Vt mix** of the routed layouts (run 36, DEFs 6e978dd1c350 and 17587cab9c65).
 Counted are the placed standard cells, spare cells and their tie cells included; taps, fill, decap and SRAMs are left
 out. The spares are all LVT. `make check-vt` prints both counts.
 
 | Layout | Cells | LVT | RVT | SLVT | Without spares: cells, LVT / RVT / SLVT |
 |---|---|---|---|---|---|
-| Release 2.0's outline | 52,283 | 22.0% | 72.3% | 5.6% | 50,402: 19.1 / 75.0 / 5.9% |
-| Compact | 52,874 | 19.6% | 72.8% | 7.6% | 51,158: 16.9 / 75.2 / 7.9% |
+| Release 2.0's outline | 51,877 | 18.8% | 73.2% | 8.0% | 50,018: 15.8 / 75.9 / 8.3% |
+| Compact | 52,710 | 20.3% | 73.0% | 6.7% | 51,027: 17.7 / 75.4 / 6.9% |
 
-**Power** on the workload at TT (run 30, `runs/reports/30-power.txt`). Sign-off's figure holds 3 mW for each of the
+**Power** on the workload at TT (run 36, `runs/reports/36-power.txt`). Sign-off's figure holds 3 mW for each of the
 ten SRAMs on top of its typical view, the 30 mW that the drop target assumes; the static drop is computed with it. A
 chip's power budget should take the estimate, with margin for its SRAM part, which comes from typical-only views.
 
 | Layout, grade | Sign-off's figure, of it assumed | Estimate: registers and logic + clock tree + SRAM views | Leakage, of it SRAMs |
 |---|---|---|---|
-| 2.0 outline, 1.0 GHz | 51.765 mW, 30 mW | 21.765 = 8.141 + 2.759 + 10.865 mW | 1.344, 1.289 mW |
-| 2.0 outline, 1.1 GHz | 53.784 mW, 30 mW | 23.784 = 8.941 + 3.031 + 11.812 mW | 1.344, 1.289 mW |
-| Compact, 1.0 GHz | 51.750 mW, 30 mW | 21.750 = 8.240 + 2.643 + 10.867 mW | 1.354, 1.289 mW |
-| Compact, 1.1 GHz | 53.767 mW, 30 mW | 23.767 = 9.049 + 2.904 + 11.814 mW | 1.354, 1.289 mW |
+| 2.0 outline, 1.0 GHz | 51.824 mW, 30 mW | 21.824 = 8.194 + 2.763 + 10.867 mW | 1.354, 1.289 mW |
+| 2.0 outline, 1.1 GHz | 53.849 mW, 30 mW | 23.849 = 8.998 + 3.036 + 11.815 mW | 1.354, 1.289 mW |
+| Compact, 1.0 GHz | 51.748 mW, 30 mW | 21.748 = 8.175 + 2.705 + 10.868 mW | 1.347, 1.289 mW |
+| Compact, 1.1 GHz | 53.766 mW, 30 mW | 23.766 = 8.979 + 2.972 + 11.815 mW | 1.347, 1.289 mW |
 
 **Latency and sustained throughput** of whole frames (run 33, `make full-frames` on a clean clone of 924c073, with
-release 2.3's RTL, to which 2.4 adds only checks). Two 2,048 x 2,048 frames of each of the four streams are offered
+release 2.3's RTL, which release 2.5 keeps with 2.4's checks). Two 2,048 x 2,048 frames of each of the four streams are offered
 interleaved by frame without idle cycles, each returned once its analysis ends, and the output never stalls. Every
 output beat equals the model's, and each of the 16,777,216 pixel beats leaves 16 cycles after it is taken. From the
 third frame on, a frame takes 2,099,224 cycles on each pass, start to start, and the passes take 33,554,432 pixels in
@@ -86,25 +88,25 @@ last beat accepted there, and the equalization pass from the first beat offered 
 
 ## Targets and results
 
-Release 2.3's layouts, which release 2.4 keeps, from run 30. Limits are the specification's.
+Release 2.5's layouts, from run 36. Limits are the specification's.
 
 | Target | 2.0, 1.0 GHz | 2.0, 1.1 GHz | Compact, 1.0 GHz | Compact, 1.1 GHz |
 |---|---|---|---|---|
-| Setup slack at SS, `func` (5% OCV, 30 ps uncertainty) | +185.9 ps | +94.9 ps | +175.2 ps | +84.2 ps |
-| Hold slack at FF, both modes (aim +10 ps) | +12.2 ps | +12.2 ps | +12.2 ps | +12.2 ps |
+| Setup slack at SS, `func` (5% OCV, 30 ps uncertainty) | +187.2 ps | +96.2 ps | +177.3 ps | +86.3 ps |
+| Hold slack at FF, both modes (aim +10 ps) | +11.8 ps | +11.8 ps | +12.2 ps | +12.2 ps |
 | Die area (locked goal) | 34,152 um2 | 34,152 um2 | 28,740 um2 | 28,740 um2 |
-| Static drop, at most 3% a rail | 1.76% | 1.86% | 1.53% | 1.61% |
-| Throughput at least 1,950 pixels per 1,000 cycles; SLVT at most 28% | 1,992 and 1,989; 5.6% | same | same; 7.6% | same |
-| Clock insertion (mean, latest register) and skew at SS (own limits 272, 36 ps) | 245.2, 256.5, 21.9 ps | same | 260.1, 267.6, 16.4 ps | same |
-| Port skew at SS, `func` (5% of the period) | 5.2 ps | 5.2 ps | 7.3 ps | 7.3 ps |
-| Timing models against the netlist, every port (0.5 ps above, 4 ps below) | 0.0 to 1.7 ps below | same | 0.0 to 1.9 ps below | same |
-| Spare of each type within 14 um of every logic cell | 13.3 um | same | 13.2 um | same |
-| Worst group at 909 ps against the 75 ps repair margin | - | +88.7 ps | - | +88.6 ps |
-| Functional hold buffers (aims 220 and 60) | 177 | same | 742 | same |
+| Static drop, at most 3% a rail | 1.75% | 1.85% | 1.53% | 1.62% |
+| Throughput at least 1,950 pixels per 1,000 cycles; SLVT at most 28% | 1,992 and 1,989; 8.0% | same | same; 6.7% | same |
+| Clock insertion (mean, latest register) and skew at SS (own limits 272, 36 ps) | 245.4, 258.5, 25.5 ps | same | 259.5, 267.8, 16.6 ps | same |
+| Port skew at SS, `func` (5% of the period) | 12.7 ps | 12.7 ps | 10.9 ps | 10.9 ps |
+| Timing models against the netlist, every port (0.5 ps above, 4 ps below) | 0.1 to 0.6 ps below | same | 0.0 to 2.9 ps below | same |
+| Spare of each type within 14 um of every logic cell | 13.8 um | same | 13.0 um | same |
+| Worst group at 909 ps against the 75 ps repair margin | - | +89.5 ps | - | +88.9 ps |
+| Functional hold buffers (aims 220 and 60) | 132 | same | 640 | same |
 | DRC, LVS, routing on M1 to M7 | pass | pass | pass | pass |
-| Verification (one RTL and bench, run 35): mutants, lines, branches | 27 of 30, 99.85%, 99.49% | same | same | same |
+| Verification (one RTL and bench, run 37): mutants, lines, branches | 27 of 30, 99.85%, 99.49% | same | same | same |
 
-runs/30-release-2.3-layouts.rst holds the longer tables, and runs/README.rst every run.
+runs/36-reset-on-chain.rst holds the longer tables, and runs/README.rst every run.
 
 ## Layout of the repository
 
@@ -127,9 +129,10 @@ runs/30-release-2.3-layouts.rst holds the longer tables, and runs/README.rst eve
 cases and feed points with their generators, runs the views' model merge on good and bad pairs
 (`check-merge-models`), sign-off's lock, design, bench, coverage and mutant groups, places both outlines at 909 ps with
 their floorplan and spare checks, compares release 2.0's floorplan with its record, proves the placed netlist equal to
-the RTL, runs sign-off's early check of all four configurations, scan shift, Vt, four-state, the closed-gate runs, the
-gate-open count and the clock fault runs (the bench on RTL copies with one SRAM clock fault each); the floorplan,
-spare, record, merge, gate and clock fault checks are each shown to reject a bad input.
+the RTL, runs sign-off's early check of all four configurations, scan shift and capture, Vt, four-state, the
+closed-gate runs, the gate-open count and the clock fault runs (the bench on RTL copies with one SRAM clock fault
+each); the floorplan, spare, record, merge, scan capture, gate and clock fault checks are each shown to reject a bad
+input.
 `make full-frames` (outside CI, about 9 minutes and 947 MB of vectors in `build/`) runs whole frames against the
 model, and `make full-frames-bad` shows its comparison failing on one changed beat; CI runs both on 64-line frames.
 
