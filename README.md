@@ -115,7 +115,7 @@ runs/36-reset-on-chain.rst holds the longer tables, and runs/README.rst every ru
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and the reset synchronizer behind wrappers |
 | `tb/` | the self-checking testbench and behavioural SRAM models (equal to the locked bench) |
 | `model/` | the bit-exact reference model, the generators of the cases and of whole frames, the model's tests |
-| `tests/` | vectors from `model/gen_cases.py` (`tests/cases/`, generated), model pairs for the merge's check (`tests/cases/merge/`, bad ones written by `tests/check_merge_models.py`), the closed-gate harness and clock fault copies, the whole-frame bench |
+| `tests/` | vectors from `model/gen_cases.py` (`tests/cases/`, generated), model pairs for the merge's check (`tests/cases/merge/`, bad ones written by `tests/check_merge_models.py`), the closed-gate harness and clock fault copies, the scan capture bench, the whole-frame bench |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's variant with scan enable free |
 | `flow/` | layout scripts, each outline's settings (`flow/outlines/`), own checks and reports |
 | `signoff/` | sign-off configurations of each layout and grade, their shared settings, feed points (from `flow/feed_points.py`) and the locked limits |
