@@ -2367,12 +2367,14 @@ and 2.2 the layout of release 2.0 stayed as it was and rebuilt unchanged,
 since a metal fix on it depends on its base layers (design review, R19).
 Release 2.3 changes the netlist, so both layouts get new base layers, and
 a metal fix on an earlier layout is made from that release's commit.
+Release 2.5 keeps that netlist and changes the scan swap, which gives both
+layouts new base layers again.
 
 .. figure:: images/layout_compact.png
    :width: 100%
 
-   Routed layout of the compact derivative in release 2.3 (run 30, commit
-   5f98777): SRAMs in dark grey, configuration and frame slots in orange,
+   Routed layout of the compact derivative in release 2.5 (run 36, commit
+   99b7b47): SRAMs in dark grey, configuration and frame slots in orange,
    the equalization datapath in purple with its output stage in cyan over
    the ``m_out`` pins, pyramid in dark green, box filter in light green,
    histogram in red and pink, analysis input in blue, other cells in light
