@@ -38,3 +38,9 @@ The run took 30 minutes longer than run 35. The mutant checks took 12 to
 17 minutes a configuration, and the cause of the longer run was not looked
 into. Not run here: any chip-level timing or drop with the views, as for
 the earlier releases.
+
+``.ci/run`` on a clean clone of commit e0a4eb7, which holds the release's
+code and its documents, passed every step in 19 minutes 53 seconds with an
+empty ``HOME`` and an empty environment but ``PATH``, the scan capture test
+and its rejection test among them. The commit after e0a4eb7 adds only this
+paragraph.
