@@ -424,6 +424,18 @@ def case_errors(rng, num_segments):
     ana.stray(range(5), idle=4000)
     ana.frame(frames[6], 3)
 
+    # A frame of one beat closed at once by the next start. Its slot last held
+    # frames[5] (stream 2, kh = 2, kp = 1), and its fold must take the
+    # stream and settings that its own start copied in, one cycle before the
+    # close: with kh = kp = 0 the fold sets stream 0's window from the frame's
+    # two pixels. The closing frame on stream 0 is equalized with that window
+    # and the next frame on stream 2 with stream 2's window from frames[5].
+    ana.config([(model.HIST_SHIFT_ADDRESS, 0), (model.PCT_SHIFT_ADDRESS, 0)])
+    frames += [scene_frame(rng, 64, 32, random_scene(rng)) for _ in range(3)]
+    ana.frame(frames[7], 0, count=1)
+    ana.frame(frames[8], 0)
+    ana.frame(frames[9], 2)
+
     ends = analysis_ends(ana.beats, num_segments)
     equ = EqualizationStream()
     equ.stray([word for word, _ in stale])
@@ -439,6 +451,8 @@ def case_errors(rng, num_segments):
     equ.frame(frames[5], 2, ends[5])
     equ.stray(range(10))
     equ.frame(frames[6], 3, ends[6])
+    for index, stream in ((7, 0), (8, 0), (9, 2)):
+        equ.frame(frames[index], stream, ends[index])
     return ana, equ
 
 
