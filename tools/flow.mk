@@ -211,6 +211,35 @@ clock-faults: $(LVT_GATE_MODEL)
 	done
 	@echo "clock-faults: every fault stopped its run at its own assertion"
 
+# Faults seen at the ports
+# Each run takes a copy of the RTL with one one-line fault (tests/port_faults.py)
+# and runs the bench case that the fault names. The run must end with BENCH
+# FAIL on its checks line, with one or more output beats mismatched. A run
+# that passes, ends without its checks line or fails only on other checks
+# fails the target. PORT_FAULTS=none runs an unchanged copy, which passes and
+# so fails the target.
+PORT_FAULT_DIR := $(SIM_DIR)/port_faults
+PORT_FAULTS ?= fold_copy_inverted
+
+.PHONY: port-faults
+port-faults: $(LVT_GATE_MODEL)
+	@mkdir -p $(PORT_FAULT_DIR)
+	@for fault in $(PORT_FAULTS); do \
+	  rtl=$(PORT_FAULT_DIR)/$$fault/rtl; log=$(PORT_FAULT_DIR)/$$fault.log; \
+	  $(PYTHON) tests/port_faults.py $$fault --out $$rtl || exit 1; \
+	  run=$$($(PYTHON) tests/port_faults.py $$fault --run) || exit 1; \
+	  echo "port-faults: $$fault, bench run $$run"; \
+	  $(SIM) --top $(BENCH_TOP) -v $(KIT_GATE_MODELS) $(LVT_GATE_MODEL) $(SRAM_MODELS) \
+	    $$rtl/*.sv $(BENCH_FILES) $$run > $$log 2>&1; \
+	  if ! awk ' \
+	    /^checks: / { checks = $$0; mismatches = $$2 } \
+	    /^BENCH (PASS|FAIL)$$/ { verdict = $$2 } \
+	    END { print "  " checks; print "  BENCH " verdict; exit !(verdict == "FAIL" && mismatches + 0 > 0) }' $$log; then \
+	    echo "port-faults: FAIL: the run with $$fault showed no mismatched output beat (log $$log)"; exit 1; \
+	  fi; \
+	done
+	@echo "port-faults: every fault changed output beats at the ports"
+
 # whole frames in the simulator
 # The simulator runs a thread of its own beside its workers.
 FULL_FRAME_THREADS := 3
