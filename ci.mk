@@ -1,18 +1,19 @@
 # Continuous integration: model tests, generated cases, sign-off's function groups, both layouts through placement
 # with their floorplan and spare checks, the release 2.0 floorplan against its record, equivalence of the placed
-# netlist, the early sign-off run of every configuration, the SRAM wrappers' assertions against a closed gate, and the
-# whole-frame bench on 64-line frames.
+# netlist, the early sign-off run of every configuration, the SRAM wrappers' assertions against a closed gate, the
+# whole-frame bench on 64-line frames, and the bench on RTL copies with one SRAM clock fault or one fault that must
+# change output beats at the ports.
 
 SIGNOFF_CONFIG := signoff/tauranga_dre.toml
 SIGNOFF_CONFIGS := tauranga_dre tauranga_dre_1100 tauranga_dre_compact tauranga_dre_compact_1100
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-model ci-cases ci-function ci-early ci-outlines check-feed-points check-floorplan-record \
-	check-merge-models ci-full-frame-bench clock-faults-bad
+	check-merge-models ci-full-frame-bench clock-faults-bad port-faults-bad
 
 ci: ci-model ci-cases check-merge-models ci-full-frame-bench check-feed-points ci-function ci-outlines check-floorplan-record \
 	check-spares-taken-bad equiv ci-early scan-shift scan-capture-bad check-vt fourstate fourstate-netlist gate-closed check-gate-open \
-	clock-faults clock-faults-bad
+	clock-faults clock-faults-bad port-faults port-faults-bad
 	@echo "ci: every step passed"
 
 ci-model:
@@ -411,6 +412,13 @@ clock-faults-bad:
 	if $(MAKE) --no-print-directory clock-faults CLOCK_FAULTS=none; then \
 	  echo "clock-faults-bad: an unchanged copy passed the clock fault target"; exit 1; fi
 	@echo "clock-faults-bad: the clock fault target failed on an unchanged copy"
+
+# An unchanged copy of the RTL must fail the port fault target, since its run
+# passes
+port-faults-bad:
+	if $(MAKE) --no-print-directory port-faults PORT_FAULTS=none; then \
+	  echo "port-faults-bad: an unchanged copy passed the port fault target"; exit 1; fi
+	@echo "port-faults-bad: the port fault target failed on an unchanged copy"
 
 # ---------------------------------------------------------------------------
 # whole frames
