@@ -503,3 +503,15 @@ figure that the stage does not give or that the run did not read.
      - 8,997.8 and 9,046.5
      - 51,877 and 52,710
      - 8.0% and 6.7%
+   * - 38 `closed at once <38-closed-at-once.rst>`__
+     - 5285f6e (working tree), 1adad52
+     - 31
+     - bench in the simulator on the RTL and on a copy with the fold copy's enable inverted, on the cases before and after the errors case's new frames; port fault target and its rejection
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

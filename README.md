@@ -115,7 +115,7 @@ runs/36-reset-on-chain.rst holds the longer tables, and runs/README.rst every ru
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and the reset synchronizer behind wrappers |
 | `tb/` | the self-checking testbench and behavioural SRAM models (equal to the locked bench) |
 | `model/` | the bit-exact reference model, the generators of the cases and of whole frames, the model's tests |
-| `tests/` | vectors from `model/gen_cases.py` (`tests/cases/`, generated), model pairs for the merge's check (`tests/cases/merge/`, bad ones written by `tests/check_merge_models.py`), the closed-gate harness and clock fault copies, the scan capture bench, the whole-frame bench |
+| `tests/` | vectors from `model/gen_cases.py` (`tests/cases/`, generated), model pairs for the merge's check (`tests/cases/merge/`, bad ones written by `tests/check_merge_models.py`), the closed-gate harness, clock and port fault copies, the scan capture bench, the whole-frame bench |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's variant with scan enable free |
 | `flow/` | layout scripts, each outline's settings (`flow/outlines/`), own checks and reports |
 | `signoff/` | sign-off configurations of each layout and grade, their shared settings, feed points (from `flow/feed_points.py`) and the locked limits |
@@ -130,8 +130,9 @@ cases and feed points with their generators, runs the views' model merge on good
 (`check-merge-models`), sign-off's lock, design, bench, coverage and mutant groups, places both outlines at 909 ps with
 their floorplan and spare checks, compares release 2.0's floorplan with its record, proves the placed netlist equal to
 the RTL, runs sign-off's early check of all four configurations, scan shift and capture, Vt, four-state, the
-closed-gate runs, the gate-open count and the clock fault runs (the bench on RTL copies with one SRAM clock fault
-each); the floorplan, spare, record, merge, scan capture, gate and clock fault checks are each shown to reject a bad
+closed-gate runs, the gate-open count, the clock fault runs (the bench on RTL copies with one SRAM clock fault each)
+and the port fault runs (the bench on RTL copies with one one-line fault each, which must change output beats); the
+floorplan, spare, record, merge, scan capture, gate, clock fault and port fault checks are each shown to reject a bad
 input.
 `make full-frames` (outside CI, about 9 minutes and 947 MB of vectors in `build/`) runs whole frames against the
 model, and `make full-frames-bad` shows its comparison failing on one changed beat; CI runs both on 64-line frames.
