@@ -18,13 +18,15 @@ byte for byte, and with it both layouts and their views (runs 34 and 35).
 Release 2.5 puts the reset synchronizer's second stage on a scan chain, a
 change of the layout flow alone, and rebuilds both layouts from release
 2.3's netlist on the same outlines, pins and grid (run 36). Nothing changes
-at the ports.
+at the ports. Release 2.6 adds a bench case, a frame closed at once by the
+next start, and keeps release 2.5's netlist, layouts and views (runs 38 and
+39).
 What the block does at its ports is in the interface description, and its
 floorplan, power grid and clock tree are derived in the specification.
 
-The figures below are those of release 2.5's layouts, from their sign-off,
-flow reports and views in run 36. A figure that run 36 did not measure
-keeps the run of an earlier release that did (runs 20 to 35) or of release
+The figures below are those of release 2.5's layouts, which release 2.6
+keeps, from their sign-off, flow reports and views in run 36. A figure that
+run 36 did not measure keeps the run of an earlier release that did (runs 20 to 35) or of release
 1.2 (run 15, the layout of release 1.1 with its metal fix), and says so.
 Each layout's views carry their own reference and arrivals in the resolved
 SDCs' headers and in the port table.

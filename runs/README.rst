@@ -515,3 +515,15 @@ figure that the stage does not give or that the run did not read.
      - \-
      - \-
      - \-
+   * - 39 `release 2.6 <39-release.rst>`__
+     - 47917d4, clean clone
+     - 31
+     - both layouts' GDS, equal to run 36's; SIGNOFF PASS with the release bars for all four configurations, the errors case's new frames in the bench
+     - +96.2 and +86.3 (at 909 ps)
+     - 0
+     - +11.8 and +12.2
+     - 0
+     - 0
+     - 8,997.8 and 9,046.5
+     - 51,877 and 52,710
+     - 8.0% and 6.7%

@@ -13,25 +13,25 @@ smaller, signed off at both grades as well.
 
 ![Routed layout](doc/images/layout.png)
 
-Routed layout of release 2.0's outline in release 2.5 (run 36): SRAMs in dark grey, configuration and frame
+Routed layout of release 2.0's outline in releases 2.5 and 2.6 (run 36): SRAMs in dark grey, configuration and frame
 slots in orange, equalization datapath in purple with its output stage in cyan, pyramid in dark green, box filter in
 light green, histogram in red and pink, analysis input in blue, other cells in light grey, spare islands in black.
 `make picture` draws it; the compact layout's picture is in the specification (section Compact outline).
 
-**Status: release 2.5 (commit 907c012), the reset synchronizer's second stage on a scan chain, both layouts
-rebuilt.** The flop that drives the synchronized reset is now a scan flop, so a stuck-at pattern can set the reset for
-its capture cycle and the reset logic is tested like any other. Only the scan swap of the layout flow changed, so the
-netlist is byte-equal to release 2.3's, and both layouts were rebuilt from it on their outlines, pins and grid (run 36,
-routed DEFs 6e978dd1c350 and 17587cab9c65). Run 37, a clean clone of 907c012, gave `SIGNOFF PASS`, 29 passed, with
-the release bars for each of `tauranga_dre`, `tauranga_dre_1100`, `tauranga_dre_compact` and
-`tauranga_dre_compact_1100`, every own check passing and both routed DEFs equal to run 36's. The figures below are
+**Status: release 2.6 (commit 47917d4), a bench case for a frame closed at once by the next start; release 2.5's
+netlist and layouts.** The errors case now ends with a frame of one beat that the next start closes at once, in a
+slot that last held another stream's frame with other settings, so a fold that took the slot's earlier contents
+changes the output; an RTL copy with that fault fails the case, and CI keeps the copy as the port fault run (run
+38). The RTL did not change. Run 39, a clean clone of 47917d4, gave `SIGNOFF PASS`, 29 passed, with the release bars
+for each of `tauranga_dre`, `tauranga_dre_1100`, `tauranga_dre_compact` and `tauranga_dre_compact_1100`, every own
+check passing, the netlist byte-equal to release 2.3's and both routed DEFs equal to run 36's. The figures below are
 run 36's unless they name another run. The known weaknesses, among them the compact layout's 640 functional hold
 buffers against an aim of 60, are in doc/integration.rst, with how a chip takes either layout and grade.
 
 ## Releases
 
 A release is named by its commit and is signed off again from a clean clone of it with `build/` empty (`git checkout
-907c012 && make signoff`). Releases up to 2.0 predate the compact limits, so they need a lock with only their own.
+47917d4 && make signoff`). Releases up to 2.0 predate the compact limits, so they need a lock with only their own.
 
 | Release | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
@@ -44,6 +44,7 @@ A release is named by its commit and is signed off again from a clean clone of i
 | 2.3 | ca91979 | 28 to 33 | SIGNOFF PASS, 29 passed for each layout at each grade, with the release bars | SRAM clocks gated by their accesses (power 74.60 to 51.76 mW at 1.0 GHz); both layouts rebuilt, release 2.0's outline with the 14 um spare reach |
 | 2.4 | 5bf211f | 34, 35 | SIGNOFF PASS, 29 passed for each layout at each grade, with the release bars | SRAM clock pins checked at their edges in simulation; netlist and layouts of 2.3 |
 | 2.5 | 907c012 | 36, 37 | SIGNOFF PASS, 29 passed for each layout at each grade, with the release bars | the synchronized reset's flop on a scan chain and a scan capture test; netlist of 2.3, both layouts rebuilt |
+| 2.6 | 47917d4 | 38, 39 | SIGNOFF PASS, 29 passed for each layout at each grade, with the release bars | errors case: a frame closed at once by the next start; port fault run in CI; netlist of 2.3, layouts of 2.5 |
 
 ## Hand-off figures
 
@@ -68,7 +69,7 @@ chip's power budget should take the estimate, with margin for its SRAM part, whi
 | Compact, 1.1 GHz | 53.766 mW, 30 mW | 23.766 = 8.979 + 2.972 + 11.815 mW | 1.347, 1.289 mW |
 
 **Latency and sustained throughput** of whole frames (run 33, `make full-frames` on a clean clone of 924c073, with
-release 2.3's RTL, which release 2.5 keeps with 2.4's checks). Two 2,048 x 2,048 frames of each of the four streams are offered
+release 2.3's RTL, which releases 2.5 and 2.6 keep with 2.4's checks). Two 2,048 x 2,048 frames of each of the four streams are offered
 interleaved by frame without idle cycles, each returned once its analysis ends, and the output never stalls. Every
 output beat equals the model's, and each of the 16,777,216 pixel beats leaves 16 cycles after it is taken. From the
 third frame on, a frame takes 2,099,224 cycles on each pass, start to start, and the passes take 33,554,432 pixels in
@@ -88,7 +89,7 @@ last beat accepted there, and the equalization pass from the first beat offered 
 
 ## Targets and results
 
-Release 2.5's layouts, from run 36. Limits are the specification's.
+Release 2.6 keeps release 2.5's layouts; the figures are run 36's. Limits are the specification's.
 
 | Target | 2.0, 1.0 GHz | 2.0, 1.1 GHz | Compact, 1.0 GHz | Compact, 1.1 GHz |
 |---|---|---|---|---|
@@ -104,7 +105,7 @@ Release 2.5's layouts, from run 36. Limits are the specification's.
 | Worst group at 909 ps against the 75 ps repair margin | - | +89.5 ps | - | +88.9 ps |
 | Functional hold buffers (aims 220 and 60) | 132 | same | 640 | same |
 | DRC, LVS, routing on M1 to M7 | pass | pass | pass | pass |
-| Verification (one RTL and bench, run 37): mutants, lines, branches | 27 of 30, 99.85%, 99.49% | same | same | same |
+| Verification (one RTL and bench, run 39): mutants, lines, branches | 27 of 30, 99.85%, 99.49% | same | same | same |
 
 runs/36-reset-on-chain.rst holds the longer tables, and runs/README.rst every run.
 
