@@ -26,8 +26,9 @@ floorplan, power grid and clock tree are derived in the specification.
 
 The figures below are those of release 2.5's layouts, which release 2.6
 keeps, from their sign-off, flow reports and views in run 36. A figure that
-run 36 did not measure keeps the run of an earlier release that did (runs 20 to 35) or of release
-1.2 (run 15, the layout of release 1.1 with its metal fix), and says so.
+run 36 did not measure keeps the run of an earlier release that did (runs
+20 to 35) or of release 1.2 (run 15, the layout of release 1.1 with its
+metal fix), and says so.
 Each layout's views carry their own reference and arrivals in the resolved
 SDCs' headers and in the port table.
 
